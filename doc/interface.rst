@@ -1,0 +1,550 @@
+Laufwerk-DB core interface
+==========================
+
+This document gives what is seen at the ports of ``ldb_core`` and of the
+hardened partition ``ldb_nibble``, cycle by cycle, and the registers that
+control words and MPR reads reach. It is written so that a testbench can be
+built from it alone.
+
+Conventions
+-----------
+
+Every port that is not a strobe-domain port is synchronous to ``clk`` (1.2 GHz,
+833 ps). Cycle *N* of an input is the value sampled at rising edge *N*. Cycle *N*
+of an output is the value launched by rising edge *N*, valid until edge *N+1*.
+
+A per-nibble bus at the top gives nibble *n* bits ``8n+7`` to ``8n``, and a
+per-nibble single-bit signal gives nibble *n* bit *n*. Nibble 0 is
+``u_nibble_0`` at the west end.
+
+Each DQ moves two bits per core cycle. An 8-bit data beat of a nibble carries
+the four DQs of the rising half-cycle in bits 3 to 0 and those of the falling
+half in bits 7 to 4, so DQ *d* is bits *d* and *d+4*. A burst is BL8, which is
+four core cycles of one nibble, or a 32-bit burst word in which cycle *j* of
+the burst carries bits ``8j+7`` to ``8j``.
+
+Top ports (``ldb_core``)
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - port
+     - dir
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     -
+     - core clock
+   * - ``rst_n``
+     - in
+     - ``clk``
+     - chip reset, active low, synchronous
+   * - ``dqs_clk_0`` .. ``dqs_clk_5``
+     - in
+     -
+     - host write-strobe clock of nibble *n*, from the host PHY
+   * - ``mdqs_clk_0`` .. ``mdqs_clk_5``
+     - in
+     -
+     - DRAM read-strobe clock of nibble *n*, from the DRAM PHY
+   * - ``bcom_cmd[3:0]``
+     - in
+     - ``clk``
+     - buffer command bus
+   * - ``bcom_odt``
+     - in
+     - ``clk``
+     - host-side termination request
+   * - ``bcom_cke``
+     - in
+     - ``clk``
+     - clock enable; frames are taken only while it is 1
+   * - ``hstb_wdata[47:0]``
+     - in
+     - ``dqs_clk_n``
+     - host write data beat of nibble *n*
+   * - ``hstb_valid[5:0]``
+     - in
+     - ``dqs_clk_n``
+     - the beat on ``hstb_wdata`` is valid
+   * - ``dstb_rdata[47:0]``
+     - in
+     - ``mdqs_clk_n``
+     - DRAM read data beat of nibble *n*
+   * - ``dstb_valid[5:0]``
+     - in
+     - ``mdqs_clk_n``
+     - the beat on ``dstb_rdata`` is valid
+   * - ``hphy_rdata[47:0]``
+     - out
+     - ``clk``
+     - read data beat to the host PHY
+   * - ``hphy_dqs_en[5:0]``
+     - out
+     - ``clk``
+     - host DQS is driven in this cycle
+   * - ``hphy_dqs_toggle[5:0]``
+     - out
+     - ``clk``
+     - host DQS toggles in this cycle (else it is held low)
+   * - ``hphy_odt[5:0]``
+     - out
+     - ``clk``
+     - host-side termination enable
+   * - ``hphy_dq_code[47:0]``
+     - out
+     - ``clk``
+     - host receiver phase code (active host-side set)
+   * - ``hphy_deskew[47:0]``
+     - out
+     - ``clk``
+     - host per-bit deskew, 2 bits per DQ (DQ *d* in bits ``2d+1:2d``)
+   * - ``hphy_vref[47:0]``
+     - out
+     - ``clk``
+     - host receiver Vref code
+   * - ``dphy_wdata[47:0]``
+     - out
+     - ``clk``
+     - write data beat to the DRAM PHY
+   * - ``dphy_mdqs_en[5:0]``
+     - out
+     - ``clk``
+     - MDQS is driven in this cycle
+   * - ``dphy_mdqs_toggle[5:0]``
+     - out
+     - ``clk``
+     - MDQS toggles in this cycle (else it is held low)
+   * - ``dphy_rcv_en[5:0]``
+     - out
+     - ``clk``
+     - MDQS receiver enable for DRAM read data
+   * - ``dphy_mdqs_code[47:0]``
+     - out
+     - ``clk``
+     - MDQS phase code (active DRAM-side set)
+   * - ``dphy_mdq_code[47:0]``
+     - out
+     - ``clk``
+     - MDQ phase code
+   * - ``dphy_deskew[47:0]``
+     - out
+     - ``clk``
+     - MDQ per-bit deskew, 2 bits per DQ
+   * - ``dphy_vref[47:0]``
+     - out
+     - ``clk``
+     - DRAM-side VrefDQ code
+   * - ``scan_en``
+     - in
+     - all
+     - scan shift enable, 0 in functional operation
+   * - ``scan_in[2:0]``
+     - in
+     - all
+     - chain inputs: 0 core clock, 1 host strobes, 2 DRAM strobes
+   * - ``scan_out[2:0]``
+     - out
+     - all
+     - chain outputs; 0 in the RTL, where no chain is stitched yet
+
+Reset values of every output are 0.
+
+Partition ports (``ldb_nibble``)
+--------------------------------
+
+The partition has the same PHY and strobe ports at one nibble's width (8-bit
+buses, single-bit enables), ``clk``, ``dqs_clk``, ``mdqs_clk``, ``rst_n``,
+``scan_en``, ``scan_in[2:0]`` and ``scan_out[2:0]``. Its ``rst_n`` is the
+top's registered chip reset. The ``ctl_`` and ``sts_`` ports join it to the
+top. Each is registered on both sides, and the times below are cycles at the
+partition's port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 68
+
+   * - port
+     - dir
+     - meaning
+   * - ``ctl_cw_we``
+     - in
+     - a control-word write for this partition
+   * - ``ctl_cw_addr[5:0]``
+     - in
+     - bit 5 set: a global word (address in bits 4:0); clear: a partition register
+   * - ``ctl_cw_data[7:0]``
+     - in
+     - control-word data
+   * - ``ctl_wr_start``, ``ctl_wr_rank[1:0]``, ``ctl_wr_train``
+     - in
+     - a write whose first host beat is due in cycle *W*, asserted in cycle *W-3*, with its rank and whether it is a training burst
+   * - ``ctl_rd_start``, ``ctl_rd_rank[1:0]``, ``ctl_rd_train``
+     - in
+     - a read whose first DRAM beat is due in cycle *R*, asserted in cycle *R-3*
+   * - ``ctl_mpr_rd``, ``ctl_mpr_addr[11:0]``
+     - in
+     - an MPR read whose burst is due in cycle *R+7*, asserted in cycle *R-3*
+   * - ``ctl_host_sel``, ``ctl_host_rank[1:0]``
+     - in
+     - host-side rank select, asserted in cycle *t-3* for a host-side window whose first data cycle is *t*
+   * - ``ctl_dram_sel``, ``ctl_dram_rank[1:0]``
+     - in
+     - DRAM-side rank select, same timing against the DRAM-side window
+   * - ``ctl_train_mode[2:0]``
+     - in
+     - training mode, a level
+   * - ``ctl_train_start``
+     - in
+     - one-cycle pulse that starts a sweep
+   * - ``ctl_train_phase[5:0]``, ``ctl_train_vref[5:0]``
+     - in
+     - the sweep's current step, a level
+   * - ``ctl_odt``
+     - in
+     - ``bcom_odt`` as registered by the top
+   * - ``sts_train_busy``
+     - out
+     - a sweep or its eye analysis is running in this partition
+   * - ``sts_train_done``
+     - out
+     - eye results of the last sweep are complete
+
+The top's ``rst_n`` register, the ``ctl_`` registers in the top and the
+partition's west-edge registers fix the partition's timing to the top's ports:
+a partition port cycle *x* above is top port cycle *x* for the times given
+in the following sections, which already include those stages.
+
+BCOM frames
+-----------
+
+A frame starts in a cycle with ``bcom_cmd[3]`` set, in which ``bcom_cmd[2:0]``
+is the opcode. The cycles after it carry the payload, 4 bits a cycle, first
+nibble first, whatever their bit 3. Between frames ``bcom_cmd`` is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - command
+     - payload cycles
+     - payload
+   * - 1
+     - WR
+     - 1
+     - rank in bits 1:0
+   * - 2
+     - RD
+     - 1
+     - rank in bits 1:0
+   * - 3
+     - MPR RD
+     - 3
+     - MPR address bits 11:8, 7:4, 3:0
+   * - 4
+     - CW write
+     - 4
+     - address bits 7:4, 3:0, then data bits 7:4, 3:0
+   * - 0, 5, 6, 7
+     - none
+     - 0
+     - the start cycle alone; nothing happens
+
+A cycle with ``bcom_cke`` at 0 is ignored and ends any frame in progress, which
+is then dropped. While the chip reset is asserted every frame is ignored.
+
+*C* names the cycle of a frame's last cycle at the port. Frames may follow
+each other with no idle cycle. WR and RD frames two cycles long at a
+spacing of four cycles (tCCD of 4) stream seamless bursts.
+
+Latencies and windows
+---------------------
+
+``WL`` and ``RL`` are global control words (write and read latency, 10 to 31
+cycles). ``rd(r)`` is rank *r*'s rank delay, 0 to 7 cycles. For a WR of
+rank *r* let *W = C + WL*, and for an RD or MPR RD let *R = C + RL*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - event
+     - cycles
+     - side
+   * - host write beat *k* captured
+     - ``dqs_clk`` edge between edges *W+k* and *W+k+1* of ``clk``
+     - host (write capture)
+   * - ``dphy_wdata`` beat *k*
+     - *W + 7 + rd(r) + k*, *k* = 0..3
+     - DRAM (write out)
+   * - ``dphy_rcv_en``
+     - *R* to *R+3*
+     - DRAM (read capture)
+   * - DRAM read beat *k* captured
+     - ``mdqs_clk`` edge between edges *R+k* and *R+k+1*
+     - DRAM (read capture)
+   * - ``hphy_rdata`` beat *k*
+     - *R + 7 + rd(r) + k*
+     - host (read out)
+   * - MPR RD beat *k*
+     - *R + 7 + k*
+     - host (read out)
+
+So the data of a burst leaves the core at most eight core cycles plus
+``rd(r)`` after the strobe edge that captured it.
+
+A strobe edge counts for the window when it lies between 0.15 and 0.85 of a
+cycle after the named ``clk`` edge. The strobe and data ports are sampled on
+the rising edge of their strobe clock, and the PHY launches each beat with the
+strobe edge before the one that captures it. A strobe clock runs only around
+bursts, with at least two edges with valid at 0 before the first valid beat
+after any idle time. Valid is 0 between bursts.
+
+The **data cycles** of a window are the four cycles of its beats as listed
+above (for captures, *W..W+3* or *R..R+3*).
+
+Strobes and enables
+~~~~~~~~~~~~~~~~~~~
+
+The host DQS on reads and the MDQS on writes are formed alike from their
+bursts' data cycles:
+
+- a data cycle has enable 1 and toggle 1;
+- the cycle before a burst's first data cycle, if it is not a data cycle, is
+  the preamble, with enable 1 and toggle 0;
+- the cycle after a burst's last data cycle, if it is not a data cycle, is the
+  postamble, with enable 1 and toggle 0;
+- where exactly one cycle lies between two bursts, that cycle has enable 1 and
+  toggle 1 (the strobe runs on through the gap);
+- every other cycle has enable 0 and toggle 0.
+
+``hphy_rdata`` and ``dphy_wdata`` are 0 outside data cycles.
+``hphy_odt[n]`` is ``bcom_odt`` of cycle *N* in cycle *N+4*.
+
+Rank selects and active codes
+-----------------------------
+
+Each partition stores seven codes for each of four ranks: three host-side
+codes (``dq_code``, ``deskew``, ``vref``) and four DRAM-side codes
+(``mdqs_code``, ``mdq_code``, ``deskew``, ``vref``). The code ports show the
+active host-side and DRAM-side sets, which are loaded from the stored codes
+by the two rank selects.
+
+The host-side window of a WR is its capture data cycles, and that of an RD its
+``hphy_rdata`` data cycles. The DRAM-side window of a WR is its ``dphy_wdata``
+data cycles, and that of an RD its capture data cycles. A window whose first
+cycle *t* does not follow directly on the previous window of the same side
+loads that side's active set from the stored codes of the window's rank, so
+that the new codes show from cycle *t-1*. A window that follows directly (a
+seamless stream, which is always to one rank) loads nothing. MPR reads load
+nothing.
+
+Two windows of one side to different ranks need at least one idle cycle
+between them. With unequal rank delays that applies to both sides separately.
+The order of overlapping windows of one side is not defined.
+
+During every data cycle of a window the code ports of its side show the
+window's rank's codes, except for the codes that a sweep drives.
+
+Training sweeps
+---------------
+
+Writing a non-zero mode to the training control word starts a sweep in every
+partition. Mode 0 ends it, and writing any mode during a sweep restarts it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - name
+     - trained side
+     - swept phase code
+     - Vref swept
+     - map
+   * - 1
+     - MREP
+     - DRAM (RD bursts)
+     - ``dphy_mdqs_code``
+     - no
+     - DRAM
+   * - 2
+     - MRD
+     - DRAM (RD bursts)
+     - ``dphy_mdq_code``
+     - ``dphy_vref``
+     - DRAM
+   * - 3
+     - MWD
+     - DRAM (RD bursts)
+     - ``dphy_mdq_code``
+     - no
+     - DRAM
+   * - 4
+     - DWL
+     - DRAM (RD bursts)
+     - ``dphy_mdqs_code``
+     - no
+     - DRAM
+   * - 5
+     - HWL
+     - host (WR bursts)
+     - ``hphy_dq_code``
+     - ``hphy_vref``
+     - host
+
+A sweep has 64 phase steps, and 64 Vref steps where Vref is swept (4,096
+steps), else one. Training burst *n* (the *n*-th burst on the trained side since
+the start, counting from 0) is tested at phase step ``n mod 64`` and, where
+Vref is swept, Vref step ``n / 64``. While a sweep runs the swept codes show
+the step's number (0 to 63) in place of the active codes, from at most four
+cycles after the previous training burst's last data cycle until the last data
+cycle of this one. Training bursts must therefore be at least ten cycles
+apart. Bursts after the last step are ordinary bursts.
+
+Every training burst is compared with the pattern. DQ *d* passes when all eight
+of its bits in the burst equal the pattern's. The pass flag of DQ *d* at phase
+*p* is bit ``64d + p`` of the map row of the Vref step (row 0 where Vref is not
+swept), and a row is written once its last phase step is compared.
+
+The pattern is a sequence of 32-bit burst words. Word 0 is the seed (global
+control words 4 to 7, low byte first). Word *i+1* is word *i* shifted left by
+one with bit 0 set to the XOR of bits 31, 21, 1 and 0 of word *i*. The compare
+takes word *n* for training burst *n*. In MWD and DWL, WR bursts to the DRAM
+carry the pattern in place of the host's data, from word 0 at the start, one
+word per WR burst, whatever the host sends.
+
+When the last row is written, the eye analysis reads every row written by the
+sweep. For each DQ and row it finds the longest run of consecutive passing
+phase steps (the lowest one where runs tie): left edge, right edge, width and
+center ``(left + right) / 2`` rounded down. A row with no pass has width 0 and
+edges 0. The result kept for the DQ is that of the row with the largest width
+(the lowest row where widths tie). Analysis takes one cycle a row with four
+lanes. ``sts_train_done`` and status bit 4 then rise, and ``sts_train_busy``
+and status bit 3 fall.
+
+Control words
+-------------
+
+A CW write takes effect for every frame that starts after its own frame ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - address
+     - name
+     - meaning (reset value)
+   * - 0x00
+     - ``WL``
+     - write latency, 10 to 31 (12)
+   * - 0x01
+     - ``RL``
+     - read latency, 10 to 31 (14)
+   * - 0x02
+     - ``TRAIN``
+     - bits 2:0 training mode (0)
+   * - 0x04 .. 0x07
+     - ``SEED0`` .. ``SEED3``
+     - pattern seed, low byte first (0x01, 0, 0, 0)
+   * - 0x08 .. 0x0B
+     - ``RANK_DELAY0`` .. ``3``
+     - bits 2:0 rank delay of rank 0 to 3 (0)
+   * - 0x20 + 0x20 *n* + *i*
+     - partition *n* register *i*
+     - see below, *n* = 0..5
+   * - 0xE0 + *i*
+     - all partitions
+     - register *i* of every partition
+
+Partition register *i* = ``8r + c`` holds code *c* of rank *r*: 0
+``mdqs_code``, 1 ``mdq_code``, 2 DRAM ``deskew``, 3 DRAM ``vref``, 4
+``dq_code``, 5 host ``deskew``, 6 host ``vref`` (all reset to 0). Register 7
+(rank 0 only) is the strobe-domain reset word: bit 0 holds the host strobe
+domain in reset, bit 1 the DRAM strobe domain (both reset to 0). Other
+addresses are ignored. A code written during traffic shows at its side's
+next load.
+
+MPR reads
+---------
+
+An MPR RD returns one 32-bit word from each partition as a burst on its
+``hphy_rdata`` bits, with the host DQS formed as for a read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address bits 11:10
+     - space
+     - word
+   * - 0
+     - registers
+     - register ``addr[3:0]``
+   * - 1
+     - host eye map
+     - row ``addr[8:3]``, bits ``32s+31`` to ``32s`` of the row for ``s = addr[2:0]``
+   * - 2
+     - DRAM eye map
+     - as for the host map
+   * - 3
+     - none
+     - 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - register
+     - contents
+   * - 0
+     - status: bit 0 host FIFO slip, bit 1 DRAM FIFO slip, bit 2 spare (0),
+       bit 3 training busy, bit 4 training done, others 0
+   * - 1 .. 4
+     - host eye result of DQ 0 to 3
+   * - 5 .. 8
+     - DRAM eye result of DQ 0 to 3
+   * - 9 .. 15
+     - 0
+
+An eye result holds left edge in bits 5:0, right edge in 11:6, width in 18:12,
+center in 24:19 and the row in 30:25.
+
+A slip bit reads 1 when the last burst read from that FIFO had a beat read
+before it was written or after it was overwritten. It is live: the next burst
+read without a slip clears it. A map row is returned as stored when the
+memory is read, which is before or after a sweep's write of that row in the
+same few cycles; the order is free.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - reset
+     - effect
+   * - ``rst_n`` low
+     - Sampled at edge *N*. Every output is at its reset value from cycle
+       *N+3* until traffic after the reset. Control words, codes, maps' status,
+       results and training return to their reset values. Every burst in
+       flight is dropped. Frames whose first cycle is sampled while ``rst_n``
+       is 0 are ignored, and a frame whose first cycle is sampled with the
+       first 1 is taken. The strobe domains are reset too. Map contents are
+       kept.
+   * - host strobe domain (register 7 bit 0)
+     - While set, write bursts whose host window opens are dropped entirely
+       (no ``dphy_wdata`` beats and no MDQS), the host FIFO takes no writes,
+       and its slip bit is 0. A write burst whose window opened before the bit
+       was set keeps its strobe framing, and its data and slip are undefined.
+       Reads, MPR reads and the DRAM side run on. A WR whose host window opens
+       after the word clearing the bit has taken effect is taken, provided its
+       strobe gives the two edges described above.
+   * - DRAM strobe domain (register 7 bit 1)
+     - The same for read bursts and the DRAM FIFO: dropped bursts give no
+       ``hphy_rdata`` beats and no host DQS. ``dphy_rcv_en`` still follows the
+       reads. Writes and MPR reads run on.
+
+Neither strobe-domain reset needs its strobe to run while it is held.
