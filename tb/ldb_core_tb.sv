@@ -1,0 +1,827 @@
+// Self-checking testbench of ldb_core
+module ldb_core_tb;
+  import ldb_model::*;
+  import ldb_bench_pkg::*;
+
+  logic        clk;
+  logic        rst_n;
+  logic [3:0]  bcom_cmd;
+  logic        bcom_odt;
+  logic        bcom_cke;
+  wire  [5:0]  host_strobe;
+  wire  [5:0]  dram_strobe;
+  wire  [47:0] hstb_wdata;
+  wire  [5:0]  hstb_valid;
+  wire  [47:0] dstb_rdata;
+  wire  [5:0]  dstb_valid;
+  wire  [47:0] hphy_rdata;
+  wire  [5:0]  hphy_dqs_en;
+  wire  [5:0]  hphy_dqs_toggle;
+  wire  [5:0]  hphy_odt;
+  wire  [47:0] hphy_dq_code;
+  wire  [47:0] hphy_deskew;
+  wire  [47:0] hphy_vref;
+  wire  [47:0] dphy_wdata;
+  wire  [5:0]  dphy_mdqs_en;
+  wire  [5:0]  dphy_mdqs_toggle;
+  wire  [5:0]  dphy_rcv_en;
+  wire  [47:0] dphy_mdqs_code;
+  wire  [47:0] dphy_mdq_code;
+  wire  [47:0] dphy_deskew;
+  wire  [47:0] dphy_vref;
+  logic        scan_en;
+  logic [2:0]  scan_in;
+  wire  [2:0]  scan_out;
+
+  ldb_core dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .dqs_clk_0        (host_strobe[0]),
+    .dqs_clk_1        (host_strobe[1]),
+    .dqs_clk_2        (host_strobe[2]),
+    .dqs_clk_3        (host_strobe[3]),
+    .dqs_clk_4        (host_strobe[4]),
+    .dqs_clk_5        (host_strobe[5]),
+    .mdqs_clk_0       (dram_strobe[0]),
+    .mdqs_clk_1       (dram_strobe[1]),
+    .mdqs_clk_2       (dram_strobe[2]),
+    .mdqs_clk_3       (dram_strobe[3]),
+    .mdqs_clk_4       (dram_strobe[4]),
+    .mdqs_clk_5       (dram_strobe[5]),
+    .bcom_cmd         (bcom_cmd),
+    .bcom_odt         (bcom_odt),
+    .bcom_cke         (bcom_cke),
+    .hstb_wdata       (hstb_wdata),
+    .hstb_valid       (hstb_valid),
+    .hphy_rdata       (hphy_rdata),
+    .hphy_dqs_en      (hphy_dqs_en),
+    .hphy_dqs_toggle  (hphy_dqs_toggle),
+    .hphy_odt         (hphy_odt),
+    .hphy_dq_code     (hphy_dq_code),
+    .hphy_deskew      (hphy_deskew),
+    .hphy_vref        (hphy_vref),
+    .dstb_rdata       (dstb_rdata),
+    .dstb_valid       (dstb_valid),
+    .dphy_wdata       (dphy_wdata),
+    .dphy_mdqs_en     (dphy_mdqs_en),
+    .dphy_mdqs_toggle (dphy_mdqs_toggle),
+    .dphy_rcv_en      (dphy_rcv_en),
+    .dphy_mdqs_code   (dphy_mdqs_code),
+    .dphy_mdq_code    (dphy_mdq_code),
+    .dphy_deskew      (dphy_deskew),
+    .dphy_vref        (dphy_vref),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // PHY models
+  for (genvar n = 0; n < NIBBLES; n++) begin : g_phy
+    ldb_strobe_phy #(.SIDE(SIDE_HOST), .NIBBLE(n)) u_host (
+      .clk    (clk),
+      .strobe (host_strobe[n]),
+      .data   (hstb_wdata[8 * n +: 8]),
+      .valid  (hstb_valid[n])
+    );
+    ldb_strobe_phy #(.SIDE(SIDE_DRAM), .NIBBLE(n)) u_dram (
+      .clk    (clk),
+      .strobe (dram_strobe[n]),
+      .data   (dstb_rdata[8 * n +: 8]),
+      .valid  (dstb_valid[n])
+    );
+  end
+
+  string test_name;
+  int trace_from = 0;
+  int trace_to = -1;
+  real low_ns;
+  real high_ns;
+  int write_beats = 0;
+  int write_first = 0;
+  int write_last = 0;
+  int read_beats = 0;
+  int read_first = 0;
+  int read_last = 0;
+  bit [31:0] store_word [NIBBLES];
+
+  // partition register address of rank r, code c
+  function automatic bit [7:0] partition_address(int n, int rank, int code);
+    return 8'(32 + 32 * n + 8 * rank + code);
+  endfunction
+
+  function automatic bit [7:0] code_value(int n, int rank, int code);
+    return 8'((rank * 7 + code) * 37 + n * 11 + 5);
+  endfunction
+
+  // cycle counter and clock
+  always @(posedge clk) begin
+    if (cycle_of($realtime) != cycle_now + 1) fail($sformatf("bench: clock edge %0d lost", cycle_now + 1));
+    cycle_now = cycle_of($realtime);
+  end
+
+  // stimulus of the next cycle, fed to the DUT and the model alike
+  function automatic void drive(int cycle);
+    burst b;
+    frame_attr a;
+    rst_n = !plan.reset_low.exists(cycle);
+    bcom_cmd = plan.command.exists(cycle) ? plan.command[cycle] : 4'd0;
+    bcom_cke = !plan.cke_low.exists(cycle);
+    bcom_odt = plan.odt.exists(cycle) ? plan.odt[cycle] : 1'b0;
+    model.step(cycle, rst_n, bcom_cmd, bcom_odt, bcom_cke);
+    foreach (model.fresh[i]) begin
+      b = model.fresh[i];
+      a = plan.attr.exists(b.frame_start) ? plan.attr[b.frame_start] : null;
+      if (a != null) begin
+        b.late = a.late[b.nibble];
+        b.no_strobe = a.no_strobe[b.nibble];
+      end
+      if (b.kind == BURST_WR) begin
+        b.intended = b.train ? b.pattern : random_word();
+      end else if (b.kind == BURST_RD) begin
+        b.intended = random_word();
+        if (b.train && (b.train_mode == MODE_MREP || b.train_mode == MODE_MRD)) b.intended = b.pattern;
+        if (b.train && (b.train_mode == MODE_MWD || b.train_mode == MODE_DWL)) b.from_store = 1;
+      end
+      if (b.kind != BURST_MPR && !b.no_strobe) begin
+        for (int k = 0; k < 4; k++) begin
+          int side;
+          side = (b.kind == BURST_WR) ? SIDE_HOST : SIDE_DRAM;
+          if (plans[side][b.nibble].slot.exists(b.capture_first + b.late + k))
+            fail($sformatf("bench: two beats for strobe %0d/%0d in cycle %0d", side, b.nibble, b.capture_first + b.late + k));
+          plans[side][b.nibble].slot[b.capture_first + b.late + k] = b;
+          plans[side][b.nibble].beat[b.capture_first + b.late + k] = k;
+        end
+      end
+      model.commit(b);
+    end
+  endfunction
+
+  function automatic void compare(string port, int n, int cycle, bit [7:0] seen, bit [7:0] expected, bit [7:0] care);
+    if (((seen ^ expected) & care) != 0)
+      fail($sformatf("%s[%0d] in cycle %0d: expected %02h (mask %02h), seen %02h", port, n, cycle, expected, care, seen));
+  endfunction
+
+  // outputs of one cycle against the model
+  function automatic void check(int cycle);
+    nibble_expect e;
+    bit [7:0] seen_codes [CODES];
+    burst b;
+    model.expect_cycle(cycle);
+    if (cycle >= trace_from && cycle <= trace_to)
+      $display("trace %0d: rst %b cmd %h | wd %h en %b tg %b rcv %b | rd %h en %b tg %b odt %b | wd0 exp %h/%h rd0 exp %h/%h",
+               cycle, rst_n, bcom_cmd, dphy_wdata[7:0], dphy_mdqs_en[0], dphy_mdqs_toggle[0], dphy_rcv_en[0],
+               hphy_rdata[7:0], hphy_dqs_en[0], hphy_dqs_toggle[0], hphy_odt[0],
+               model.wanted[0].wdata, model.wanted[0].wdata_care, model.wanted[0].rdata, model.wanted[0].rdata_care);
+    foreach (model.errors[i]) fail(model.errors[i]);
+    model.errors.delete();
+    for (int n = 0; n < NIBBLES; n++) begin
+      e = model.wanted[n];
+      seen_codes[PORT_MDQS] = dphy_mdqs_code[8 * n +: 8];
+      seen_codes[PORT_MDQ] = dphy_mdq_code[8 * n +: 8];
+      seen_codes[PORT_DRAM_DESKEW] = dphy_deskew[8 * n +: 8];
+      seen_codes[PORT_DRAM_VREF] = dphy_vref[8 * n +: 8];
+      seen_codes[PORT_HOST_DQ] = hphy_dq_code[8 * n +: 8];
+      seen_codes[PORT_HOST_DESKEW] = hphy_deskew[8 * n +: 8];
+      seen_codes[PORT_HOST_VREF] = hphy_vref[8 * n +: 8];
+
+      compare("hphy_rdata", n, cycle, hphy_rdata[8 * n +: 8], e.rdata, e.rdata_care);
+      compare("hphy_dqs_en", n, cycle, 8'(hphy_dqs_en[n]), 8'(e.dqs_en), 8'(e.dqs_care));
+      compare("hphy_dqs_toggle", n, cycle, 8'(hphy_dqs_toggle[n]), 8'(e.dqs_toggle), 8'(e.dqs_care));
+      compare("hphy_odt", n, cycle, 8'(hphy_odt[n]), 8'(e.odt), 8'(e.odt_care));
+      compare("dphy_wdata", n, cycle, dphy_wdata[8 * n +: 8], e.wdata, e.wdata_care);
+      compare("dphy_mdqs_en", n, cycle, 8'(dphy_mdqs_en[n]), 8'(e.mdqs_en), 8'(e.mdqs_care));
+      compare("dphy_mdqs_toggle", n, cycle, 8'(dphy_mdqs_toggle[n]), 8'(e.mdqs_toggle), 8'(e.mdqs_care));
+      compare("dphy_rcv_en", n, cycle, 8'(dphy_rcv_en[n]), 8'(e.rcv_en), 8'(e.rcv_care));
+      compare("dphy_mdqs_code", n, cycle, seen_codes[PORT_MDQS], e.code[PORT_MDQS], e.code_care[PORT_MDQS]);
+      compare("dphy_mdq_code", n, cycle, seen_codes[PORT_MDQ], e.code[PORT_MDQ], e.code_care[PORT_MDQ]);
+      compare("dphy_deskew", n, cycle, seen_codes[PORT_DRAM_DESKEW], e.code[PORT_DRAM_DESKEW], e.code_care[PORT_DRAM_DESKEW]);
+      compare("dphy_vref", n, cycle, seen_codes[PORT_DRAM_VREF], e.code[PORT_DRAM_VREF], e.code_care[PORT_DRAM_VREF]);
+      compare("hphy_dq_code", n, cycle, seen_codes[PORT_HOST_DQ], e.code[PORT_HOST_DQ], e.code_care[PORT_HOST_DQ]);
+      compare("hphy_deskew", n, cycle, seen_codes[PORT_HOST_DESKEW], e.code[PORT_HOST_DESKEW], e.code_care[PORT_HOST_DESKEW]);
+      compare("hphy_vref", n, cycle, seen_codes[PORT_HOST_VREF], e.code[PORT_HOST_VREF], e.code_care[PORT_HOST_VREF]);
+
+      // strobe capture to output latency
+      if (e.host_beat != null && e.rdata_care == 8'hff && hphy_rdata[8 * n +: 8] == e.rdata) begin
+        if (edge_time(cycle) - e.host_beat.capture_time[e.host_index] > real'(8 + e.host_beat.delay) * period_ns + 0.002)
+          fail($sformatf("read beat of nibble %0d in cycle %0d left %0.3f ns after its strobe edge", n, cycle,
+                         edge_time(cycle) - e.host_beat.capture_time[e.host_index]));
+        read_beats++;
+        if (read_first == 0) read_first = cycle;
+        read_last = cycle;
+      end
+      if (e.dram_beat != null && e.wdata_care == 8'hff && dphy_wdata[8 * n +: 8] == e.wdata) begin
+        if (edge_time(cycle) - e.dram_beat.capture_time[e.dram_index] > real'(8 + e.dram_beat.delay) * period_ns + 0.002)
+          fail($sformatf("write beat of nibble %0d in cycle %0d left %0.3f ns after its strobe edge", n, cycle,
+                         edge_time(cycle) - e.dram_beat.capture_time[e.dram_index]));
+      end
+      if (e.wdata_care == 8'hff && dphy_wdata[8 * n +: 8] == e.wdata && model.lookup(n, model.DRAM_OUT, cycle) != null) begin
+        b = model.lookup(n, model.DRAM_OUT, cycle);
+        if (!b.dropped && !b.uncertain) begin
+          write_beats++;
+          if (write_first == 0) write_first = cycle;
+          write_last = cycle;
+        end
+      end
+
+      // what the PHY models see
+      codes_seen[n].record(cycle, {seen_codes[6], seen_codes[5], seen_codes[4], seen_codes[3],
+                                   seen_codes[2], seen_codes[1], seen_codes[0]});
+      b = model.lookup(n, model.DRAM_OUT, cycle);
+      if (b != null && b.pattern_out && !b.dropped) begin
+        store_word[n][8 * (cycle - b.out_first) +: 8] = dphy_wdata[8 * n +: 8];
+        if (cycle - b.out_first == 3) dram_store[n].words.push_back(store_word[n]);
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (running) begin
+      check(cycle_now);
+      drive(cycle_now + 1);
+    end
+  end
+
+  // test helpers
+
+  task automatic wait_until(int cycle);
+    while (cycle_now < cycle) @(negedge clk);
+  endtask
+
+  function automatic int soon();
+    return cycle_now + 4;
+  endfunction
+
+  task automatic drain(int extra = 40);
+    wait_until(plan.last_activity + extra);
+  endtask
+
+  function automatic int next_free();
+    return (plan.free > soon()) ? plan.free : soon();
+  endfunction
+
+  function automatic int control(bit [7:0] address, bit [7:0] data);
+    return plan.control(address, data, next_free());
+  endfunction
+
+  function automatic void program_codes();
+    for (int r = 0; r < RANKS; r++)
+      for (int c = 0; c < CODES; c++)
+        void'(control(8'(8'hE0 + 8 * r + c), code_value(0, r, c)));
+    for (int n = 1; n < NIBBLES; n++)
+      for (int r = 0; r < RANKS; r++) begin
+        void'(control(partition_address(n, r, PORT_MDQS), code_value(n, r, PORT_MDQS)));
+        void'(control(partition_address(n, r, PORT_HOST_DQ), code_value(n, r, PORT_HOST_DQ)));
+      end
+  endfunction
+
+  function automatic void no_strobe(int start, int n);
+    frame_attr a;
+    a = plan.attributes(start);
+    a.no_strobe[n] = 1;
+  endfunction
+
+  function automatic void late_strobe(int start, int n, int cycles);
+    frame_attr a;
+    a = plan.attributes(start);
+    a.late[n] = cycles;
+  endfunction
+
+  function automatic void rank_delays(int d0, int d1, int d2, int d3);
+    void'(control(ldb_pkg::CW_RANK_DELAY0, 8'(d0)));
+    void'(control(ldb_pkg::CW_RANK_DELAY0 + 1, 8'(d1)));
+    void'(control(ldb_pkg::CW_RANK_DELAY0 + 2, 8'(d2)));
+    void'(control(ldb_pkg::CW_RANK_DELAY0 + 3, 8'(d3)));
+  endfunction
+
+  function automatic void random_odt(int from, int to);
+    int c;
+    bit level;
+    c = from;
+    level = 0;
+    while (c < to) begin
+      for (int i = random_range(1, 12); i > 0 && c < to; i--) begin
+        plan.odt[c] = level;
+        c++;
+      end
+      level = !level;
+    end
+  endfunction
+
+  function automatic void read_registers();
+    for (int r = 0; r < 16; r++) void'(plan.mpr(12'(r), next_free()));
+  endfunction
+
+  function automatic void read_map(int space, int rows);
+    for (int row = 0; row < rows; row++)
+      for (int s = 0; s < 8; s++)
+        void'(plan.mpr(12'((space << 10) | (row << 3) | s), next_free()));
+  endfunction
+
+  // sweep of one mode, with burst starts spaced 10 to 12 cycles
+  task automatic sweep(int mode, int rank, int bursts);
+    int start;
+    int write_start;
+    int read_start;
+    start = control(ldb_pkg::CW_TRAIN, 8'(mode)) + 1;
+    read_start = start;
+    for (int i = 0; i < bursts; i++) begin
+      case (mode)
+        MODE_HWL: start = plan.write(rank, start) + random_range(10, 12);
+        MODE_MWD, MODE_DWL: begin
+          write_start = plan.write(rank, read_start + 2);
+          read_start = plan.read(rank, write_start + plan.wl - plan.rl + plan.delay[rank] + 12);
+          if (read_start < start) read_start = plan.read(rank, start);
+          start = read_start + random_range(10, 12);
+        end
+        default: start = plan.read(rank, start) + random_range(10, 12);
+      endcase
+      if (i % 256 == 255) wait_until(plan.free - 400);
+    end
+    drain(450);
+  endtask
+
+  function automatic void check_eye(int mode);
+    int side;
+    side = mode_trained_side(mode);
+    for (int n = 0; n < NIBBLES; n++)
+      for (int d = 0; d < 4; d++)
+        if (model.last_results[side][n][d] != synthetic_eye::expected(mode, n, d))
+          fail($sformatf("mode %0d nibble %0d DQ %0d: eye result %08h, the synthetic eye gives %08h",
+                         mode, n, d, model.last_results[side][n][d], synthetic_eye::expected(mode, n, d)));
+  endfunction
+
+  // runs
+
+  task automatic test_workload();
+    int start;
+    program_codes();
+    rank_delays(2, 0, 0, 0);
+    start = next_free() + 4;
+    random_odt(start, start + 4000);
+    for (int i = 0; i < 300; i++) void'(plan.write(0, start + 4 * i));
+    drain(10);
+    start = next_free();
+    for (int i = 0; i < 300; i++) void'(plan.read(0, start + 4 * i));
+    drain();
+  endtask
+
+  task automatic test_rank_switch();
+    int rank;
+    int op;
+    program_codes();
+    rank_delays(0, 5, 2, 7);
+    rank_phase = 1;
+    rank = 0;
+    for (int i = 0; i < 400; i++) begin
+      op = random_range(1, 2);
+      if (random_range(0, 9) < 7) rank = (rank + random_range(1, 3)) % RANKS;
+      void'(plan.access(op, rank, next_free()));
+      if (i % 50 == 49) wait_until(plan.free - 100);
+    end
+    drain();
+  endtask
+
+  task automatic test_strobe();
+    int start;
+    int last;
+    program_codes();
+    rank_delays(1, 3, 0, 2);
+    drift = 1;
+    random_phase = 1;
+    phase_steps = 1;
+    preamble_max = 3;
+    trailing_max = 1;
+
+    // isolated bursts
+    for (int i = 0; i < 60; i++)
+      void'(plan.access(random_range(1, 2), random_range(0, 3), next_free() + random_range(4, 16)));
+    drain(10);
+
+    // short seamless runs with gaps of one to eight cycles
+    for (int i = 0; i < 40; i++) begin
+      start = next_free() + random_range(0, 6);
+      for (int j = random_range(1, 4); j > 0; j--) start = plan.access(random_range(1, 2), 1, start) + 4;
+    end
+    drain(10);
+
+    // both strobe domains held in reset with the strobes idle
+    last = control(8'hE7, 8'h03);
+    start = plan.write(0, last + 3);
+    for (int n = 0; n < NIBBLES; n++) no_strobe(start, n);
+    start = plan.read(2, start + 5);
+    for (int n = 0; n < NIBBLES; n++) no_strobe(start, n);
+    drain(10);
+    last = control(8'hE7, 8'h00);
+    void'(plan.write(0, last + 1));
+    void'(plan.read(1, last + 2));
+    for (int i = 0; i < 60; i++)
+      void'(plan.access(random_range(1, 2), random_range(0, 3), next_free() + random_range(0, 10)));
+    drain();
+  endtask
+
+  task automatic test_chip_reset();
+    int start;
+    int first;
+    int starts [$];
+    program_codes();
+    rank_delays(1, 2, 3, 4);
+    void'(control(ldb_pkg::CW_WL, 8'd16));
+    void'(control(ldb_pkg::CW_RL, 8'd18));
+    random_odt(next_free(), next_free() + 300);
+    start = next_free();
+    for (int i = 0; i < 30; i++) starts.push_back(plan.access(random_range(1, 2), random_range(0, 1), start + 4 * i));
+
+    // reset in mid-traffic, with a frame that falls inside it and one right after it
+    first = starts[20];
+    wait_until(first - 10);
+    plan.cancel_from(first);
+    for (int c = first - 6; c < first + 12; c++) plan.odt[c] = 0;
+    plan.chip_reset(first, 5);
+    plan.command[first + 2] = 4'b1001;
+    plan.command[first + 3] = 4'b0001;
+    void'(plan.write(0, first + 5));
+    void'(plan.read(0, plan.free));
+    void'(plan.mpr(12'h000, next_free()));
+    void'(plan.mpr(12'h005, next_free()));
+    drain(10);
+
+    // a one-cycle reset in mid-traffic, then a read in its first free cycle
+    program_codes();
+    start = next_free();
+    starts.delete();
+    for (int i = 0; i < 12; i++) starts.push_back(plan.access(random_range(1, 2), 3, start + 4 * i));
+    first = starts[8];
+    wait_until(first - 10);
+    plan.cancel_from(first);
+    plan.chip_reset(first, 1);
+    void'(plan.read(0, first + 1));
+    void'(plan.write(0, plan.free));
+    drain(10);
+
+    // reset during a sweep
+    void'(control(ldb_pkg::CW_TRAIN, MODE_MREP));
+    start = next_free();
+    starts.delete();
+    for (int i = 0; i < 20; i++) begin
+      starts.push_back(plan.read(0, start));
+      start = starts[i] + 11;
+    end
+    first = starts[15];
+    wait_until(first - 10);
+    plan.cancel_from(first);
+    plan.chip_reset(first, 3);
+    void'(plan.mpr(12'h000, first + 3));
+    for (int i = 0; i < 8; i++) void'(plan.access(random_range(1, 2), 0, next_free()));
+    void'(plan.mpr(12'h000, next_free() + 30));
+    void'(plan.mpr(12'h006, next_free()));
+    drain();
+  endtask
+
+  // strobe-domain reset of one partition and side, set and cleared in mid-traffic
+  task automatic strobe_domain_reset(int n, int side);
+    int last;
+    int start;
+    int op;
+    bit [7:0] address;
+    op = (side == SIDE_HOST) ? 1 : 2;
+    address = partition_address(n, 0, 7);
+
+    // traffic of both kinds, the own kind stopping so that its windows open before the word
+    start = next_free();
+    for (int i = 0; i < 16; i++) start = plan.access(random_range(1, 2), 0, start) + 4;
+    start = plan.access(op, 0, next_free()) + 4;
+    last = plan.control(address, (side == SIDE_HOST) ? 8'h01 : 8'h02, start + plan.wl + 2);
+    start = last + 1;
+    for (int i = 0; i < 10; i++) begin
+      start = plan.access(3 - op, 0, start);
+      start = plan.access(op, 0, start + 2);
+      if (i % 2 == 1) no_strobe(start, n);
+      start = start + 4;
+    end
+    void'(plan.mpr(12'h000, next_free()));
+    start = next_free();
+    for (int i = 0; i < 4; i++) start = plan.access(3 - op, 0, start) + 4;
+
+    // clear, with the own kind quiet for a latency before, then an access in the first cycle after
+    start = (op == 1 ? plan.wl : plan.rl) + 8;
+    last = plan.control(address, 8'h00, next_free() + start);
+    void'(plan.access(op, 0, last + 1));
+    start = next_free();
+    for (int i = 0; i < 10; i++) start = plan.access(random_range(1, 2), 0, start) + 4;
+    void'(plan.mpr(12'h000, next_free()));
+    drain(10);
+  endtask
+
+  task automatic test_strobe_reset();
+    program_codes();
+    rank_delays(0, 0, 0, 0);
+    strobe_domain_reset(2, SIDE_HOST);
+    strobe_domain_reset(4, SIDE_DRAM);
+    strobe_domain_reset(0, SIDE_DRAM);
+    strobe_domain_reset(5, SIDE_HOST);
+    drain();
+  endtask
+
+  task automatic test_cw_traffic();
+    int start;
+    program_codes();
+    rank_delays(0, 3, 1, 0);
+
+    // codes of the active rank written during seamless streams
+    start = next_free();
+    for (int i = 0; i < 24; i++) void'(plan.read(1, start + 4 * i));
+    wait_until(start + plan.rl + 12);
+    for (int c = 0; c < CODES; c++) void'(plan.control(8'(8'hE8 + c), 8'(8'h90 + c), plan.free));
+    void'(plan.control(partition_address(3, 1, PORT_HOST_DQ), 8'h5a, plan.free));
+    start = next_free();
+    for (int i = 0; i < 8; i++) void'(plan.read(1, start + 4 * i));
+    start = next_free();
+    for (int i = 0; i < 24; i++) void'(plan.write(1, start + 4 * i));
+    wait_until(start + plan.wl + 12);
+    for (int c = 0; c < CODES; c++) void'(plan.control(8'(8'hE8 + c), 8'(8'hA0 + c), plan.free));
+    start = next_free();
+    for (int i = 0; i < 8; i++) void'(plan.write(1, start + 4 * i));
+    drain(10);
+
+    // latencies and rank delays changed between frames
+    void'(plan.write(2, next_free()));
+    void'(control(ldb_pkg::CW_WL, 8'd22));
+    void'(plan.write(2, next_free()));
+    void'(control(ldb_pkg::CW_RL, 8'd10));
+    void'(plan.read(2, next_free()));
+    void'(plan.control(ldb_pkg::CW_RANK_DELAY0 + 2, 8'd6, plan.last_activity));
+    void'(plan.read(2, next_free()));
+    void'(control(ldb_pkg::CW_WL, 8'd10));
+    void'(plan.write(2, next_free()));
+    void'(control(ldb_pkg::CW_RL, 8'd31));
+    void'(plan.read(0, next_free()));
+    void'(control(ldb_pkg::CW_WL, 8'd31));
+    void'(plan.write(3, next_free()));
+    void'(control(ldb_pkg::CW_RL, 8'd14));
+    for (int i = 0; i < 40; i++) void'(plan.access(random_range(1, 2), random_range(0, 3), next_free()));
+
+    // addresses that hold nothing
+    void'(control(8'h03, 8'hff));
+    void'(control(8'h0c, 8'hff));
+    void'(control(8'h1f, 8'hff));
+    void'(control(partition_address(1, 1, 7), 8'hff));
+    void'(control(partition_address(2, 3, 7), 8'hff));
+    void'(control(8'hff, 8'hff));
+    for (int i = 0; i < 40; i++) void'(plan.access(random_range(1, 2), random_range(0, 3), next_free()));
+    read_registers();
+
+    // a rank delay written while bursts of that rank are in flight
+    void'(plan.write(1, next_free()));
+    void'(plan.read(1, next_free()));
+    void'(control(ldb_pkg::CW_RANK_DELAY0 + 1, 8'd5));
+    void'(plan.write(1, next_free()));
+    void'(plan.read(1, next_free()));
+    drain();
+  endtask
+
+  task automatic test_train_dram();
+    void'(control(ldb_pkg::CW_SEED0, 8'hcd));
+    void'(control(ldb_pkg::CW_SEED0 + 1, 8'hab));
+    void'(control(ldb_pkg::CW_SEED0 + 2, 8'h34));
+    void'(control(ldb_pkg::CW_SEED0 + 3, 8'h12));
+    program_codes();
+    rank_delays(0, 3, 0, 0);
+    sweep(MODE_MRD, 1, 4096);
+    check_eye(MODE_MRD);
+    void'(plan.read(1, next_free()));
+    void'(plan.write(1, next_free()));
+    read_registers();
+    void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
+    read_registers();
+    read_map(2, 64);
+    drain();
+  endtask
+
+  task automatic test_train_host();
+    void'(control(ldb_pkg::CW_SEED0, 8'h5a));
+    void'(control(ldb_pkg::CW_SEED0 + 3, 8'h80));
+    program_codes();
+    rank_delays(0, 0, 4, 0);
+    sweep(MODE_HWL, 2, 4096);
+    check_eye(MODE_HWL);
+    void'(plan.write(2, next_free()));
+    void'(plan.read(2, next_free()));
+    read_registers();
+    void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
+    read_map(1, 64);
+    drain();
+  endtask
+
+  task automatic test_train_1d();
+    program_codes();
+    rank_delays(2, 0, 0, 1);
+    sweep(MODE_MREP, 0, 64);
+    check_eye(MODE_MREP);
+    read_registers();
+    read_map(2, 1);
+    void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
+    void'(control(ldb_pkg::CW_SEED0 + 1, 8'h77));
+    sweep(MODE_MWD, 3, 64);
+    check_eye(MODE_MWD);
+    read_registers();
+    read_map(2, 1);
+    void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
+    sweep(MODE_DWL, 0, 64);
+    check_eye(MODE_DWL);
+    read_registers();
+    read_map(2, 1);
+    void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
+    for (int i = 0; i < 10; i++) void'(plan.access(random_range(1, 2), 0, next_free()));
+    drain();
+  endtask
+
+  task automatic test_slip();
+    int start;
+    program_codes();
+
+    // a read whose DRAM strobe comes four cycles late in nibble 1
+    for (int i = 0; i < 4; i++) void'(plan.read(0, next_free()));
+    start = plan.read(0, next_free() + 10);
+    late_strobe(start, 1, 4);
+    void'(plan.mpr(12'h000, start + 24));
+    void'(plan.mpr(12'h000, next_free() + 6));
+    void'(plan.read(0, next_free() + 30));
+    void'(plan.mpr(12'h000, next_free() + 20));
+
+    // a write whose host strobe comes three cycles late in nibble 3
+    start = plan.write(0, next_free() + 10);
+    late_strobe(start, 3, 3);
+    void'(plan.mpr(12'h000, start + 26));
+    void'(plan.write(0, next_free() + 30));
+    void'(plan.mpr(12'h000, next_free() + 20));
+    for (int i = 0; i < 8; i++) void'(plan.access(random_range(1, 2), 0, next_free()));
+    void'(plan.mpr(12'h000, next_free() + 20));
+    drain();
+  endtask
+
+  task automatic test_mpr_sweep();
+    int start;
+    int reads;
+    program_codes();
+
+    // a first sweep fills DRAM map row 0
+    sweep(MODE_MREP, 0, 64);
+    check_eye(MODE_MREP);
+    void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
+
+    // a second sweep with another eye, the status and row 0 read between its bursts
+    eye_variant = 3;
+    start = control(ldb_pkg::CW_TRAIN, MODE_MREP) + 1;
+    reads = 0;
+    for (int i = 0; i < 64; i++) begin
+      start = plan.read(0, start);
+      void'(plan.mpr((i % 3 == 0) ? 12'h000 : 12'(12'h800 | (i % 8)), start + 2));
+      start = start + 12;
+    end
+    for (int i = 0; i < 24; i++) void'(plan.mpr(12'(12'h800 | (i % 8)), next_free()));
+    drain(450);
+    check_eye(MODE_MREP);
+    read_registers();
+    read_map(2, 1);
+
+    // rows of a Vref sweep read while later rows are swept
+    void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
+    eye_variant = 0;
+    start = control(ldb_pkg::CW_TRAIN, MODE_MRD) + 1;
+    for (int i = 0; i < 192; i++) begin
+      start = plan.read(1, start);
+      if (i % 4 == 2) void'(plan.mpr(12'(12'h800 | (((i / 64) & 63) << 3) | (i % 8)), start + 2));
+      start = start + 12;
+    end
+    for (int i = 0; i < 24; i++) void'(plan.mpr(12'(12'h800 | ((i % 3) << 3) | (i % 8)), next_free()));
+    void'(plan.mpr(12'h000, next_free()));
+    drain(40);
+    void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
+    read_map(2, 3);
+    drain();
+  endtask
+
+  task automatic test_random();
+    int op;
+    int roll;
+    program_codes();
+    drift = 1;
+    phase_steps = 1;
+    preamble_max = 3;
+    trailing_max = 1;
+    random_odt(next_free(), next_free() + 6000);
+    for (int i = 0; i < 500; i++) begin
+      roll = random_range(0, 99);
+      if (roll < 40) void'(plan.write(random_range(0, 3), next_free() + random_range(0, 3)));
+      else if (roll < 80) void'(plan.read(random_range(0, 3), next_free() + random_range(0, 3)));
+      else if (roll < 86) void'(plan.mpr(12'(random_range(0, 15)), next_free()));
+      else if (roll < 90) void'(plan.control(8'(ldb_pkg::CW_RANK_DELAY0 + random_range(0, 3)), 8'(random_range(0, 7)), plan.last_activity));
+      else if (roll < 92) void'(control(ldb_pkg::CW_WL, 8'(random_range(10, 31))));
+      else if (roll < 94) void'(control(ldb_pkg::CW_RL, 8'(random_range(10, 31))));
+      else if (roll < 97) void'(control(8'(32 + 32 * random_range(0, 6) + 8 * random_range(0, 3) + random_range(0, 6)), 8'(random_word())));
+      else if (roll < 98) void'(plan.raw(4'(8 + random_range(5, 7)), next_free()));
+      else begin
+        op = plan.raw(4'b1001, next_free());
+        plan.cke_low[op + 1] = 1;
+        plan.free = op + 2;
+      end
+      if (i % 40 == 39) wait_until(plan.free - 60);
+    end
+    drain();
+  endtask
+
+  // main
+  initial begin
+    int seed;
+    int period_ps;
+    real period_arg;
+    int limit_cycles;
+
+    rst_n = 0;
+    bcom_cmd = 0;
+    bcom_odt = 0;
+    bcom_cke = 1;
+    scan_en = 0;
+    scan_in = 0;
+    clk = 0;
+    cycle_now = 0;
+
+    period_arg = 0.833;
+    void'($value$plusargs("period_ns=%f", period_arg));
+    period_ps = $rtoi(period_arg * 1000.0 + 0.5);
+    period_ns = real'(period_ps) / 1000.0;
+    low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    high_ns = real'(period_ps / 2) / 1000.0;
+    first_edge_ns = low_ns;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("errors=%d", error_limit));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    random_state = 32'h9e37_79b9 ^ (seed * 32'h0101_0101) ^ test_name.len();
+    if (random_state == 0) random_state = 1;
+
+    model = new();
+    model.period_ns = period_ns;
+    plan = new();
+    for (int n = 0; n < NIBBLES; n++) begin
+      plans[SIDE_HOST][n] = new();
+      plans[SIDE_DRAM][n] = new();
+      codes_seen[n] = new();
+      dram_store[n] = new();
+      base_phase[SIDE_HOST][n] = 0.22 + 0.11 * real'(n);
+      base_phase[SIDE_DRAM][n] = 0.78 - 0.1 * real'(n);
+      store_word[n] = 0;
+    end
+
+    // reset at the start, then traffic
+    plan.chip_reset(1, 12);
+    drive(1);
+    running = 1;
+    fork
+      forever begin
+        #(low_ns) clk = 1;
+        #(high_ns) clk = 0;
+      end
+    join_none
+
+    limit_cycles = 120000;
+    fork
+      begin
+        #(real'(limit_cycles) * period_ns);
+        $display("BENCH FAIL: watchdog after %0d cycles in %s", limit_cycles, test_name);
+        $finish;
+      end
+    join_none
+
+    wait_until(14);
+    case (test_name)
+      "workload": test_workload();
+      "rank_switch": test_rank_switch();
+      "strobe": test_strobe();
+      "chip_reset": test_chip_reset();
+      "strobe_reset": test_strobe_reset();
+      "cw_traffic": test_cw_traffic();
+      "train_dram": test_train_dram();
+      "train_host": test_train_host();
+      "train_1d": test_train_1d();
+      "slip": test_slip();
+      "mpr_sweep": test_mpr_sweep();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    foreach (plans[s, n]) if (plans[s][n].slot.size() != 0) fail($sformatf("bench: strobe %0d/%0d has beats left", s, n));
+    $display("FIGURE cycles %0d", cycle_now);
+    if (test_name == "workload") begin
+      $display("FIGURE write_bits_per_cycle %0.2f", 8.0 * real'(write_beats) / real'(write_last - write_first + 1));
+      $display("FIGURE read_bits_per_cycle %0.2f", 8.0 * real'(read_beats) / real'(read_last - read_first + 1));
+    end
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  end
+
+endmodule
