@@ -429,6 +429,10 @@ Control words
 -------------
 
 A CW write takes effect for every frame that starts after its own frame ends.
+Rank delays are the exception. A ``RANK_DELAYr`` word must be written only
+while no burst of rank *r* is in flight (from its frame to its last output
+beat), because the partitions apply the delay when the window opens. The
+timing of a burst in flight when its rank's delay changes is not defined.
 
 .. list-table::
    :header-rows: 1

@@ -40,10 +40,10 @@ module ldb_cmd_pipe
   output logic [NIBBLES-1:0][1:0]  ctl_dram_rank
 );
 
-  // Slot k holds the events that reach the partition ports in cycle C+4+k for
+  // Slot k holds the events that the partition samples in cycle C+5+k for
   // a frame ending in cycle C. A window start is due at C+latency-CTL_LEAD, and
   // a window behind the rank delay at C+latency+OUT_OFFSET+rd-CTL_LEAD.
-  localparam int PIPE_CYCLES = 4;
+  localparam int PIPE_CYCLES = 5;
   localparam int MAX_LATENCY = 31;
   localparam int MAX_RANK_DELAY = 7;
   localparam int START_SHIFT = CTL_LEAD + PIPE_CYCLES;

@@ -570,10 +570,10 @@ module ldb_core_tb;
     for (int i = 0; i < 40; i++) void'(plan.access(random_range(1, 2), random_range(0, 3), next_free()));
     read_registers();
 
-    // a rank delay written while bursts of that rank are in flight
+    // a rank delay written once the bursts of its rank have drained
     void'(plan.write(1, next_free()));
     void'(plan.read(1, next_free()));
-    void'(control(ldb_pkg::CW_RANK_DELAY0 + 1, 8'd5));
+    void'(plan.control(ldb_pkg::CW_RANK_DELAY0 + 1, 8'd5, plan.last_activity));
     void'(plan.write(1, next_free()));
     void'(plan.read(1, next_free()));
     drain();
