@@ -167,13 +167,128 @@ if {$level eq "ldb_nibble"} {
     if {$halo ne "NULL" && $halo ne ""} {
       set keepout 1
     }
-    report $keepout "$pattern has a placement keep-out in front of its pins"
+
+    # rows cut back in front of the pin field count as a keep-out too
+    set gap [expr {[$box xMin] - [$core xMin]}]
+    foreach row [$block getRows] {
+      set area [$row getBBox]
+      if {[$area yMin] < [$box yMax] && [$area yMax] > [$box yMin] && [$area xMin] < [$box xMin]} {
+        set gap [expr {min($gap, [$box xMin] - [$area xMax])}]
+      }
+    }
+    if {$gap >= 2 * $dbu} {
+      set keepout 1
+    }
+    report $keepout [format "%s has a placement keep-out in front of its pins (rows end %.2f um short)" \
+      $pattern [expr {double($gap) / $dbu}]]
     set y_[string range $orient 0 0] [$box yMin]
   }
   if {[info exists y_M] && [info exists y_R]} {
     report [expr {$y_M < $y_R}] "host map below the DRAM map"
   }
 }
+
+# scan chains, traced back from each scan_out through its flops
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc clock_root {net} {
+  for {set depth 0} {$depth < 40 && $net ne "NULL" && $net ne ""} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set term [$inst findITerm $pin]
+    if {$term eq "NULL"} {
+      return ""
+    }
+    set net [$term getNet]
+  }
+  return ""
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set chained 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match scan_out* $name]} {
+    continue
+  }
+  set index [string trim [string range $name 8 end] {[]}]
+  set net [$bterm getNet]
+  set length 0
+  set segments {}
+  set clocks {}
+  set lockups 0
+  set reached ""
+  for {set steps 0} {$steps < 100000 && $net ne "NULL"} {incr steps} {
+    set port ""
+    foreach candidate [$net getBTerms] {
+      if {[$candidate getIoType] eq "INPUT"} {
+        set port [$candidate getName]
+      }
+    }
+    if {$port ne ""} {
+      set reached $port
+      break
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match SDF* $cell]} {
+      incr length
+      dict set clocks [clock_root [[$inst findITerm CLK] getNet]] 1
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[string match DLL* $cell]} {
+      incr lockups
+      if {[dict size $clocks] > 0} {
+        lappend segments [dict keys $clocks]
+      }
+      set clocks {}
+      set net [[$inst findITerm D] getNet]
+    } elseif {[[$inst getMaster] getType] eq "BLOCK"} {
+      if {[dict size $clocks] > 0} {
+        lappend segments [dict keys $clocks]
+      }
+      set clocks {}
+      lappend segments [list "[$inst getName]"]
+      set net [[$inst findITerm "scan_in\[$index\]"] getNet]
+    } else {
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  if {[dict size $clocks] > 0} {
+    lappend segments [dict keys $clocks]
+  }
+  set chained [expr {$chained + $length}]
+  set mixed [lsearch -all -inline -regexp $segments {\s}]
+  report [expr {$reached eq "scan_in\[$index\]" && $length > 0}] \
+    "chain $index runs from $reached to $name through $length flops"
+  report [expr {[llength $mixed] == 0 && $lockups > 0}] \
+    "chain $index keeps one clock between lockup latches ($lockups latches, segments [lrange $segments 0 3])"
+}
+report [expr {$chained == $scan_flops}] "every scan flop is on a chain ($chained of $scan_flops)"
 
 if {$failures > 0} {
   puts "CHECK FAIL: $level floorplan, $failures failed"
