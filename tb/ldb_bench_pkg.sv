@@ -63,6 +63,7 @@ package ldb_bench_pkg;
   bit random_phase = 0;
   bit phase_steps = 0;
   bit rank_phase = 0;
+  bit edge_phase = 0;
   int preamble_max = 2;
   int trailing_max = 0;
   real base_phase [2][NIBBLES];
@@ -94,6 +95,10 @@ package ldb_bench_pkg;
   // synthetic eyes
   int eye_variant = 0;
 
+  // explicit pass flags per partition and DQ, used for one-dimensional sweeps when set
+  bit use_shapes = 0;
+  bit [63:0] shape [NIBBLES][4];
+
   class synthetic_eye;
 
     static function bit pass(int mode, int n, int dq, int vref, int phase);
@@ -101,6 +106,8 @@ package ldb_bench_pkg;
       int half;
       int vcenter;
       int distance;
+      if (use_shapes && mode != MODE_MRD && mode != MODE_HWL)
+        return phase >= 0 && phase < 64 && shape[n][dq][phase];
       case (mode)
         MODE_MREP: begin
           case (dq)

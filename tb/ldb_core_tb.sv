@@ -274,6 +274,17 @@ module ldb_core_tb;
       end
   endfunction
 
+  // every code of every rank in every partition, each byte distinct, or its inverse
+  function automatic void program_all_codes(bit invert);
+    bit [7:0] value;
+    for (int n = 0; n < NIBBLES; n++)
+      for (int r = 0; r < RANKS; r++)
+        for (int c = 0; c < CODES; c++) begin
+          value = code_value(n, r, c) ^ 8'(n * 29 + r * 71);
+          void'(control(partition_address(n, r, c), invert ? ~value : value));
+        end
+  endfunction
+
   function automatic void no_strobe(int start, int n);
     frame_attr a;
     a = plan.attributes(start);
@@ -318,15 +329,21 @@ module ldb_core_tb;
   endfunction
 
   // sweep of one mode, with burst starts spaced 10 to 12 cycles
-  task automatic sweep(int mode, int rank, int bursts);
+  task automatic sweep(int mode, int rank, int bursts, bit probe = 0);
     int start;
     int write_start;
     int read_start;
+    int space;
+    space = (mode == MODE_HWL) ? 1 : 2;
     start = control(ldb_pkg::CW_TRAIN, 8'(mode)) + 1;
     read_start = start;
     for (int i = 0; i < bursts; i++) begin
       case (mode)
-        MODE_HWL: start = plan.write(rank, start) + random_range(10, 12);
+        MODE_HWL: begin
+          start = plan.write(rank, start);
+          if (probe && i % 16 == 15) start = plan.mpr(12'((space << 10) | ((i / 64) << 3) | (i / 16) % 8), start + 2) + 1;
+          start = start + random_range(10, 12);
+        end
         MODE_MWD, MODE_DWL: begin
           write_start = plan.write(rank, read_start + 2);
           read_start = plan.read(rank, write_start + plan.wl - plan.rl + plan.delay[rank] + 12);
@@ -336,6 +353,15 @@ module ldb_core_tb;
         default: start = plan.read(rank, start) + random_range(10, 12);
       endcase
       if (i % 256 == 255) wait_until(plan.free - 400);
+    end
+
+    // results and map rows read while the eye analysis runs
+    if (probe) begin
+      for (int i = 0; i < 48; i++) begin
+        if (i % 3 == 2) void'(plan.mpr(12'(space == 1 ? 1 + i % 4 : 5 + i % 4), next_free()));
+        else void'(plan.mpr(12'((space << 10) | ((63 - 2 * i) & 63) << 3 | i % 8), next_free()));
+      end
+      void'(plan.mpr(12'h000, next_free()));
     end
     drain(450);
   endtask
@@ -350,6 +376,130 @@ module ldb_core_tb;
                          mode, n, d, model.last_results[side][n][d], synthetic_eye::expected(mode, n, d)));
   endfunction
 
+  // Warm reset in mid-traffic with every register away from its reset value, then
+  // no reprogramming: codes, delays, status, results and the seed must all be back at reset.
+  task automatic warm_reset();
+    int start;
+    int first;
+    int starts [$];
+    program_all_codes(1);
+    rank_delays(3, 1, 4, 2);
+    void'(control(ldb_pkg::CW_SEED0, 8'h3c));
+    void'(control(ldb_pkg::CW_SEED0 + 1, 8'h5a));
+    void'(control(ldb_pkg::CW_SEED0 + 2, 8'h96));
+    void'(control(ldb_pkg::CW_SEED0 + 3, 8'hc3));
+    void'(control(ldb_pkg::CW_WL, 8'd13));
+    void'(control(ldb_pkg::CW_RL, 8'd15));
+    start = next_free();
+    for (int i = 0; i < 16; i++) starts.push_back(plan.access(i % 2 + 1, i / 2 % RANKS, start + 4 * i));
+    first = starts[11];
+    wait_until(first - 10);
+    plan.cancel_from(first);
+    plan.chip_reset(first, 2);
+    read_registers();
+    for (int r = 0; r < RANKS; r++) begin
+      void'(plan.write(r, next_free()));
+      void'(plan.read(r, next_free() + 1));
+    end
+    void'(plan.mpr(12'h400, next_free()));
+    void'(plan.mpr(12'h805, next_free()));
+    drain(10);
+
+    // a sweep from the reset seed
+    sweep(MODE_MREP, 2, 64);
+    check_eye(MODE_MREP);
+    read_registers();
+    void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
+  endtask
+
+  function automatic bit [63:0] run_mask(int left, int width);
+    bit [63:0] mask;
+    mask = '0;
+    for (int p = left; p < left + width && p < 64; p++) if (p >= 0) mask[p] = 1;
+    return mask;
+  endfunction
+
+  // A run that lies inside an aligned block of 2, 4, ... 64 steps and crosses its middle,
+  // so that the block's own merge of its two halves decides the result.
+  function automatic bit [63:0] block_run(output int left, output int width);
+    int size;
+    int middle;
+    int below;
+    int above;
+    size = 2 << random_range(0, 5);
+    middle = size * random_range(0, 64 / size - 1) + size / 2;
+    below = random_range(1, size / 2);
+    above = random_range(1, size / 2);
+    left = middle - below;
+    width = below + above;
+    return run_mask(left, width);
+  endfunction
+
+  // eye shapes of one sweep: edges on and beside 4- and 8-step boundaries, runs inside
+  // aligned blocks, equal runs (the lower one wins), a longer second run, all and none
+  function automatic void choose_shapes(int sweep_index);
+    int kind;
+    int left;
+    int width;
+    int other;
+    int offsets [4] = '{0, 1, 4, 3};
+    for (int n = 0; n < NIBBLES; n++)
+      for (int d = 0; d < 4; d++) begin
+        kind = (sweep_index + 3 * n + 5 * d) % 10;
+        case (kind)
+          0, 1, 2: begin
+            left = 8 * ((sweep_index + n + 3 * d) % 8) + offsets[(sweep_index + n + d) % 4];
+            width = 1 + (sweep_index + 2 * n + d) % 9;
+            shape[n][d] = run_mask(left, width);
+          end
+          3, 4, 5: shape[n][d] = block_run(left, width);
+          6: begin
+            shape[n][d] = block_run(left, width);
+            other = left + width + random_range(1, 6);
+            if (other + width > 64) other = left - width - random_range(1, 6);
+            shape[n][d] |= run_mask(other, width);
+          end
+          7: begin
+            left = random_range(0, 30);
+            width = random_range(1, 8);
+            other = left + width + random_range(1, 4);
+            shape[n][d] = run_mask(left, width) | run_mask(other, width + random_range(1, 8));
+          end
+          8: begin
+            left = 16 * random_range(0, 3) - random_range(1, 5);
+            width = random_range(2, 20);
+            shape[n][d] = run_mask(left, width);
+            if (left < 0) shape[n][d] = run_mask(32 - random_range(1, 9), random_range(2, 20));
+          end
+          default: shape[n][d] = (sweep_index % 2 == 0) ? '1 : '0;
+        endcase
+      end
+  endfunction
+
+  // Rows given to every DQ of every partition alike, so that each lane reduces each of them.
+  // Most place the widest run inside an aligned block of 4, 8 or 16 steps and across its
+  // middle, or across a 16- or 32-step boundary, next to a shorter or an equal run.
+  function automatic bit [63:0] common_shape(int index);
+    case (index)
+      0: return run_mask(8, 5) | run_mask(0, 2);
+      1: return run_mask(5, 2) | run_mask(0, 1) | run_mask(10, 1);
+      2: return run_mask(18, 4) | run_mask(2, 2);
+      3: return run_mask(16, 3) | run_mask(20, 4);
+      4: return run_mask(16, 4) | run_mask(21, 2);
+      5: return run_mask(1, 9) | run_mask(40, 3);
+      6: return run_mask(3, 4) | run_mask(9, 4);
+      7: return run_mask(12, 8) | run_mask(48, 8);
+      8: return run_mask(28, 9);
+      9: return run_mask(40, 6) | run_mask(2, 4) | run_mask(55, 9);
+      10: return run_mask(4, 3) | run_mask(44, 9);
+      11: return run_mask(60, 4) | run_mask(0, 1);
+      12: return run_mask(9, 7) | run_mask(25, 7);
+      default: return run_mask(32, 1) | run_mask(62, 1);
+    endcase
+  endfunction
+
+  localparam int COMMON_SHAPES = 14;
+
   // runs
 
   task automatic test_workload();
@@ -360,8 +510,12 @@ module ldb_core_tb;
     random_odt(start, start + 4000);
     for (int i = 0; i < 300; i++) void'(plan.write(0, start + 4 * i));
     drain(10);
+    void'(plan.mpr(12'h000, next_free()));
+    drain(10);
     start = next_free();
     for (int i = 0; i < 300; i++) void'(plan.read(0, start + 4 * i));
+    drain(10);
+    void'(plan.mpr(12'h000, next_free()));
     drain();
   endtask
 
@@ -378,6 +532,17 @@ module ldb_core_tb;
       void'(plan.access(op, rank, next_free()));
       if (i % 50 == 49) wait_until(plan.free - 100);
     end
+    drain(10);
+
+    // every stored code bit seen as 1 and as 0 on every rank
+    for (int pass = 0; pass < 2; pass++) begin
+      program_all_codes(pass);
+      for (int i = 0; i < 48; i++) begin
+        rank = i % RANKS;
+        void'(plan.access((i / RANKS) % 2 + 1, rank, next_free() + 1));
+      end
+      drain(10);
+    end
     drain();
   endtask
 
@@ -393,16 +558,32 @@ module ldb_core_tb;
     trailing_max = 1;
 
     // isolated bursts
-    for (int i = 0; i < 60; i++)
+    for (int i = 0; i < 60; i++) begin
       void'(plan.access(random_range(1, 2), random_range(0, 3), next_free() + random_range(4, 16)));
+      if (i % 6 == 5) void'(plan.mpr(12'h000, next_free()));
+    end
     drain(10);
 
     // short seamless runs with gaps of one to eight cycles
     for (int i = 0; i < 40; i++) begin
       start = next_free() + random_range(0, 6);
       for (int j = random_range(1, 4); j > 0; j--) start = plan.access(random_range(1, 2), 1, start) + 4;
+      if (i % 4 == 3) void'(plan.mpr(12'h000, next_free()));
     end
     drain(10);
+
+    // strobe edges near both ends of the capture window, without drift
+    drift = 0;
+    random_phase = 0;
+    phase_steps = 0;
+    edge_phase = 1;
+    for (int i = 0; i < 40; i++) begin
+      start = next_free() + random_range(0, 6);
+      for (int j = random_range(1, 3); j > 0; j--) start = plan.access(random_range(1, 2), i % RANKS, start) + 4;
+      if (i % 4 == 3) void'(plan.mpr(12'h000, next_free()));
+    end
+    drain(10);
+    edge_phase = 0;
 
     // both strobe domains held in reset with the strobes idle
     last = control(8'hE7, 8'h03);
@@ -586,7 +767,8 @@ module ldb_core_tb;
     void'(control(ldb_pkg::CW_SEED0 + 3, 8'h12));
     program_codes();
     rank_delays(0, 3, 0, 0);
-    sweep(MODE_MRD, 1, 4096);
+    void'(control(ldb_pkg::CW_RL, 8'd27));
+    sweep(MODE_MRD, 1, 4096, 1);
     check_eye(MODE_MRD);
     void'(plan.read(1, next_free()));
     void'(plan.write(1, next_free()));
@@ -594,6 +776,8 @@ module ldb_core_tb;
     void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
     read_registers();
     read_map(2, 64);
+    drain(10);
+    warm_reset();
     drain();
   endtask
 
@@ -602,17 +786,23 @@ module ldb_core_tb;
     void'(control(ldb_pkg::CW_SEED0 + 3, 8'h80));
     program_codes();
     rank_delays(0, 0, 4, 0);
-    sweep(MODE_HWL, 2, 4096);
+    void'(control(ldb_pkg::CW_WL, 8'd29));
+    sweep(MODE_HWL, 2, 4096, 1);
     check_eye(MODE_HWL);
     void'(plan.write(2, next_free()));
     void'(plan.read(2, next_free()));
     read_registers();
     void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
     read_map(1, 64);
+    drain(10);
+    warm_reset();
     drain();
   endtask
 
+  localparam int SHAPE_SWEEPS = 8;
+
   task automatic test_train_1d();
+    int mode;
     program_codes();
     rank_delays(2, 0, 0, 1);
     sweep(MODE_MREP, 0, 64);
@@ -631,6 +821,23 @@ module ldb_core_tb;
     read_registers();
     read_map(2, 1);
     void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
+
+    // more shapes, one row of results each
+    use_shapes = 1;
+    for (int i = 0; i < COMMON_SHAPES + SHAPE_SWEEPS; i++) begin
+      if (i < COMMON_SHAPES) begin
+        for (int n = 0; n < NIBBLES; n++)
+          for (int d = 0; d < 4; d++) shape[n][d] = common_shape(i);
+      end else begin
+        choose_shapes(i);
+      end
+      mode = (i % 3 == 0) ? MODE_MWD : (i % 3 == 1) ? MODE_DWL : MODE_MREP;
+      sweep(mode, i % RANKS, 64);
+      check_eye(mode);
+      for (int r = 5; r <= 8; r++) void'(plan.mpr(12'(r), next_free()));
+      void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
+    end
+    use_shapes = 0;
     for (int i = 0; i < 10; i++) void'(plan.access(random_range(1, 2), 0, next_free()));
     drain();
   endtask

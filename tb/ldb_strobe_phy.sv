@@ -60,6 +60,7 @@ module ldb_strobe_phy
   endfunction
 
   function automatic real choose_phase(burst b);
+    if (edge_phase) return (random_range(0, 1) == 1) ? 0.84 : 0.16;
     if (random_phase) return random_real(0.2, 0.8);
     if (rank_phase && b != null) return 0.25 + 0.15 * real'(b.rank) + 0.02 * real'(NIBBLE);
     return base_phase[SIDE][NIBBLE];
