@@ -1,0 +1,141 @@
+# Laufwerk-DB implementation
+
+LDB_ROOT := $(CURDIR)
+include flow/sources.mk
+include flow/dont_use.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+BUILD := $(CURDIR)/build/flow
+STAMPS := $(BUILD)/stamps
+export TMPDIR ?= /tmp
+
+orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory NUM_CORES=$(NUM_CORES) \
+  WORK_HOME=$(BUILD) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk
+results = $(BUILD)/results/asap7/$(1)/base
+
+# Scan flops replace the plain ones in the synthesized database, before the
+# floorplan reads it with the constraints.
+scan_swap = LDB_DB=$(call results,$(1))/1_synth.odb openroad -exit -no_init flow/common/scan_swap.tcl \
+  > $(BUILD)/logs/asap7/$(1)/base/1_3_scan_swap.log 2>&1
+
+.PHONY: all nibble core synth-nibble floorplan-nibble place-nibble abstract-nibble \
+  synth-core floorplan-core place-core reports early clean FORCE
+all: nibble core
+nibble: place-nibble abstract-nibble
+core: place-core
+
+# A stage is redone when the content of its inputs changes. Its .hash file
+# holds a hash of those inputs and of the stage before it, and is rewritten
+# only when that hash changes, so make compares content and not file dates.
+# Each .hash depends on the one before it, so the chain is hashed in order.
+define hash
+	@mkdir -p $(STAMPS)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+COMMON_FLOW := flow/common.mk flow/sources.mk flow/dont_use.mk
+
+# partition
+NIBBLE_CONFIG := flow/ldb_nibble/config.mk flow/ldb_nibble/flow.sdc constraints/ldb_nibble_func.sdc $(COMMON_FLOW)
+
+$(STAMPS)/nibble.synth.hash: FORCE
+	$(call hash,$(LDB_NIBBLE_RTL) $(NIBBLE_CONFIG) flow/common/scan_swap.tcl)
+$(STAMPS)/nibble.synth: $(STAMPS)/nibble.synth.hash
+	$(call orfs,ldb_nibble) DONT_USE_CELLS="$(LDB_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
+	$(call scan_swap,ldb_nibble)
+	touch $@
+synth-nibble: $(STAMPS)/nibble.synth
+
+$(STAMPS)/nibble.floorplan.hash: $(STAMPS)/nibble.synth.hash FORCE
+	$(call hash,$(STAMPS)/nibble.synth.hash flow/ldb_nibble/pins.tcl flow/ldb_nibble/macros.tcl \
+	  flow/ldb_nibble/pdn.tcl)
+$(STAMPS)/nibble.floorplan: $(STAMPS)/nibble.floorplan.hash $(STAMPS)/nibble.synth
+	$(call orfs,ldb_nibble) DONT_USE_CELLS="$(LDB_DONT_USE)" do-floorplan
+	touch $@
+floorplan-nibble: $(STAMPS)/nibble.floorplan
+
+$(STAMPS)/nibble.place.hash: $(STAMPS)/nibble.floorplan.hash FORCE
+	$(call hash,$(STAMPS)/nibble.floorplan.hash flow/common/scan_stitch.tcl)
+$(STAMPS)/nibble.place: $(STAMPS)/nibble.place.hash $(STAMPS)/nibble.floorplan
+	$(call orfs,ldb_nibble) DONT_USE_CELLS="$(LDB_DONT_USE)" do-place
+	touch $@
+place-nibble: $(STAMPS)/nibble.place
+
+# Views of the partition for the top: its LEF once floorplanned, and a
+# Liberty view a corner from the placed database, each in its own session.
+NIBBLE_VIEWS := $(BUILD)/views/ldb_nibble
+nibble_view = LDB_VIEW=$(1) LDB_ROOT=$(CURDIR) LDB_RESULTS=$(call results,ldb_nibble) \
+  LDB_VIEWS=$(NIBBLE_VIEWS) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(NUM_CORES) flow/ldb_nibble/abstract.tcl \
+  > $(NIBBLE_VIEWS)/$(1).log 2>&1
+
+$(STAMPS)/nibble.lef.hash: $(STAMPS)/nibble.floorplan.hash FORCE
+	$(call hash,$(STAMPS)/nibble.floorplan.hash flow/ldb_nibble/abstract.tcl)
+$(STAMPS)/nibble.lef: $(STAMPS)/nibble.lef.hash $(STAMPS)/nibble.floorplan
+	@mkdir -p $(NIBBLE_VIEWS)
+	$(call nibble_view,lef)
+	touch $@
+
+$(STAMPS)/nibble.lib.hash: $(STAMPS)/nibble.place.hash FORCE
+	$(call hash,$(STAMPS)/nibble.place.hash flow/ldb_nibble/abstract.tcl)
+$(STAMPS)/nibble.lib: $(STAMPS)/nibble.lib.hash $(STAMPS)/nibble.place
+	@mkdir -p $(NIBBLE_VIEWS)
+	$(call nibble_view,slow)
+	$(call nibble_view,typical)
+	$(call nibble_view,fast)
+	touch $@
+
+abstract-nibble: $(STAMPS)/nibble.lef $(STAMPS)/nibble.lib
+
+# top
+CORE_CONFIG := flow/ldb_core/config.mk flow/ldb_core/flow.sdc constraints/ldb_core_func.sdc $(COMMON_FLOW)
+
+$(STAMPS)/core.synth.hash: $(STAMPS)/nibble.lef.hash $(STAMPS)/nibble.lib.hash FORCE
+	$(call hash,$(LDB_ALL_RTL) $(CORE_CONFIG) flow/common/scan_swap.tcl \
+	  $(STAMPS)/nibble.lef.hash $(STAMPS)/nibble.lib.hash)
+$(STAMPS)/core.synth: $(STAMPS)/core.synth.hash $(STAMPS)/nibble.lef $(STAMPS)/nibble.lib
+	$(call orfs,ldb_core) DONT_USE_CELLS="$(LDB_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
+	$(call scan_swap,ldb_core)
+	touch $@
+synth-core: $(STAMPS)/core.synth
+
+$(STAMPS)/core.floorplan.hash: $(STAMPS)/core.synth.hash FORCE
+	$(call hash,$(STAMPS)/core.synth.hash flow/ldb_core/floorplan.tcl flow/ldb_core/pdn.tcl)
+$(STAMPS)/core.floorplan: $(STAMPS)/core.floorplan.hash $(STAMPS)/core.synth
+	$(call orfs,ldb_core) DONT_USE_CELLS="$(LDB_DONT_USE)" do-floorplan
+	touch $@
+floorplan-core: $(STAMPS)/core.floorplan
+
+$(STAMPS)/core.place.hash: $(STAMPS)/core.floorplan.hash FORCE
+	$(call hash,$(STAMPS)/core.floorplan.hash flow/common/scan_stitch.tcl)
+$(STAMPS)/core.place: $(STAMPS)/core.place.hash $(STAMPS)/core.floorplan
+	$(call orfs,ldb_core) DONT_USE_CELLS="$(LDB_DONT_USE)" do-place
+	touch $@
+place-core: $(STAMPS)/core.place
+
+# cells, utilization, threshold-voltage mix and slow-corner timing of both
+# placed databases
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) $(NLDM)/fakeram7_64x256.lib
+reports: place-nibble place-core abstract-nibble
+	LDB_DB=$(call results,ldb_nibble)/3_place.odb openroad -exit -no_init flow/common/cell_report.tcl \
+	  > $(BUILD)/ldb_nibble_cells.txt
+	LDB_DB=$(call results,ldb_core)/3_place.odb openroad -exit -no_init flow/common/cell_report.tcl \
+	  > $(BUILD)/ldb_core_cells.txt
+	LDB_DB=$(call results,ldb_nibble)/3_place.odb LDB_SDC=constraints/ldb_nibble_func.sdc LDB_LIBS="$(SLOW_LIBS)" \
+	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init flow/common/timing_report.tcl > $(BUILD)/ldb_nibble_timing.txt
+	LDB_DB=$(call results,ldb_core)/3_place.odb LDB_SDC=constraints/ldb_core_func.sdc \
+	  LDB_LIBS="$(SLOW_LIBS) $(NIBBLE_VIEWS)/ldb_nibble_slow.lib" \
+	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init flow/common/timing_report.tcl > $(BUILD)/ldb_core_timing.txt
+	grep -h "^cells\|^macros\|^LVT\|^FAIL" $(BUILD)/ldb_nibble_cells.txt $(BUILD)/ldb_core_cells.txt
+	grep -h "WNS" $(BUILD)/ldb_nibble_timing.txt $(BUILD)/ldb_core_timing.txt
+
+# constraints and taps of both levels on their placed databases
+early: place-nibble place-core
+	signoff run signoff/ldb_nibble.toml --early $(call results,ldb_nibble)/3_place.odb
+	signoff run signoff/ldb_core.toml --early $(call results,ldb_core)/3_place.odb
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,152 @@
+# Scan chain stitching
+
+# Chain k runs from scan_in[k] to scan_out[k] through every scan flop of one
+# clock, in the order of LDB_SCAN_CLOCKS, and ends in a lockup latch on that
+# clock. Where scan_in[k] already feeds a partition (at the top), the chain is
+# put in front of it. Flops are ordered in columns 6 um wide, up one column
+# and down the next.
+set block [ord::get_db_block]
+set column_width [ord::microns_to_dbu 6.0]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# the clock port behind a register's clock pin, through buffers and gates
+proc clock_port {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set term [$inst findITerm $input]
+    if {$term eq "NULL"} {
+      return ""
+    }
+    set net [$term getNet]
+  }
+  return ""
+}
+
+proc column_order {flops column_width} {
+  set keyed {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set column [expr {$x / $column_width}]
+    set height [expr {$column % 2 ? -$y : $y}]
+    lappend keyed [list $column $height $flop]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# flops by clock port
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  dict lappend domains [clock_port [[$inst findITerm CLK] getNet]] $inst
+}
+
+set chain 0
+foreach clock $::env(LDB_SCAN_CLOCKS) {
+  set flops [expr {[dict exists $domains $clock] ? [dict get $domains $clock] : {}}]
+
+  # A synchronizer's second stage follows its first directly, so that the
+  # first stage still feeds nothing but the second.
+  set ordered {}
+  foreach flop [column_order $flops $column_width] {
+    set name [$flop getName]
+    set partner [$block findInst [string map {sync_q sync_meta} $name]]
+    if {[string match *sync_q* $name] && $partner ne "NULL" && $partner in $flops} {
+      continue
+    }
+    lappend ordered $flop
+    set partner [$block findInst [string map {sync_meta sync_q} $name]]
+    if {[string match *sync_meta* $name] && $partner ne "NULL" && $partner in $flops} {
+      lappend ordered $partner
+    }
+  }
+
+  # chain entry, past any port buffer
+  set entry [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set loads {}
+  foreach iterm [$entry getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set entry [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$entry getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+  }
+
+  # scan path through the flops
+  set previous $entry
+  foreach flop $ordered {
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+
+  # lockup latch on the chain's own clock, beside its last flop
+  set last [expr {[llength $ordered] ? [lindex $ordered end] : ""}]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx2_ASAP7_75t_L] "scan_lockup_$chain"]
+  [$latch findITerm D] connect $previous
+  [$latch findITerm CLK] connect [[$block findBTerm $clock] getNet]
+  if {$last ne ""} {
+    lassign [$last getLocation] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+  }
+  set exit [odb::dbNet_create $block "scan_chain_$chain"]
+  [$latch findITerm Q] connect $exit
+
+  # chain exit: in front of the old loads, or onto scan_out[k]
+  if {[llength $loads]} {
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $exit
+    }
+  } else {
+    set out [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set driver [driver_of $out]
+    while {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set out [[[$driver getInst] findITerm A] getNet]
+      set driver [driver_of $out]
+    }
+    if {$driver ne ""} {
+      set tie [$driver getInst]
+      $driver disconnect
+      if {[string match TIE* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    foreach iterm [$exit getITerms] {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    odb::dbNet_destroy $exit
+  }
+
+  utl::report "Scan chain $chain on $clock: [llength $ordered] flops"
+  incr chain
+}

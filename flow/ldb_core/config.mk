@@ -1,0 +1,38 @@
+# ldb_core, the top with six hardened partitions
+
+include $(dir $(DESIGN_CONFIG))../common.mk
+
+export DESIGN_NAME = ldb_core
+export DESIGN_NICKNAME = ldb_core
+
+include $(LDB_ROOT)/flow/sources.mk
+export VERILOG_FILES ?= $(LDB_ALL_RTL)
+export SDC_FILE = $(LDB_ROOT)/flow/ldb_core/flow.sdc
+
+# partition views, from the partition's own flow
+LDB_NIBBLE_VIEWS = $(LDB_ROOT)/build/flow/views/ldb_nibble
+export ADDITIONAL_LEFS += $(LDB_NIBBLE_VIEWS)/ldb_nibble.lef
+export ADDITIONAL_LIBS += $(LDB_NIBBLE_VIEWS)/ldb_nibble_slow.lib
+
+# floorplan
+# Six partitions of 65.34 x 128.79 um in one row with 10 um channels, a
+# 20 um column for the top's own logic and a 10 um channel at the west end,
+# and 2.16 um at the east end: 474.23 um (8782 sites). Rows of 2.16 um above
+# and below the partitions hold the port buffers: 133.11 um (493 rows).
+export DIE_AREA = 0 0 476.39 135.27
+export CORE_AREA = 1.08 1.08 475.31 134.19
+export FOOTPRINT_TCL = $(LDB_ROOT)/flow/ldb_core/floorplan.tcl
+export MACRO_PLACE_HALO = 1.08 0.54
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(LDB_ROOT)/flow/ldb_core/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export LDB_SCAN_CLOCKS = clk
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(LDB_ROOT)/flow/common/scan_stitch.tcl
+# The detailed-placement optimizer ignores the top's logic column and moved
+# 63 of its cells out of it (DPL-0008), so it is off at the top.
+export ENABLE_DPO = 0

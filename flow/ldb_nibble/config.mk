@@ -1,0 +1,39 @@
+# ldb_nibble, the hardened partition
+
+include $(dir $(DESIGN_CONFIG))../common.mk
+
+export DESIGN_NAME = ldb_nibble
+export DESIGN_NICKNAME = ldb_nibble
+
+include $(LDB_ROOT)/flow/sources.mk
+export VERILOG_FILES ?= $(LDB_NIBBLE_RTL)
+export SDC_FILE = $(LDB_ROOT)/flow/ldb_nibble/flow.sdc
+
+# floorplan
+# The first synthesis gave 2,379 um2 of cells. With 15% for scan, tree and
+# repair at 56%, they need 4,886 um2 beside the SRAMs' 3,112, so the core is
+# 63.18 x 126.63 um (1170 sites by 469 rows, 8,000 um2), with 1.08 um to the
+# die edge for the pins.
+export DIE_AREA = 0 0 65.34 128.79
+export CORE_AREA = 1.08 1.08 64.26 127.71
+export FOOTPRINT_TCL = $(LDB_ROOT)/flow/ldb_nibble/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LDB_ROOT)/flow/ldb_nibble/macros.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(LDB_ROOT)/flow/ldb_nibble/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export LDB_SCAN_CLOCKS = clk dqs_clk mdqs_clk
+
+# placement
+export PLACE_DENSITY = 0.66
+export POST_GLOBAL_PLACE_TCL = $(LDB_ROOT)/flow/common/scan_stitch.tcl
+
+# clock tree
+# The SRAM clock pins come off the tree before CTS and go back on it after,
+# ahead of the flops. Timing repair then runs against the port budgets of the
+# built tree, from the constraints read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(LDB_ROOT)/flow/ldb_nibble/cts_pre.tcl
+export POST_CTS_TCL = $(LDB_ROOT)/flow/ldb_nibble/cts_post.tcl
+export LDB_SDC = $(SDC_FILE)

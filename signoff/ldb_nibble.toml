@@ -1,0 +1,74 @@
+include = "signoff/ldb_nibble.limits.toml"
+design = "designs/ldb_nibble.json"
+
+[files]
+synth = "build/flow/results/asap7/ldb_nibble/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/ldb_nibble/base/6_final.odb"
+gds = "build/flow/results/asap7/ldb_nibble/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ldb_nibble_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldb_nibble_shift.sdc"]
+
+# Port budgets, derived from the top's in the functional constraints
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "sts_*"
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "hstb_*"
+modes = ["func"]
+input_ns = [0.0, 0.360]
+against = "pin"
+
+[[timing.port]]
+name = "dstb_*"
+modes = ["func"]
+input_ns = [0.0, 0.360]
+against = "pin"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch at the end of each scan chain"
