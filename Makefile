@@ -139,3 +139,34 @@ early: place-nibble place-core
 
 clean:
 	rm -rf $(BUILD)
+
+# checks of every landing
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# own checks on the built levels
+CHECKS := $(CURDIR)/build/checks
+CHECK_STAGE ?= 3_place
+.PHONY: checks check-floorplan check-reset-x check-scan-shift check-vt check-cells
+checks: check-floorplan check-reset-x check-scan-shift check-vt check-cells
+
+check-floorplan:
+	FP_LEVEL=ldb_nibble FP_ODB=$(call results,ldb_nibble)/$(CHECK_STAGE).odb FP_CONFIG=flow/ldb_nibble/config.mk \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
+
+check-reset-x:
+	CHECK_BUILD=$(CHECKS) scripts/check_reset_x.sh
+
+check-scan-shift:
+	CHECK_BUILD=$(CHECKS) scripts/check_scan_shift.sh $(call results,ldb_nibble)/$(CHECK_STAGE).odb ldb_nibble
+	CHECK_BUILD=$(CHECKS) scripts/check_scan_shift.sh $(call results,ldb_core)/$(CHECK_STAGE).odb ldb_core \
+	  $(call results,ldb_nibble)/$(CHECK_STAGE).odb
+
+check-vt:
+	VT_DESIGN=$(call results,ldb_nibble)/$(CHECK_STAGE).odb openroad -exit -no_init scripts/check_vt_share.tcl
+	VT_DESIGN=$(call results,ldb_core)/$(CHECK_STAGE).odb openroad -exit -no_init scripts/check_vt_share.tcl
+
+check-cells:
+	CELLS_NIBBLE_DB=$(call results,ldb_nibble)/$(CHECK_STAGE).odb CELLS_CORE_DB=$(call results,ldb_core)/$(CHECK_STAGE).odb \
+	  openroad -exit -no_init scripts/check_cell_counts.tcl

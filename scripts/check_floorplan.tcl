@@ -188,6 +188,48 @@ if {$level eq "ldb_nibble"} {
   }
 }
 
+# every supply pin on a supply net
+set unpowered {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+        lappend unpowered "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+report [expr {[llength $unpowered] == 0}] "every supply pin on a supply net ([llength $unpowered] not: [lrange $unpowered 0 2])"
+
+# macros placed, inside the core and apart
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend blocks $inst
+  }
+}
+set illegal {}
+foreach inst $blocks {
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED PLACED COVER}} {
+    lappend illegal "[$inst getName] unplaced"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend illegal "[$inst getName] outside the core"
+  }
+  foreach other $blocks {
+    if {$other ne $inst} {
+      set area [$other getBBox]
+      if {[$area xMin] < [$box xMax] && [$area xMax] > [$box xMin] && [$area yMin] < [$box yMax] && [$area yMax] > [$box yMin]} {
+        lappend illegal "[$inst getName] overlaps [$other getName]"
+      }
+    }
+  }
+}
+report [expr {[llength $blocks] > 0 && [llength $illegal] == 0}] \
+  "[llength $blocks] macros placed inside the core without overlap ([lrange $illegal 0 2])"
+
 # scan chains, traced back from each scan_out through its flops
 proc net_driver {net} {
   foreach iterm [$net getITerms] {

@@ -1,6 +1,6 @@
-# A placed partition with three floorplan faults, for the floorplan check to
-# reject: the host map in R0, an hphy_ pin on the west edge, and a chain cut
-# at its middle. Usage: BAD_IN, BAD_OUT in the environment.
+# A placed partition with five floorplan faults, for the floorplan check to
+# reject: the host map in R0 and half outside the core, an hphy_ pin on the
+# west edge, a chain cut at its middle, and a cell's ground pin left open. Usage: BAD_IN, BAD_OUT in the environment.
 read_db $::env(BAD_IN)
 set block [ord::get_db_block]
 
@@ -8,6 +8,8 @@ set host_map [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$
 set macro [$block findInst $host_map]
 $macro setPlacementStatus PLACED
 $macro setOrient R0
+lassign [$macro getLocation] x y
+$macro setLocation [expr {$x + 20000}] $y
 
 set pin [lindex [[$block findBTerm "hphy_rdata\[0\]"] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
@@ -23,5 +25,7 @@ set flops [lsearch -all -inline -glob [lmap inst [$block getInsts] {
 }] ?*]
 set victim [$block findInst [lindex $flops [expr {[llength $flops] / 2}]]]
 [$victim findITerm SI] disconnect
+
+[$victim findITerm VSS] disconnect
 
 write_db $::env(BAD_OUT)

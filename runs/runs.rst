@@ -1,0 +1,59 @@
+Runs
+====
+
+One row per flow run that decided something. Figures are at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and 25 ps setup uncertainty, from the
+flow's own timing at the stage reached; none is a sign-off figure yet. Hold at
+placement is with ideal clocks. Area is standard-cell area without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - R1
+     - both
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 2,379 (partition)
+   * - R2
+     - ``ldb_nibble``
+     - placement
+     - -13.8
+     - -59.0
+     - +9.4
+     - not run
+     - not run
+     - 2,603
+   * - R3
+     - ``ldb_core``
+     - placement, no fence
+     - -364
+     -
+     -
+     - not run
+     - not run
+     -
+   * - R4
+     - ``ldb_core``
+     - placement, fenced column
+     - +163.3
+     - 0
+     - +33.4
+     - not run
+     - not run
+     - 754 (own cells)
+
+Each run has a short record beside this table, under its run number. R5
+records the bench and mutant runs that changed the design or the tests.

@@ -1,0 +1,84 @@
+#!/bin/sh
+# Checks of every landing: sign-off's lock, design, bench and mutants at both
+# levels, the partition through placement with its floorplan targets, and the
+# early sign-off of both levels' constraints.
+set -u
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+failed=""
+
+step() {
+  name=$1
+  shift
+  echo "== $name: $*"
+  if "$@" > "$out/$name.log" 2>&1; then
+    tail -n 2 "$out/$name.log"
+  else
+    tail -n 25 "$out/$name.log"
+    echo "== $name FAILED"
+    failed="$failed $name"
+  fi
+}
+
+# a run that must fail
+step_fails() {
+  name=$1
+  shift
+  echo "== $name (must fail): $*"
+  if "$@" > "$out/$name.log" 2>&1; then
+    tail -n 25 "$out/$name.log"
+    echo "== $name PASSED on a bad input"
+    failed="$failed $name"
+  else
+    tail -n 2 "$out/$name.log"
+  fi
+}
+
+for tool in signoff openroad yosys verilator iverilog; do
+  if ! command -v $tool > /dev/null; then
+    echo "== $tool is not installed"
+    exit 1
+  fi
+done
+
+# function checks of both levels, beside the flow
+for level in ldb_nibble ldb_core; do
+  signoff run signoff/$level.toml --only lock,design,bench,mutants --out "$out/signoff-$level" -j 4 \
+    > "$out/function-$level.log" 2>&1 &
+  eval "function_$level=$!"
+done
+
+step synth-nibble make synth-nibble NUM_CORES=4
+step place-nibble make place-nibble NUM_CORES=4
+placed=build/flow/results/asap7/ldb_nibble/base/3_place.odb
+step floorplan-nibble env FP_LEVEL=ldb_nibble FP_ODB=$placed FP_CONFIG=flow/ldb_nibble/config.mk \
+  openroad -exit -no_init scripts/check_floorplan.tcl
+step bad-floorplan-case env BAD_IN=$placed BAD_OUT=$out/floorplan_bad.odb \
+  openroad -exit -no_init tests/cases/floorplan_bad.tcl
+step_fails floorplan-bad env FP_LEVEL=ldb_nibble FP_ODB=$out/floorplan_bad.odb FP_CONFIG=flow/ldb_nibble/config.mk \
+  openroad -exit -no_init scripts/check_floorplan.tcl
+step early-nibble signoff run signoff/ldb_nibble.toml --early $placed --out "$out/early-ldb_nibble" -j 4
+step synth-core make synth-core NUM_CORES=4
+step early-core signoff run signoff/ldb_core.toml --early build/flow/results/asap7/ldb_core/base/1_2_yosys.v \
+  --out "$out/early-ldb_core" -j 4
+
+for level in ldb_nibble ldb_core; do
+  eval "pid=\$function_$level"
+  echo "== function-$level"
+  if wait "$pid"; then
+    tail -n 1 "$out/function-$level.log"
+  else
+    tail -n 25 "$out/function-$level.log"
+    echo "== function-$level FAILED"
+    failed="$failed function-$level"
+  fi
+done
+
+if [ -n "$failed" ]; then
+  echo "CI FAIL:$failed"
+  exit 1
+fi
+echo "CI PASS"
