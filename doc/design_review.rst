@@ -6,8 +6,7 @@ had only the requirements and the architecture as then written. Each hunted
 one kind of failure (ordinary operation, limits and mode changes, budgets) and
 reported only faults shown with a concrete case. Findings shown by more than
 one reviewer were merged. *Laufwerk-DB core specification* carries every fix
-below, and the covering tests and runs, which do not exist yet, are marked as
-planned.
+below. A covering test or run that does not exist yet is marked as planned.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +16,7 @@ planned.
      - failing case
      - severity
      - fix
-     - covered by (all planned)
+     - covered by
    * - 1
      - Reads to ranks 0 and 1 one cycle apart. The second select switches the
        only active set while the first read is still inside, so it leaves
@@ -39,21 +38,21 @@ planned.
      - high
      - A0 reports a live slip bit per FIFO. B0 adds only the OR, the sticky
        flop and the clear on read.
-     - ``slip`` on A0 (live bit) and on B0 (sticky, cleared on read)
+     - ``slip`` on A0 (live bit); on B0 (sticky, cleared on read) planned
    * - 4
      - A last-read rank loaded at command time is overwritten by the next
        read before the first one's host window, so B0's compare never fires.
      - high
      - A0 loads the rank and last data cycle of a read at its host-side
        window, beside the host DQS logic.
-     - ``rank_switch`` on B0, reads to two ranks one cycle apart
+     - ``rank_switch`` on B0, reads to two ranks one cycle apart (planned)
    * - 5
      - On a 24 µm grid one or two groups lie within 20 µm of the host DQS
        logic, the change needs four, and each used group opens a hole.
      - medium
      - A 20 µm grid plus dedicated clusters (four groups at the host DQS
        logic, three at the status word), from which alone B0 draws.
-     - spare script on A0 and on B0
+     - spare script on A0 and on B0 (planned)
    * - 6
      - A DRAM strobe that stops between bursts lets a free-running pointer
        drift, and after a three-cycle gap an entry is read while written.
@@ -74,14 +73,15 @@ planned.
      - not adopted
      - None. The 56% includes spares and is tied to die cost, so we exclude
        the SRAM footprints, which gives the smaller die.
-     - utilization script, signoff's figure quoted in the README
+     - utilization in our floorplan check; signoff's figure in the README
+       (planned, needs a whole run)
    * - 9
      - Scan, tree and repair add 8 to 24% to the synthesized area, and the
        SRAM's 50 ps input hold would take over 1,000 delay cells.
      - medium
      - Trial floorplan at synthesis plus 15%, outline from the first full
        pass, and the SRAMs clocked about 50 ps early.
-     - cell and area counts in the run table, signoff hold at FF
+     - cell and area counts in the run table; signoff hold at FF (planned)
    * - 10
      - ``rst_n`` to the last nibble's 2,000 flops in one cycle takes about
        855 to 905 ps at SS against 833 ps.
@@ -95,4 +95,4 @@ planned.
      - medium
      - Shares of 0.5% for the nibble and 2.5% for the top, each bump given
        to signoff as several points across its pad.
-     - signoff ``ir`` at both levels
+     - signoff ``ir`` at both levels (planned)
