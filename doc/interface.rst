@@ -516,8 +516,14 @@ An eye result holds left edge in bits 5:0, right edge in 11:6, width in 18:12,
 center in 24:19 and the row in 30:25.
 
 A slip bit reads 1 when the last burst read from that FIFO had a beat read
-before it was written or after it was overwritten. It is live: the next burst
-read without a slip clears it. A map row is returned as stored when the
+before it was written or after it was overwritten. A burst whose strobe never
+comes, or that lacks any of its four valid beats, is such a burst. The bit is
+live: the next burst read without a slip clears it.
+
+The FIFOs are framed by bursts, so they realign only at a gap. After a slipped
+burst inside a seamless stream, the data and slip bits of the later bursts of
+that stream are not defined. The first burst whose window follows a gap on
+that side is read correctly again. A map row is returned as stored when the
 memory is read, which is before or after a sweep's write of that row in the
 same few cycles; the order is free.
 

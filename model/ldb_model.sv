@@ -119,6 +119,7 @@ package ldb_model;
     bit dropped;
     bit uncertain;
     bit undefined;
+    bit after_slip;
     bit train;
     int train_index;
     int train_mode;
@@ -135,7 +136,7 @@ package ldb_model;
     // stimulus, chosen by the bench
     bit [31:0] intended;
     int late;
-    bit no_strobe;
+    bit [3:0] missing;
     bit from_store;
     bit committed;
 
@@ -154,9 +155,19 @@ package ldb_model;
       row_change = -1;
       slip_change = -1;
     endfunction
+
+    // a late strobe or a beat without valid leaves the burst's data undefined and sets its slip bit
+    function bit slipped();
+      return late != 0 || missing != 0;
+    endfunction
+
+    function bit data_defined();
+      return !undefined && !slipped() && !after_slip;
+    endfunction
   endclass
 
-  // value of a register field whose changes land somewhere inside known windows
+  // Value of a register field whose changes land somewhere inside known windows. Changes of an
+  // ordered field land in the order of their windows, so an older one never shows over a newer one.
   class timeline;
     int lo [$];
     int hi [$];
@@ -164,6 +175,7 @@ package ldb_model;
     bit [255:0] known [$];
     bit [255:0] first_value;
     bit [255:0] first_known;
+    bit ordered;
 
     function int add(int from, int to, bit [255:0] v, bit [255:0] k);
       lo.push_back(from);
@@ -214,6 +226,7 @@ package ldb_model;
       end
       for (int i = lo.size() - 1; i >= 0; i--) begin
         if (i == base) continue;
+        if (ordered && base >= 0 && lo[i] < lo[base]) continue;
         if (lo[i] <= to && (hi[i] >= from || (base >= 0 && hi[i] >= lo[base]))) begin
           k = k & known[i] & ~(value[i] ^ v);
         end
@@ -307,6 +320,7 @@ package ldb_model;
     function new();
       for (int s = 0; s < 2; s++) begin
         slip[s] = new();
+        slip[s].ordered = 1;
         results[s] = new();
         for (int r = 0; r < ROWS; r++) begin
           map[s][r] = new();
@@ -622,12 +636,22 @@ package ldb_model;
     // called by the bench once it has chosen a burst's stimulus
     function void commit(burst b);
       int side;
+      burst previous;
       if (b.committed || b.kind == BURST_MPR || b.dropped) return;
       b.committed = 1;
       side = (b.kind == BURST_WR) ? SIDE_HOST : SIDE_DRAM;
+
+      // A FIFO realigns only at a gap in its captures. Bursts that follow a slipped one seamlessly
+      // in the same FIFO have undefined data and slip bits until the next gap.
+      previous = null;
+      if (side == SIDE_HOST && nib[b.nibble].host_win.exists(b.capture_first - 1)) previous = nib[b.nibble].host_win[b.capture_first - 1];
+      if (side == SIDE_DRAM && nib[b.nibble].dram_win.exists(b.capture_first - 1)) previous = nib[b.nibble].dram_win[b.capture_first - 1];
+      if (previous != null && previous.kind == b.kind && previous.committed && !previous.dropped && !previous.uncertain)
+        b.after_slip = previous.slipped() || previous.after_slip;
+
       b.slip_change = nib[b.nibble].slip[side].add(b.capture_first + 3, b.capture_first + 14,
-                                                   (b.late != 0) ? 256'd1 : 256'd0,
-                                                   (b.undefined || b.uncertain) ? 256'd0 : 256'd1);
+                                                   b.slipped() ? 256'd1 : 256'd0,
+                                                   (b.undefined || b.uncertain || b.after_slip) ? 256'd0 : 256'd1);
     endfunction
 
     function void add_training(burst b);
@@ -1001,8 +1025,8 @@ package ldb_model;
             e.rdata_care = b.mpr_known[8*k +: 8];
           end else begin
             e.rdata = b.sent[8*k +: 8];
-            if (b.undefined || b.late != 0 || !b.delivered[k]) e.rdata_care = 0;
-            if (!b.delivered[k] && !b.undefined && b.late == 0) error($sformatf("bench: read beat %0d of burst %0d not delivered", k, b.id));
+            if (!b.data_defined() || !b.delivered[k]) e.rdata_care = 0;
+            if (!b.delivered[k] && b.data_defined()) error($sformatf("bench: read beat %0d of burst %0d not delivered", k, b.id));
             e.host_beat = b;
             e.host_index = k;
           end
@@ -1021,8 +1045,8 @@ package ldb_model;
             e.wdata = b.pattern[8*k +: 8];
           end else begin
             e.wdata = b.sent[8*k +: 8];
-            if (b.undefined || b.late != 0 || !b.delivered[k]) e.wdata_care = 0;
-            if (!b.delivered[k] && !b.undefined && b.late == 0) error($sformatf("bench: write beat %0d of burst %0d not delivered", k, b.id));
+            if (!b.data_defined() || !b.delivered[k]) e.wdata_care = 0;
+            if (!b.delivered[k] && b.data_defined()) error($sformatf("bench: write beat %0d of burst %0d not delivered", k, b.id));
             e.dram_beat = b;
             e.dram_index = k;
           end

@@ -163,7 +163,7 @@ package ldb_bench_pkg;
   // stimulus of a frame, by its start cycle
   class frame_attr;
     int late [NIBBLES];
-    bit no_strobe [NIBBLES];
+    bit [3:0] missing [NIBBLES];
   endclass
 
   // places frames at the earliest legal cycle and keeps the BCOM stimulus

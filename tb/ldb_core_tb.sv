@@ -133,7 +133,7 @@ module ldb_core_tb;
       a = plan.attr.exists(b.frame_start) ? plan.attr[b.frame_start] : null;
       if (a != null) begin
         b.late = a.late[b.nibble];
-        b.no_strobe = a.no_strobe[b.nibble];
+        b.missing = a.missing[b.nibble];
       end
       if (b.kind == BURST_WR) begin
         b.intended = b.train ? b.pattern : random_word();
@@ -142,9 +142,10 @@ module ldb_core_tb;
         if (b.train && (b.train_mode == MODE_MREP || b.train_mode == MODE_MRD)) b.intended = b.pattern;
         if (b.train && (b.train_mode == MODE_MWD || b.train_mode == MODE_DWL)) b.from_store = 1;
       end
-      if (b.kind != BURST_MPR && !b.no_strobe) begin
+      if (b.kind != BURST_MPR) begin
         for (int k = 0; k < 4; k++) begin
           int side;
+          if (b.missing[k]) continue;
           side = (b.kind == BURST_WR) ? SIDE_HOST : SIDE_DRAM;
           if (plans[side][b.nibble].slot.exists(b.capture_first + b.late + k))
             fail($sformatf("bench: two beats for strobe %0d/%0d in cycle %0d", side, b.nibble, b.capture_first + b.late + k));
@@ -285,10 +286,15 @@ module ldb_core_tb;
         end
   endfunction
 
-  function automatic void no_strobe(int start, int n);
+  // beats of one partition that the PHY leaves without valid, all four for no strobe at all
+  function automatic void missing_beats(int start, int n, bit [3:0] beats);
     frame_attr a;
     a = plan.attributes(start);
-    a.no_strobe[n] = 1;
+    a.missing[n] = beats;
+  endfunction
+
+  function automatic void no_strobe(int start, int n);
+    missing_beats(start, n, 4'hf);
   endfunction
 
   function automatic void late_strobe(int start, int n, int cycles);
@@ -842,8 +848,19 @@ module ldb_core_tb;
     drain();
   endtask
 
+  // beats without valid: all four (no strobe), the last two, the last, the last three, the first, the first two, the middle two, none
+  bit [3:0] slip_cases [8] = '{4'hf, 4'hc, 4'h8, 4'he, 4'h1, 4'h3, 4'h6, 4'h0};
+
+  // status of every partition, read once the slip bit of the burst that starts here has settled
+  function automatic void read_status_after(int start, int op);
+    int capture;
+    capture = start + 1 + ((op == 1) ? plan.wl : plan.rl);
+    void'(plan.mpr(12'h000, capture + 18 - plan.rl));
+  endfunction
+
   task automatic test_slip();
     int start;
+    int starts [6];
     program_codes();
 
     // a read whose DRAM strobe comes four cycles late in nibble 1
@@ -863,6 +880,37 @@ module ldb_core_tb;
     void'(plan.mpr(12'h000, next_free() + 20));
     for (int i = 0; i < 8; i++) void'(plan.access(random_range(1, 2), 0, next_free()));
     void'(plan.mpr(12'h000, next_free() + 20));
+
+    // isolated bursts with no strobe or with some beats not valid, each partition taking every case in turn
+    for (int op = 1; op <= 2; op++)
+      for (int round = 0; round < 8; round++) begin
+        start = plan.access(op, round % RANKS, next_free() + plan.rl);
+        for (int n = 0; n < NIBBLES; n++) missing_beats(start, n, slip_cases[(round + n) % 8]);
+        read_status_after(start, op);
+        start = plan.access(op, round % RANKS, next_free() + plan.rl);
+        read_status_after(start, op);
+      end
+
+    // The same in the middle of seamless streams. The rest of each stream is left unchecked, and
+    // the first burst after one or two idle cycles must come out clean.
+    for (int op = 1; op <= 2; op++)
+      for (int stream = 0; stream < 2; stream++) begin
+        start = next_free() + plan.rl;
+        for (int i = 0; i < 6; i++) starts[i] = plan.access(op, 1, start + 4 * i);
+        for (int n = 0; n < NIBBLES; n++) missing_beats(starts[2], n, slip_cases[(n + 6 * stream) % 8]);
+        start = plan.access(op, 1, starts[5] + 5 + stream);
+        read_status_after(start, op);
+      end
+
+    // a slipped burst that ends a stream, then a clean one
+    for (int op = 1; op <= 2; op++) begin
+      start = next_free() + plan.rl;
+      for (int i = 0; i < 4; i++) starts[i] = plan.access(op, 2, start + 4 * i);
+      for (int n = 0; n < NIBBLES; n++) missing_beats(starts[3], n, slip_cases[(n + 3) % 8]);
+      read_status_after(starts[3], op);
+      start = plan.access(op, 2, next_free() + plan.rl);
+      read_status_after(start, op);
+    end
     drain();
   endtask
 

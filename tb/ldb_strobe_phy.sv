@@ -35,7 +35,7 @@ module ldb_strobe_phy
 
   function automatic bit [7:0] launch(burst b, int k);
     bit [31:0] word;
-    if (k == 0) begin
+    if (b.delivered == 0) begin
       word = b.intended;
       if (b.from_store) begin
         if (dram_store[NIBBLE].words.size() == 0) fail($sformatf("bench: DRAM store of nibble %0d is empty", NIBBLE));
