@@ -2,9 +2,10 @@
 // The strobe side writes each valid beat into the next of eight entries and
 // starts again at entry 0 after a strobe cycle without a beat, so no strobe-side
 // state outlives a burst. The core side reads each beat at a fixed time in its
-// window under the same rule and checks it against the synchronized Gray write
-// count. A burst with a beat read too early or possibly overwritten sets the
-// live slip bit.
+// window under the same rule and checks it twice: against the synchronized Gray
+// write count, and against a generation bit that every write of an entry flips.
+// A beat whose entry was not written once since its last read, or that the count
+// shows early or possibly overwritten, sets the live slip bit for its burst.
 module ldb_retime_fifo (
   input  logic       clk,
   input  logic       rst_n,
@@ -73,6 +74,19 @@ module ldb_retime_fifo (
     end
   end
 
+  // entry generations, flipped by every write
+  logic [7:0] entry_generation;
+
+  always_ff @(posedge strobe_clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (!strobe_rst_n) begin
+        entry_generation[i] <= 1'b0;
+      end else if (strobe_valid && write_select[i]) begin
+        entry_generation[i] <= ~entry_generation[i];
+      end
+    end
+  end
+
   // write count into the core clock
   logic [3:0] synced_gray;
 
@@ -103,9 +117,14 @@ module ldb_retime_fifo (
     end
   end
 
+  // The generation bit is taken with the data word, so the same count check
+  // qualifies both.
+  logic read_generation;
+
   always_ff @(posedge clk) begin
     if (read) begin
       read_data <= entry[read_index[2:0]];
+      read_generation <= entry_generation[read_index[2:0]];
     end
   end
 
@@ -114,7 +133,7 @@ module ldb_retime_fifo (
   logic [3:0] checked_index;
   logic       checking;
   logic [3:0] lead;
-  logic       beat_slip;
+  logic       lead_slip;
 
   always_ff @(posedge clk) begin
     seen_count[3] <= synced_gray[3];
@@ -136,10 +155,30 @@ module ldb_retime_fifo (
   // more beats may have landed since. A beat counts as safe only while the
   // writer leads it by one to five, which keeps its entry clear of a rewrite.
   assign lead = seen_count - checked_index - 4'd1;
-  assign beat_slip = lead[3] | (lead[2] & (lead[1] | lead[0]));
+  assign lead_slip = lead[3] | (lead[2] & (lead[1] | lead[0]));
+
+  // generation check
+  logic [7:0] last_generation;
+  logic [7:0] generation_known;
+  logic [2:0] checked_entry;
+  logic       unchanged;
+  logic       beat_slip;
+
+  assign checked_entry = checked_index[2:0];
+  assign unchanged = generation_known[checked_entry] & (read_generation == last_generation[checked_entry]);
+  assign beat_slip = lead_slip | unchanged;
+
+  always_ff @(posedge clk) begin
+    if (reading) begin
+      last_generation[checked_entry] <= read_generation;
+    end
+  end
 
   // live slip bit, one burst at a time
+  logic burst_end;
   logic burst_slip;
+
+  assign burst_end = checking & (checked_index[1:0] == 2'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !domain_rst_n) begin
@@ -151,9 +190,32 @@ module ldb_retime_fifo (
       end else begin
         burst_slip <= burst_slip | beat_slip;
       end
-      if (checked_index[1:0] == 2'd3) begin
+      if (burst_end) begin
         slip <= burst_slip | beat_slip;
       end
+    end
+  end
+
+  // known generations
+  logic slip_found;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !domain_rst_n) begin
+      slip_found <= 1'b0;
+    end else begin
+      slip_found <= burst_end & (burst_slip | beat_slip);
+    end
+  end
+
+  // A slipped burst can leave entries written but never read, or written after
+  // their read, so every entry counts as unknown until its next checked read.
+  // Both resets do the same, because a strobe that was idle through its reset
+  // keeps its generation bits.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !domain_rst_n || slip_found) begin
+      generation_known <= 8'd0;
+    end else if (reading) begin
+      generation_known[checked_entry] <= checking;
     end
   end
 
