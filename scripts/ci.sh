@@ -1,5 +1,5 @@
 #!/bin/sh
-# Checks of every landing: sign-off's lock, design, bench and mutants at both
+# Checks of every landing: sign-off's lock, design, bench, coverage and mutants at both
 # levels, the partition through placement with its floorplan targets, and the
 # early sign-off of both levels' constraints.
 set -u
@@ -46,7 +46,7 @@ done
 
 # function checks of both levels, beside the flow
 for level in ldb_nibble ldb_core; do
-  signoff run signoff/$level.toml --only lock,design,bench,mutants --out "$out/signoff-$level" -j 4 \
+  signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-$level" -j 4 \
     > "$out/function-$level.log" 2>&1 &
   eval "function_$level=$!"
 done

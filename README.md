@@ -30,12 +30,14 @@ figures below come from commit 9e8f879 unless a row names another run.
 | spare cells | at most 3% of cell area, a group within 20 um | not inserted yet | |
 | static IR drop | 3% per rail (0.5% partition, 2.5% top) | not run | |
 | hold at SS and FF | met | not run (needs the clock tree) | |
-| mutants | 26 of 30 and 14 of 20 | partition 28 and 17, top 25 and 17 | R5 |
+| mutants | 26 of 30 and 14 of 20 | partition 28 and 18, top 25 and 17 | R6 |
+| coverage | 90% of lines and branches | 99.5% and 99.4% (top) | R6 |
 
 ## Closed and open
 
 Closed: the interface and specification; the full-size RTL of both levels;
-the reference model and the twelve-run testbench, which passes at both levels;
+the reference model and the twelve-run testbench, which passes at both levels
+with 99.5% line and 99.4% branch coverage at the top;
 constraints of both modes; synthesis, scan swap and stitching, the partition
 floorplan and the top floorplan; placement of both levels within 5% of the
 period; the floorplan, scan-shift, four-state reset, SLVT and cell-count
@@ -45,8 +47,10 @@ Open, each with its figure in `signoff/pending` where signoff judges it:
 - The top's mutant bar (25 of 30 against 26).
 - Spare cells, the clock trees (SRAM clocks early), routing, GDS and the
   hand-off views of both levels, and whole sign-off runs.
-- Power, IR drop with the bump sources, flat timing across the hierarchy, and
-  coverage (from RTL freeze on).
+- Power, IR drop with the bump sources and flat timing across the hierarchy.
+- The FIFO slip detector misses a second slipped burst right after a first,
+  and a strobe idle through a reset that then comes five or more cycles late
+  (R6). No test covers either yet.
 - The partition's first lane stage waits on the map select's fan-out (R2).
 
 ## Building
@@ -70,7 +74,7 @@ link to a scratch disk.
 
 Test command: `make ci`
 
-`make ci` runs signoff's lock, design, bench and mutant checks at both levels,
+`make ci` runs signoff's lock, design, bench, coverage and mutant checks at both levels,
 the partition through placement with our floorplan check (and that check on a
 broken copy, where it must fail), and `signoff run --early` on the placed
 partition and the top's netlist.
