@@ -23,7 +23,7 @@ scan_swap = LDB_DB=$(call results,$(1))/1_synth.odb openroad -exit -no_init flow
   synth-core floorplan-core place-core reports early clean FORCE
 all: nibble core
 nibble: place-nibble abstract-nibble
-core: place-core
+core: final-core
 
 # A stage is redone when the content of its inputs changes. Its .hash file
 # holds a hash of those inputs and of the stage before it, and is rewritten
@@ -50,36 +50,66 @@ synth-nibble: $(STAMPS)/nibble.synth
 
 $(STAMPS)/nibble.floorplan.hash: $(STAMPS)/nibble.synth.hash FORCE
 	$(call hash,$(STAMPS)/nibble.synth.hash flow/ldb_nibble/pins.tcl flow/ldb_nibble/macros.tcl \
-	  flow/ldb_nibble/pdn.tcl)
+	  flow/ldb_nibble/pdn.tcl flow/ldb_nibble/floorplan_pre.tcl flow/ldb_nibble/floorplan_post.tcl \
+	  flow/common/parasitics.tcl)
 $(STAMPS)/nibble.floorplan: $(STAMPS)/nibble.floorplan.hash $(STAMPS)/nibble.synth
 	$(call orfs,ldb_nibble) DONT_USE_CELLS="$(LDB_DONT_USE)" do-floorplan
 	touch $@
 floorplan-nibble: $(STAMPS)/nibble.floorplan
 
 $(STAMPS)/nibble.place.hash: $(STAMPS)/nibble.floorplan.hash FORCE
-	$(call hash,$(STAMPS)/nibble.floorplan.hash flow/common/scan_stitch.tcl)
+	$(call hash,$(STAMPS)/nibble.floorplan.hash flow/common/scan_stitch.tcl flow/common/spares.tcl \
+	  flow/ldb_nibble/place_post.tcl flow/common/supply_connect.tcl)
 $(STAMPS)/nibble.place: $(STAMPS)/nibble.place.hash $(STAMPS)/nibble.floorplan
 	$(call orfs,ldb_nibble) DONT_USE_CELLS="$(LDB_DONT_USE)" do-place
 	touch $@
 place-nibble: $(STAMPS)/nibble.place
 
-# Views of the partition for the top: its LEF once floorplanned, and a
-# Liberty view a corner from the placed database, each in its own session.
+.PHONY: cts-nibble route-nibble final-nibble
+$(STAMPS)/nibble.cts.hash: $(STAMPS)/nibble.place.hash FORCE
+	$(call hash,$(STAMPS)/nibble.place.hash flow/ldb_nibble/cts_pre.tcl flow/ldb_nibble/cts_post.tcl)
+$(STAMPS)/nibble.cts: $(STAMPS)/nibble.cts.hash $(STAMPS)/nibble.place
+	$(call orfs,ldb_nibble) DONT_USE_CELLS="$(LDB_DONT_USE)" do-cts
+	touch $@
+cts-nibble: $(STAMPS)/nibble.cts
+
+$(STAMPS)/nibble.route.hash: $(STAMPS)/nibble.cts.hash FORCE
+	$(call hash,$(STAMPS)/nibble.cts.hash)
+$(STAMPS)/nibble.route: $(STAMPS)/nibble.route.hash $(STAMPS)/nibble.cts
+	$(call orfs,ldb_nibble) DONT_USE_CELLS="$(LDB_DONT_USE)" do-route
+	touch $@
+route-nibble: $(STAMPS)/nibble.route
+
+# fill, final report, GDS and a picture
+$(STAMPS)/nibble.final.hash: $(STAMPS)/nibble.route.hash FORCE
+	$(call hash,$(STAMPS)/nibble.route.hash)
+$(STAMPS)/nibble.final: $(STAMPS)/nibble.final.hash $(STAMPS)/nibble.route
+	$(call orfs,ldb_nibble) DONT_USE_CELLS="$(LDB_DONT_USE)" do-finish do-gds
+	@mkdir -p build/be-nibble
+	python3 scripts/layout_image.py $(call results,ldb_nibble)/6_final.def build/be-nibble/ldb_nibble_final.png \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+	touch $@
+final-nibble: $(STAMPS)/nibble.final
+
+# Views of the partition for the top from its final database: the LEF, and a
+# Liberty view a corner, each in its own session.
 NIBBLE_VIEWS := $(BUILD)/views/ldb_nibble
 nibble_view = LDB_VIEW=$(1) LDB_ROOT=$(CURDIR) LDB_RESULTS=$(call results,ldb_nibble) \
   LDB_VIEWS=$(NIBBLE_VIEWS) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(NUM_CORES) flow/ldb_nibble/abstract.tcl \
   > $(NIBBLE_VIEWS)/$(1).log 2>&1
 
-$(STAMPS)/nibble.lef.hash: $(STAMPS)/nibble.floorplan.hash FORCE
-	$(call hash,$(STAMPS)/nibble.floorplan.hash flow/ldb_nibble/abstract.tcl)
-$(STAMPS)/nibble.lef: $(STAMPS)/nibble.lef.hash $(STAMPS)/nibble.floorplan
+$(STAMPS)/nibble.lef.hash: $(STAMPS)/nibble.final.hash FORCE
+	$(call hash,$(STAMPS)/nibble.final.hash flow/ldb_nibble/abstract.tcl)
+$(STAMPS)/nibble.lef: $(STAMPS)/nibble.lef.hash $(STAMPS)/nibble.final
 	@mkdir -p $(NIBBLE_VIEWS)
 	$(call nibble_view,lef)
 	touch $@
 
-$(STAMPS)/nibble.lib.hash: $(STAMPS)/nibble.place.hash FORCE
-	$(call hash,$(STAMPS)/nibble.place.hash flow/ldb_nibble/abstract.tcl)
-$(STAMPS)/nibble.lib: $(STAMPS)/nibble.lib.hash $(STAMPS)/nibble.place
+$(STAMPS)/nibble.lib.hash: $(STAMPS)/nibble.final.hash FORCE
+	$(call hash,$(STAMPS)/nibble.final.hash flow/ldb_nibble/abstract.tcl flow/common/parasitics.tcl)
+$(STAMPS)/nibble.lib: $(STAMPS)/nibble.lib.hash $(STAMPS)/nibble.final
 	@mkdir -p $(NIBBLE_VIEWS)
 	$(call nibble_view,slow)
 	$(call nibble_view,typical)
@@ -113,6 +143,40 @@ $(STAMPS)/core.place: $(STAMPS)/core.place.hash $(STAMPS)/core.floorplan
 	$(call orfs,ldb_core) DONT_USE_CELLS="$(LDB_DONT_USE)" do-place
 	touch $@
 place-core: $(STAMPS)/core.place
+
+# The tree is balanced against the partition's insertion delay, so it is
+# rebuilt whenever the partition's views change.
+NIBBLE_VIEW_FILES := $(NIBBLE_VIEWS)/ldb_nibble.lef $(NIBBLE_VIEWS)/ldb_nibble_slow.lib \
+  $(NIBBLE_VIEWS)/ldb_nibble_fast.lib
+NIBBLE_GDS := $(call results,ldb_nibble)/6_final.gds
+
+$(STAMPS)/core.cts.hash: $(STAMPS)/core.place.hash FORCE
+	$(call hash,$(STAMPS)/core.place.hash flow/ldb_core/cts_post.tcl flow/common/parasitics.tcl $(NIBBLE_VIEW_FILES))
+$(STAMPS)/core.cts: $(STAMPS)/core.cts.hash $(STAMPS)/core.place
+	$(call orfs,ldb_core) DONT_USE_CELLS="$(LDB_DONT_USE)" do-cts
+	touch $@
+cts-core: $(STAMPS)/core.cts
+
+$(STAMPS)/core.route.hash: $(STAMPS)/core.cts.hash FORCE
+	$(call hash,$(STAMPS)/core.cts.hash flow/common/supply_connect.tcl)
+$(STAMPS)/core.route: $(STAMPS)/core.route.hash $(STAMPS)/core.cts
+	$(call orfs,ldb_core) DONT_USE_CELLS="$(LDB_DONT_USE)" do-route
+	touch $@
+route-core: $(STAMPS)/core.route
+
+# final report and GDS with the partition's layout merged in, and a picture
+$(STAMPS)/core.final.hash: $(STAMPS)/core.route.hash FORCE
+	$(call hash,$(STAMPS)/core.route.hash flow/ldb_core/final_pre.tcl $(NIBBLE_GDS))
+$(STAMPS)/core.final: $(STAMPS)/core.final.hash $(STAMPS)/core.route
+	$(call orfs,ldb_core) DONT_USE_CELLS="$(LDB_DONT_USE)" do-finish do-gds
+	@mkdir -p build/be-core
+	python3 scripts/layout_image.py $(call results,ldb_core)/6_final.def build/be-core/ldb_core_final.png \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(NIBBLE_VIEWS)/ldb_nibble.lef
+	touch $@
+final-core: $(STAMPS)/core.final
+
+.PHONY: cts-core route-core final-core
 
 # cells, utilization, threshold-voltage mix and slow-corner timing of both
 # placed databases
@@ -170,3 +234,49 @@ check-vt:
 check-cells:
 	CELLS_NIBBLE_DB=$(call results,ldb_nibble)/$(CHECK_STAGE).odb CELLS_CORE_DB=$(call results,ldb_core)/$(CHECK_STAGE).odb \
 	  openroad -exit -no_init scripts/check_cell_counts.tcl
+
+# Whole sign-off: both levels to GDS, sign-off of the partition and then of
+# the top, each into its own folder, and our own checks on the final
+# databases. Every step runs even after one fails, so that a single run
+# lists all that is open, and the target fails at the end.
+SIGNOFF_NIBBLE := build/signoff-nibble-full
+SIGNOFF_CORE := build/signoff-core-full
+SIGNOFF_FAILED := build/signoff-failed.txt
+.PHONY: signoff flat-timing handoff
+signoff: final-nibble abstract-nibble final-core
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/ldb_nibble.toml --out $(SIGNOFF_NIBBLE) -j $(NUM_CORES) || echo ldb_nibble >> $(SIGNOFF_FAILED)
+	signoff run signoff/ldb_core.toml --out $(SIGNOFF_CORE) -j $(NUM_CORES) || echo ldb_core >> $(SIGNOFF_FAILED)
+	$(MAKE) -k checks CHECK_STAGE=6_final || echo checks >> $(SIGNOFF_FAILED)
+	$(MAKE) flat-timing || echo flat-timing >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+
+flat-timing:
+	scripts/flat_timing.sh $(SIGNOFF_NIBBLE) $(SIGNOFF_CORE)
+
+# the same on the final databases, with our own extraction, before whole
+# sign-off runs exist
+.PHONY: flat-timing-db
+flat-timing-db:
+	scripts/flat_timing.sh --db $(call results,ldb_nibble)/6_final.odb $(call results,ldb_core)/6_final.odb
+
+# Hand-off views of both levels: GDS, LEF and Liberty from the flow, the
+# netlist and parasitics that sign-off extracted, and the constraints.
+HANDOFF := build/handoff
+CORE_VIEWS := $(BUILD)/views/ldb_core
+handoff:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/ldb_nibble $(HANDOFF)/ldb_core
+	cp $(call results,ldb_nibble)/6_final.gds $(HANDOFF)/ldb_nibble/ldb_nibble.gds
+	cp $(call results,ldb_core)/6_final.gds $(HANDOFF)/ldb_core/ldb_core.gds
+	cp $(NIBBLE_VIEWS)/ldb_nibble.lef $(foreach view,slow typical fast,$(NIBBLE_VIEWS)/ldb_nibble_$(view).lib) \
+	  $(HANDOFF)/ldb_nibble/
+	cp $(CORE_VIEWS)/ldb_core.lef $(foreach view,slow typical fast,$(CORE_VIEWS)/ldb_core_$(view).lib) $(HANDOFF)/ldb_core/
+	cp $(SIGNOFF_NIBBLE)/layout/final.v $(HANDOFF)/ldb_nibble/ldb_nibble.v
+	cp $(SIGNOFF_CORE)/layout/final.v $(HANDOFF)/ldb_core/ldb_core.v
+	for corner in SS TT FF; do \
+	  cp $(SIGNOFF_NIBBLE)/parasitics/$$corner.spef $(HANDOFF)/ldb_nibble/ldb_nibble_$$corner.spef && \
+	  cp $(SIGNOFF_CORE)/parasitics/$$corner.spef $(HANDOFF)/ldb_core/ldb_core_$$corner.spef || exit 1; \
+	done
+	cp constraints/ldb_nibble_func.sdc constraints/ldb_nibble_shift.sdc $(HANDOFF)/ldb_nibble/
+	cp constraints/ldb_core_func.sdc constraints/ldb_core_shift.sdc $(HANDOFF)/ldb_core/

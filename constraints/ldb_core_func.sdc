@@ -76,7 +76,12 @@ set_output_delay -clock mdqs_clk_5 -min 0 [get_ports {scan_out[2]}]
 # scan outputs and chain hops
 # Each chain ends in a lockup latch that opens on the falling edge, and the
 # chains never shift in functional mode, so their last hops have no setup
-# check here. Shift mode times them.
+# check here. Shift mode times them. Why the path is false: scan_en is held
+# at 0 by case analysis in this mode, and a scan flop passes SI to its output
+# only while its SE pin (scan_en) is 1, so nothing launched into scan_out or
+# into a partition's scan_in[0] reaches any register's next state. The bench
+# drives scan_en at 0 in every run, and signoff's equivalence check holds
+# scan_en at 0 for the same reason.
 set_false_path -setup -to [get_ports scan_out*]
 set_false_path -setup -to [get_pins {u_nibble_*/scan_in[0]}]
 

@@ -61,9 +61,8 @@ step bad-floorplan-case env BAD_IN=$placed BAD_OUT=$out/floorplan_bad.odb \
 step_fails floorplan-bad env FP_LEVEL=ldb_nibble FP_ODB=$out/floorplan_bad.odb FP_CONFIG=flow/ldb_nibble/config.mk \
   openroad -exit -no_init scripts/check_floorplan.tcl
 step early-nibble signoff run signoff/ldb_nibble.toml --early $placed --out "$out/early-ldb_nibble" -j 4
-step synth-core make synth-core NUM_CORES=4
-step early-core signoff run signoff/ldb_core.toml --early build/flow/results/asap7/ldb_core/base/1_2_yosys.v \
-  --out "$out/early-ldb_core" -j 4
+step netlist-core scripts/core_netlist.sh "$out/ldb_core_early.v"
+step early-core signoff run signoff/ldb_core.toml --early "$out/ldb_core_early.v" --out "$out/early-ldb_core" -j 4
 
 for level in ldb_nibble ldb_core; do
   eval "pid=\$function_$level"

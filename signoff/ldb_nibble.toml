@@ -68,7 +68,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
+# Retiming FIFOs from the strobe domains into clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_fifo.write_gray", "u_host_fifo.write_count[3]", "u_dram_fifo.write_gray", "u_dram_fifo.write_count[3]"]
+reason = "Gray write count of each retiming FIFO, through two-flop synchronizers into clk; synthesis merges its top bit with the binary count's"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_fifo.entry", "u_dram_fifo.entry", "u_host_fifo.entry_generation", "u_dram_fifo.entry_generation"]
+to = ["u_host_fifo.read_data", "u_dram_fifo.read_data", "u_host_fifo.read_generation", "u_dram_fifo.read_generation"]
+reason = "FIFO words and their generation bits, read into clk a fixed time after the window opens and checked against the synchronized write count"
+
+# Strobe-domain resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["host_domain_rst_n", "dram_domain_rst_n"]
+reason = "core-domain reset and the per-domain retraining reset, each through a two-flop synchronizer into its strobe domain"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch at the end of each scan chain"
+
+[power]
+mode = "func"
+workload = "test=workload"

@@ -65,18 +65,37 @@ foreach clock $::env(LDB_SCAN_CLOCKS) {
   set flops [expr {[dict exists $domains $clock] ? [dict get $domains $clock] : {}}]
 
   # A synchronizer's second stage follows its first directly, so that the
-  # first stage still feeds nothing but the second.
+  # first stage still feeds nothing but the second. Synthesis names the
+  # second stage after the register (sync_q) or after the output port (q).
+  set second_stage {}
+  set in_domain {}
+  foreach flop $flops {
+    dict set in_domain [$flop getName] 1
+  }
+  foreach flop $flops {
+    if {![regexp {^(.*)\.sync_meta(.*)$} [$flop getName] -> prefix suffix]} {
+      continue
+    }
+    foreach stage {sync_q q} {
+      if {[dict exists $in_domain $prefix.$stage$suffix]} {
+        dict set second_stage [$flop getName] [$block findInst $prefix.$stage$suffix]
+        break
+      }
+    }
+  }
+  set seconds [dict create]
+  dict for {first second} $second_stage {
+    dict set seconds [$second getName] 1
+  }
   set ordered {}
   foreach flop [column_order $flops $column_width] {
     set name [$flop getName]
-    set partner [$block findInst [string map {sync_q sync_meta} $name]]
-    if {[string match *sync_q* $name] && $partner ne "NULL" && $partner in $flops} {
+    if {[dict exists $seconds $name]} {
       continue
     }
     lappend ordered $flop
-    set partner [$block findInst [string map {sync_meta sync_q} $name]]
-    if {[string match *sync_meta* $name] && $partner ne "NULL" && $partner in $flops} {
-      lappend ordered $partner
+    if {[dict exists $second_stage $name]} {
+      lappend ordered [dict get $second_stage $name]
     }
   }
 

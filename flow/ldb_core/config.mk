@@ -9,10 +9,20 @@ include $(LDB_ROOT)/flow/sources.mk
 export VERILOG_FILES ?= $(LDB_ALL_RTL)
 export SDC_FILE = $(LDB_ROOT)/flow/ldb_core/flow.sdc
 
-# partition views, from the partition's own flow
+# partition views and layout, from the partition's own flow
 LDB_NIBBLE_VIEWS = $(LDB_ROOT)/build/flow/views/ldb_nibble
 export ADDITIONAL_LEFS += $(LDB_NIBBLE_VIEWS)/ldb_nibble.lef
 export ADDITIONAL_LIBS += $(LDB_NIBBLE_VIEWS)/ldb_nibble_slow.lib
+export ADDITIONAL_GDS = $(LDB_ROOT)/build/flow/results/asap7/ldb_nibble/base/6_final.gds
+
+# Setup and hold are repaired at both corners. The SRAM view is
+# typical only and stands in both lists.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+  $(LDB_NIBBLE_VIEWS)/ldb_nibble_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+  $(LDB_NIBBLE_VIEWS)/ldb_nibble_fast.lib
+export LAYER_PARASITICS_FILE = $(LDB_ROOT)/flow/common/parasitics.tcl
 
 # floorplan
 # Six partitions of 65.34 x 128.79 um in one row with 10 um channels, a
@@ -36,3 +46,17 @@ export POST_GLOBAL_PLACE_TCL = $(LDB_ROOT)/flow/common/scan_stitch.tcl
 # The detailed-placement optimizer ignores the top's logic column and moved
 # 63 of its cells out of it (DPL-0008), so it is off at the top.
 export ENABLE_DPO = 0
+
+# clock tree
+# Timing repair waits until the constraints are read again against the built
+# tree, so that the port budgets count from the registers' mean arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LDB_ROOT)/flow/ldb_core/cts_post.tcl
+export LDB_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 15
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(LDB_ROOT)/flow/common/supply_connect.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(LDB_ROOT)/flow/ldb_core/final_pre.tcl

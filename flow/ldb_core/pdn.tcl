@@ -19,8 +19,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Via arrays at the default cut pitch break the V6 and V8 spacing rules.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+# Via arrays at the default cut pitch break the V6 spacing rule (cuts 34 nm
+# apart, 45 nm wanted) and the V8 rules, so both get a wider cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 

@@ -24,10 +24,12 @@ export PDN_TCL = $(LDB_ROOT)/flow/ldb_nibble/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export LDB_SCAN_CLOCKS = clk dqs_clk mdqs_clk
+export PRE_FLOORPLAN_TCL = $(LDB_ROOT)/flow/ldb_nibble/floorplan_pre.tcl
+export POST_FLOORPLAN_TCL = $(LDB_ROOT)/flow/ldb_nibble/floorplan_post.tcl
 
 # placement
 export PLACE_DENSITY = 0.66
-export POST_GLOBAL_PLACE_TCL = $(LDB_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LDB_ROOT)/flow/ldb_nibble/place_post.tcl
 
 # clock tree
 # The SRAM clock pins come off the tree before CTS and go back on it after,
@@ -37,3 +39,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LDB_ROOT)/flow/ldb_nibble/cts_pre.tcl
 export POST_CTS_TCL = $(LDB_ROOT)/flow/ldb_nibble/cts_post.tcl
 export LDB_SDC = $(SDC_FILE)
+
+# timing corners
+# Setup and hold are repaired at both corners. The SRAM has one typical view,
+# which both corners read (the constraints derate it by 10%). The hold margin
+# covers the few ps by which the top's flat timing reads hold inside a block
+# worse than the block alone.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export LAYER_PARASITICS_FILE = $(LDB_ROOT)/flow/common/parasitics.tcl
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# routing and finish
+export POST_GLOBAL_ROUTE_TCL = $(LDB_ROOT)/flow/common/supply_connect.tcl

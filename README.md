@@ -77,4 +77,6 @@ Test command: `make ci`
 `make ci` runs signoff's lock, design, bench, coverage and mutant checks at both levels,
 the partition through placement with our floorplan check (and that check on a
 broken copy, where it must fail), and `signoff run --early` on the placed
-partition and the top's netlist.
+partition and on a netlist of the top's own logic with the partitions as
+black boxes (`scripts/core_netlist.sh`), so that CI does not wait for the
+partition's back end.
