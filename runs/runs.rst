@@ -54,6 +54,25 @@ placement is with ideal clocks. Area is standard-cell area without the SRAMs.
      - not run
      - not run
      - 754 (own cells)
+   * - R7b
+     - ``ldb_core``
+     - detailed route (stopped), stand-in partition views
+     - +1.7
+     - 0
+     - +9.5
+     - 0
+     - 3,128 at 50% of pass 4
+     -
+   * - R7d
+     - ``ldb_core``
+     - global route, stand-in partition views
+     - +7.0
+     -
+     - -45.1
+     - 0
+     - not run
+     -
 
 Each run has a short record beside this table, under its run number. R5
-records the bench and mutant runs that changed the design or the tests.
+records the bench and mutant runs that changed the design or the tests, and
+R6 the FIFO slip finding.
