@@ -54,6 +54,24 @@ placement is with ideal clocks. Area is standard-cell area without the SRAMs.
      - not run
      - not run
      - 754 (own cells)
+   * - R8e
+     - ``ldb_nibble``
+     - clock tree, SS and FF
+     - +10.8
+     -
+     - +15.0
+     - not run
+     - not run
+     - 2,970
+   * - R8f
+     - ``ldb_nibble``
+     - global route
+     - +9.98
+     - 0
+     - +15.1
+     - 0
+     - not run
+     - 2,970
    * - R7b
      - ``ldb_core``
      - detailed route (stopped), stand-in partition views
