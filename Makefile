@@ -85,15 +85,16 @@ $(STAMPS)/nibble.route: $(STAMPS)/nibble.route.hash $(STAMPS)/nibble.cts
 	touch $@
 route-nibble: $(STAMPS)/nibble.route
 
-# Timing ECO on the routed database (flow/common/eco.tcl), which writes
-# 5_4_eco.odb beside the flow's results. It is not yet part of the chain to
-# the final stage: its incremental detailed route stopped with a crash (R13).
+# Timing ECO on the routed database (flow/common/eco.tcl). Its 5_4_eco.odb
+# takes the place of 5_route.odb, from which the final stage starts; the
+# route stage's own result stays in 5_3_fillcell.odb, which the ECO reads.
 # ORFS's run target pipes the tool through tee, so success is judged by the
 # database that the script writes last.
 eco = rm -f $(call results,$(1))/5_4_eco.odb && \
   $(call orfs,$(1)) DONT_USE_CELLS="$(LDB_DONT_USE)" LDB_ECO_ROUTE_PASSES=$(2) \
     RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run > /dev/null && \
-  test -s $(call results,$(1))/5_4_eco.odb
+  test -s $(call results,$(1))/5_4_eco.odb && \
+  cp $(call results,$(1))/5_4_eco.odb $(call results,$(1))/5_route.odb
 
 .PHONY: eco-nibble eco-core
 $(STAMPS)/nibble.eco.hash: $(STAMPS)/nibble.route.hash FORCE
@@ -104,9 +105,9 @@ $(STAMPS)/nibble.eco: $(STAMPS)/nibble.eco.hash $(STAMPS)/nibble.route
 eco-nibble: $(STAMPS)/nibble.eco
 
 # fill, final report, GDS and a picture
-$(STAMPS)/nibble.final.hash: $(STAMPS)/nibble.route.hash FORCE
-	$(call hash,$(STAMPS)/nibble.route.hash)
-$(STAMPS)/nibble.final: $(STAMPS)/nibble.final.hash $(STAMPS)/nibble.route
+$(STAMPS)/nibble.final.hash: $(STAMPS)/nibble.eco.hash FORCE
+	$(call hash,$(STAMPS)/nibble.eco.hash)
+$(STAMPS)/nibble.final: $(STAMPS)/nibble.final.hash $(STAMPS)/nibble.eco
 	$(call orfs,ldb_nibble) DONT_USE_CELLS="$(LDB_DONT_USE)" do-finish do-gds
 	@mkdir -p build/be-nibble
 	python3 scripts/layout_image.py $(call results,ldb_nibble)/6_final.def build/be-nibble/ldb_nibble_final.png \
@@ -198,9 +199,9 @@ $(STAMPS)/core.eco: $(STAMPS)/core.eco.hash $(STAMPS)/core.route
 eco-core: $(STAMPS)/core.eco
 
 # final report and GDS with the partition's layout merged in, and a picture
-$(STAMPS)/core.final.hash: $(STAMPS)/core.route.hash FORCE
-	$(call hash,$(STAMPS)/core.route.hash flow/ldb_core/final_pre.tcl)
-$(STAMPS)/core.final: $(STAMPS)/core.final.hash $(STAMPS)/core.route
+$(STAMPS)/core.final.hash: $(STAMPS)/core.eco.hash FORCE
+	$(call hash,$(STAMPS)/core.eco.hash flow/ldb_core/final_pre.tcl)
+$(STAMPS)/core.final: $(STAMPS)/core.final.hash $(STAMPS)/core.eco
 	$(call orfs,ldb_core) DONT_USE_CELLS="$(LDB_DONT_USE)" do-finish do-gds
 	@mkdir -p build/be-core
 	python3 scripts/layout_image.py $(call results,ldb_core)/6_final.def build/be-core/ldb_core_final.png \
@@ -369,6 +370,8 @@ signoff: signoff-core
 	$(MAKE) flat-timing || echo flat-timing > $(SIGNOFF_FAILED)/flat-timing
 	$(MAKE) check-cases-flat || echo check-cases-flat > $(SIGNOFF_FAILED)/check-cases-flat
 	$(MAKE) signoff-b0 || true
+	@rm -f $(SIGNOFF_FAILED)/handoff
+	$(MAKE) handoff || echo handoff > $(SIGNOFF_FAILED)/handoff
 	@if [ -n "$$(ls $(SIGNOFF_FAILED))" ]; then echo "signoff failed:" $$(ls $(SIGNOFF_FAILED)); exit 1; fi
 
 flat-timing:
@@ -394,26 +397,6 @@ check-cases-flat:
 .PHONY: flat-timing-db
 flat-timing-db:
 	scripts/flat_timing.sh --db $(call results,ldb_nibble)/6_final.odb $(call results,ldb_core)/6_final.odb
-
-# Hand-off views of both levels: GDS, LEF and Liberty from the flow, the
-# netlist and parasitics that sign-off extracted, and the constraints.
-HANDOFF := build/handoff
-handoff: abstract-core
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/ldb_nibble $(HANDOFF)/ldb_core
-	cp $(call results,ldb_nibble)/6_final.gds $(HANDOFF)/ldb_nibble/ldb_nibble.gds
-	cp $(call results,ldb_core)/6_final.gds $(HANDOFF)/ldb_core/ldb_core.gds
-	cp $(NIBBLE_VIEWS)/ldb_nibble.lef $(foreach view,slow typical fast,$(NIBBLE_VIEWS)/ldb_nibble_$(view).lib) \
-	  $(HANDOFF)/ldb_nibble/
-	cp $(CORE_VIEWS)/ldb_core.lef $(foreach view,slow typical fast,$(CORE_VIEWS)/ldb_core_$(view).lib) $(HANDOFF)/ldb_core/
-	cp $(SIGNOFF_NIBBLE)/layout/final.v $(HANDOFF)/ldb_nibble/ldb_nibble.v
-	cp $(SIGNOFF_CORE)/layout/final.v $(HANDOFF)/ldb_core/ldb_core.v
-	for corner in SS TT FF; do \
-	  cp $(SIGNOFF_NIBBLE)/parasitics/$$corner.spef $(HANDOFF)/ldb_nibble/ldb_nibble_$$corner.spef && \
-	  cp $(SIGNOFF_CORE)/parasitics/$$corner.spef $(HANDOFF)/ldb_core/ldb_core_$$corner.spef || exit 1; \
-	done
-	cp constraints/ldb_nibble_func.sdc constraints/ldb_nibble_shift.sdc $(HANDOFF)/ldb_nibble/
-	cp constraints/ldb_core_func.sdc constraints/ldb_core_shift.sdc $(HANDOFF)/ldb_core/
 
 # B0, a metal-only change applied to the A0 final databases. The patches in
 # eco/ apply to copies of rtl/, tb/ and model/ under build/b0, which also
@@ -499,6 +482,20 @@ $(B0_STAMPS)/core.final: $(B0_STAMPS)/nibble.views $(STAMPS)/core.final
 	touch $@
 b0-core: $(B0_STAMPS)/core.final
 
+# Views of the B0 top, from the A0 top's database with the B0 partition's
+# views, for hand-off.
+B0_CORE_VIEWS := $(B0_BUILD)/views/ldb_core
+b0_core_view = LDB_LEVEL=ldb_core LDB_VIEW=$(1) LDB_ROOT=$(CURDIR) LDB_RESULTS=$(call b0_results,ldb_core) \
+  LDB_VIEWS=$(B0_CORE_VIEWS) LDB_PARTITION_VIEWS=$(B0_NIBBLE_VIEWS) FLOW_HOME=$(FLOW_HOME) \
+  openroad -exit -no_init -threads $(NUM_CORES) flow/common/abstract.tcl > $(B0_CORE_VIEWS)/$(1).log 2>&1
+$(B0_STAMPS)/core.views: $(B0_STAMPS)/core.final
+	@mkdir -p $(B0_CORE_VIEWS)
+	$(call b0_core_view,lef)
+	$(call b0_core_view,slow)
+	$(call b0_core_view,typical)
+	$(call b0_core_view,fast)
+	touch $@
+
 # Sign-off of both B0 levels and the B0 checks, on the pattern of signoff.
 SIGNOFF_NIBBLE_B0 := build/signoff-nibble-b0
 SIGNOFF_CORE_B0 := build/signoff-core-b0
@@ -551,3 +548,22 @@ check-cases-b0:
 	  $(A0_NIBBLE).def $(A0_NIBBLE).def,b0-xor-gds)
 	@$(call expect_fail,python3 scripts/check_b0_xor.py $(A0_NIBBLE).gds $(A0_NIBBLE).gds \
 	  $(A0_NIBBLE).def $(CASES)/b0_xor_bad.def,b0-xor-placement)
+
+# Hand-off views of both levels and both revisions: GDS, LEF and Liberty
+# from the flow, the netlist and parasitics that sign-off extracted, and the
+# constraints by mode. It reads the sign-off folders, so it runs after make
+# signoff.
+HANDOFF := build/handoff
+handoff_level = mkdir -p $(HANDOFF)/$(1)/$(2) && \
+  cp $(3)/6_final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds && \
+  cp $(4)/$(2).lef $(foreach view,slow typical fast,$(4)/$(2)_$(view).lib) $(HANDOFF)/$(1)/$(2)/ && \
+  cp $(5)/layout/final.v $(HANDOFF)/$(1)/$(2)/$(2).v && \
+  for corner in SS TT FF; do cp $(5)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(2)/$(2)_$$corner.spef || exit 1; done && \
+  cp constraints/$(2)_func.sdc constraints/$(2)_shift.sdc $(HANDOFF)/$(1)/$(2)/
+handoff: abstract-core $(B0_STAMPS)/core.views
+	rm -rf $(HANDOFF)
+	$(call handoff_level,a0,ldb_nibble,$(call results,ldb_nibble),$(NIBBLE_VIEWS),$(SIGNOFF_NIBBLE))
+	$(call handoff_level,a0,ldb_core,$(call results,ldb_core),$(CORE_VIEWS),$(SIGNOFF_CORE))
+	$(call handoff_level,b0,ldb_nibble,$(call b0_results,ldb_nibble),$(B0_NIBBLE_VIEWS),$(SIGNOFF_NIBBLE_B0))
+	$(call handoff_level,b0,ldb_core,$(call b0_results,ldb_core),$(B0_CORE_VIEWS),$(SIGNOFF_CORE_B0))
+	cp runs.rst $(HANDOFF)/

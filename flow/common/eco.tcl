@@ -3,7 +3,7 @@
 # Two rounds of repair on extracted wires, each followed by a route of the
 # nets that changed. Every other wire is kept: routing the whole partition
 # again after the first round (R13) brought setup from +10 ps after repair
-# back to -26.8 ps. The second round repairs what the new wires broke.
+# back to -26.8 ps. A second round repairs what the new wires broke.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
@@ -61,8 +61,9 @@ proc timing_summary {label} {
 
 extract_wires 5_4_eco_before
 
-# port budgets against the routed tree's mean arrival
+# port budgets against the routed tree's mean arrival, on routed wires
 set ::clock_tree_built 1
+set ::ldb_routed_wires 1
 read_sdc $::env(LDB_SDC)
 
 # The flow keeps the scan inputs out of hold repair after the tree, and the
@@ -109,11 +110,10 @@ set signatures_before [net_signatures]
 set places_before [instance_places]
 
 # SRAM clocks
-# Routing delays the registers' leaves more than the short clock branch of
-# each SRAM, which the tree stage matched on placement estimates. Delay
-# cells go in front of each SRAM's clock buffer until its pin is 50 ps
-# ahead of the mean register arrival again (within 10 ps where the cells
-# allow it).
+# Routing moves the registers' leaves against the short clock branch of
+# each SRAM, which the tree stage matched on placement estimates. Each
+# SRAM's pin is brought back to 50 ps ahead of the mean register arrival
+# (within 10 ps where the tree and the cells allow it).
 set sram_clock_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
   BUFx2_ASAP7_75t_L}
 set rams [lsearch -all -inline -not [lmap inst [$block getInsts] {
@@ -134,6 +134,32 @@ if {$rams ne ""} {
   foreach ram $rams {
     set name [$ram getName]
     set clock_buffer [$block findInst ${name}_clkbuf]
+    # Too late: the SRAM's clock buffer moves up the free register tree, one
+    # buffer at a time, as long as that brings the pin closer. In R14 the
+    # DRAM map's leaf came out 19 ps later than wanted after routing.
+    for {set level 0} {$level < 3} {incr level} {
+      set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+      if {$arrival - $wanted < 10.0} {
+        break
+      }
+      set input [$clock_buffer findITerm A]
+      set tap [$input getNet]
+      set driver [$tap getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set upper [[[$driver getInst] findITerm A] getNet]
+      $input disconnect
+      $input connect $upper
+      set moved [get_property [get_pins $name/clk] arrival_max_rise]
+      if {abs($moved - $wanted) >= abs($arrival - $wanted)} {
+        $input disconnect
+        $input connect $tap
+        break
+      }
+      note [format "SRAM %s clock buffer moved from %s to %s" $name [$tap getName] [$upper getName]]
+    }
+    # Too early: delay cells in front of the buffer.
     for {set stage 0} {$stage < 3} {incr stage} {
       set arrival [get_property [get_pins $name/clk] arrival_max_rise]
       if {$wanted - $arrival < 10.0} {
@@ -218,19 +244,24 @@ foreach bterm [$block getBTerms] {
 }
 note "$port_buffers port buffers added"
 
-# Slew, capacitance, setup and hold on the extracted wires. The scan inputs
-# get their hold repair apart, with 8 ps of margin, since the functional
-# margin would put a buffer on about 1,700 short scan paths (trial on the
-# global-route database). New and changed nets get a placement estimate,
-# the others keep their extracted wires.
+# Slew, capacitance, setup and hold on the extracted wires
+# Repair here mends what the routed wires miss, with small margins: the
+# flow's own margins (20 ps setup, 15 ps hold) applied on the routed
+# database put 1,085 nets into R13's first round, whose route then left
+# 4,003 violations after the first pass. The figures of this extraction
+# agree with sign-off's (R13: setup -25.1 ps in both); the margins cover the
+# few ps by which flat timing reads hold inside a block worse than the block
+# alone. Buffer removal is left out, since it rewires nets that meet timing.
+# New and changed nets get a placement estimate, the others keep their
+# extracted wires.
+set ::eco_setup_margin [expr {[info exists ::env(LDB_ECO_SETUP_MARGIN)] ? $::env(LDB_ECO_SETUP_MARGIN) : 5}]
+set ::eco_hold_margin [expr {[info exists ::env(LDB_ECO_HOLD_MARGIN)] ? $::env(LDB_ECO_HOLD_MARGIN) : 6}]
 proc repair {wires} {
   estimate_parasitics -placement
   read_wires $wires
-  repair_design_helper
-  set_false_path -hold -to $::scan_inputs
-  repair_timing_helper
-  unset_path_exceptions -hold -to $::scan_inputs
-  repair_timing -hold -hold_margin 8 -verbose
+  repair_design -verbose
+  repair_timing -setup -setup_margin $::eco_setup_margin -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin $::eco_hold_margin -verbose
 }
 
 # Cells that repair left alone keep their places, so that legalizing moves
@@ -339,18 +370,23 @@ note "round 1: [llength $changed] nets changed"
 route_changes round1
 
 # second round, on the new wires
-# No trial has reached it yet: each stopped inside the first round's route
-# for lack of time, so the figures of the second round are still to come.
+# Only when the first round's wires still miss: each round costs a detailed
+# route over the whole block (about 20 minutes a pass on four threads).
 extract_wires 5_4_eco_round1
 timing_summary "round 1 routed"
-global_route -start_incremental
-set signatures_before [net_signatures]
-set places_before [instance_places]
-repair 5_4_eco_round1
-legalize $places_before
-set changed [changed_nets $signatures_before]
-note "round 2: [llength $changed] nets changed"
-route_changes round2
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
+    || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  global_route -start_incremental
+  set signatures_before [net_signatures]
+  set places_before [instance_places]
+  repair 5_4_eco_round1
+  legalize $places_before
+  set changed [changed_nets $signatures_before]
+  note "round 2: [llength $changed] nets changed"
+  route_changes round2
+} else {
+  note "round 2: not needed"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

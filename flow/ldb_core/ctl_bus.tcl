@@ -7,13 +7,19 @@
 # gets one repeater in each channel that it crosses, beside the ctl_ pins of
 # the partition east of that channel, so each segment spans one partition
 # and its channel (about 79 um, over the partition on M6 and M7). The
-# channel west of u_nibble_0 gets one too, since the column's small
-# inverters, driving the first 85 um themselves, left edges of up to 674 ps
-# at the first repeaters (R14). The repeaters are dont_touch, so that
-# repair does not remove them. Their nets stay free, so that hold repair
-# can still add delay on them.
+# column's drivers take the first segment from the channel west of
+# u_nibble_0, which the column abuts. The repeaters are dont_touch, so that
+# repair does not remove them. Their nets stay free, so that repair can size
+# the column's drivers and add hold delay: R14 held the nets too, and its
+# small column inverters left edges of up to 674 ps at the first repeaters.
+# A repeater of every copy in that channel as well (1,239 in all) put 354
+# of them into the column and global routing did not converge there. Being dont_touch, they are not resized
+# either: R14's BUFx4f took 80 to 113 ps a segment at SS with 20 to 32 fF
+# of wire and pin, five of them 518 ps from the column's register to
+# u_nibble_5, against the partitions' budget of 450 ps (-31.6 ps in
+# sign-off). BUFx12f has three times the drive for 2.3 fF of input.
 set block [ord::get_db_block]
-set repeater BUFx4f_ASAP7_75t_L
+set repeater BUFx12f_ASAP7_75t_L
 set channel_offset 3.0
 
 proc output_of {net} {
@@ -79,7 +85,7 @@ foreach partition $partitions {
     }
     set load "[$partition getName]/$pin_name"
     set load_term $iterm
-    for {set hop $index} {$hop >= 0} {incr hop -1} {
+    for {set hop $index} {$hop >= 1} {incr hop -1} {
       set beside [lindex $partitions $hop]
       set box [[$beside findITerm $pin_name] getBBox]
       set x [expr {[ord::dbu_to_microns [[$beside getBBox] xMin]] - $channel_offset}]

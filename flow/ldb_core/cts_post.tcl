@@ -328,8 +328,10 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# Scan inputs get a hold repair of their own with a margin of 5 ps, as in
-# the partition, and stay out of the later stages' repair.
+# Scan inputs get a hold repair of their own with a margin of 15 ps, as in
+# the partition, and stay out of the later stages' repair. With 5 ps, R14's
+# routed top missed hold by 17.4 ps at FF on four scan inputs of spare flops
+# whose neighbours hang on another branch of the tree.
 set scan_inputs [get_pins -hierarchical */SI]
 set_false_path -hold -to $scan_inputs
 estimate_parasitics -placement
@@ -338,6 +340,6 @@ detailed_placement
 
 unset_path_exceptions -hold -to $scan_inputs
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 15 -verbose
 detailed_placement
 set_false_path -hold -to $scan_inputs

@@ -36,7 +36,13 @@ export POST_GLOBAL_PLACE_TCL = $(LDB_ROOT)/flow/ldb_nibble/place_post.tcl
 # The SRAM clock pins come off the tree before CTS and go back on it after,
 # ahead of the flops. Timing repair then runs against the port budgets of the
 # built tree, from the constraints read again.
+# Leaf clusters of at most 20 registers within 20 um: the builder's own
+# choice of 50 um left leaves with up to 26 sinks on long wires, which
+# routing made 30 ps slower than estimated at both ends of R14's worst
+# setup and hold paths.
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 20
 export PRE_CTS_TCL = $(LDB_ROOT)/flow/ldb_nibble/cts_pre.tcl
 export POST_CTS_TCL = $(LDB_ROOT)/flow/ldb_nibble/cts_post.tcl
 export LDB_SDC = $(SDC_FILE)
@@ -53,6 +59,9 @@ export LAYER_PARASITICS_FILE = $(LDB_ROOT)/flow/common/parasitics.tcl
 export LDB_CLOCK_RC_LAYER = M3
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
+# Routed wires left 15 pins over the slew limit in R14, up to 423 ps
+# against 320, at pins that repair had met on estimates.
+export SLEW_MARGIN = 20
 
 # routing and finish
 export PRE_GLOBAL_ROUTE_TCL = $(LDB_ROOT)/flow/ldb_nibble/grt_pre.tcl

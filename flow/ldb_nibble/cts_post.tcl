@@ -115,15 +115,14 @@ foreach name $::ldb_sram_clocks {
   utl::report "SRAM $name clocked from [$best getName], [format %.1f [pin_arrival $name/clk]] ps against a mean of [format %.1f [expr {$wanted + 50.0}]] ps"
 }
 
-# Hold at the scan inputs is repaired apart from the rest. The chains hop
-# between clock branches only where one gate's flops end, but with the
-# functional margin the short flop-to-flop scan paths took about 1,200
-# buffers (2,556 hold buffers in R9 against 1,330 in R8). So the functional
-# repair runs with the scan inputs left out, the scan inputs then get the
-# functional margin of 15 ps on their own (5 ps left sign-off 27.5 ps short
-# at FF in R13), and they stay out of the later stages'
-# repair (scan_en is free in the flow's constraints, so their hold is
-# otherwise timed as a functional path).
+# Hold at the scan inputs is repaired apart from the rest, with 8 ps of
+# margin, and the scan inputs stay out of the later stages' repair (scan_en
+# is free in the flow's constraints, so their hold is otherwise timed as a
+# functional path). With the functional margin of 15 ps, the short
+# flop-to-flop scan paths took 2,210 buffers in R14 and the partition went
+# over its utilization. 5 ps left R13 27.5 ps short at FF, on a tree with
+# 50 um leaf clusters. Whatever the routed wires still miss goes to the ECO
+# stage, which repairs hold on extracted parasitics.
 set scan_inputs [get_pins -hierarchical */SI]
 set_false_path -hold -to $scan_inputs
 
@@ -135,7 +134,7 @@ detailed_placement
 
 unset_path_exceptions -hold -to $scan_inputs
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 8 -verbose
 detailed_placement
 set_false_path -hold -to $scan_inputs
 global_connect
