@@ -17,8 +17,12 @@ yet, as the README states. Each figure below names the run that gave it.
 Views
 -----
 
-``make handoff`` collects the views of both levels. Chip integration needs the
-top's set. The partition's set is only needed for timing across the hierarchy.
+``make handoff`` collects the views of both levels and both steppings under
+``build/handoff/a0`` and ``build/handoff/b0``, one folder a level, with the
+run table beside them. It reads the sign-off folders, so ``make signoff`` runs
+it last. Chip integration needs the top's set. The partition's set is only
+needed for timing across the hierarchy. B0's top views come from the A0 top's
+database with the B0 partition's views, since B0 changes nothing at the top.
 
 .. list-table::
    :header-rows: 1

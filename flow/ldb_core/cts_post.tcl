@@ -328,10 +328,12 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# Scan inputs get a hold repair of their own with a margin of 15 ps, as in
-# the partition, and stay out of the later stages' repair. With 5 ps, R14's
-# routed top missed hold by 17.4 ps at FF on four scan inputs of spare flops
-# whose neighbours hang on another branch of the tree.
+# Scan inputs get a hold repair of their own with a margin of 5 ps, and
+# stay out of the later stages' repair. R14's routed top missed hold by
+# 17.4 ps at FF on four scan inputs of spare flops whose neighbours hang on
+# another branch of the tree, which the ECO stage now repairs on extracted
+# wires. A margin of 15 ps put 870 more buffers into the column, and global
+# routing did not converge there.
 set scan_inputs [get_pins -hierarchical */SI]
 set_false_path -hold -to $scan_inputs
 estimate_parasitics -placement
@@ -340,6 +342,6 @@ detailed_placement
 
 unset_path_exceptions -hold -to $scan_inputs
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 set_false_path -hold -to $scan_inputs

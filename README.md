@@ -178,12 +178,13 @@ Verilator, Icarus Verilog 13 and KLayout's Python module.
 | `synth-core` ... `final-core` | the top's stages, balanced against the partition's views |
 | `abstract-core` | the top's LEF and Liberty views |
 | `bumps` | the bump table of the top's sign-off configuration, from its grid |
-| `signoff` | both levels to GDS, a whole `signoff run` of each, our own checks on the final databases, flat timing and its bad inputs, then B0 (`signoff-b0`) |
+| `signoff` | both levels to GDS through the ECO stage, a whole `signoff run` of each, our own checks on the final databases, flat timing and its bad inputs, then B0 (`signoff-b0`) and the hand-off views |
 | `b0-sources` | copies of the RTL, bench and model under `build/b0` with the patches in `eco/` applied |
 | `b0-nibble`, `b0` | the B0 partition by the ECO script on the A0 final database (GDS and views), and the B0 top |
 | `b0-frozen` | the except list of the partition's B0 `[frozen]` table, from both databases |
 | `signoff-b0` | both B0 sign-off runs and the B0 checks (GDS below M1, instances, spares after B0) |
-| `handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and constraints of both levels |
+| `eco-nibble`, `eco-core` | the timing ECO on a level's routed database: repair on extracted wires, route of the changed nets |
+| `handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and constraints of both levels, A0 and B0 |
 | `checks` | our own floorplan, reset, scan-shift, SLVT, cell-count, spare, B0-register and clock checks (`CHECK_STAGE=6_final` for the final databases) |
 | `check-cases` | each of those checks on a bad input of its own, which it must reject |
 | `check-cases-flat`, `check-cases-b0` | the same for flat timing (on the sign-off runs) and for the B0 checks (on the A0 final partition) |
