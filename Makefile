@@ -566,4 +566,4 @@ handoff: abstract-core $(B0_STAMPS)/core.views
 	$(call handoff_level,a0,ldb_core,$(call results,ldb_core),$(CORE_VIEWS),$(SIGNOFF_CORE))
 	$(call handoff_level,b0,ldb_nibble,$(call b0_results,ldb_nibble),$(B0_NIBBLE_VIEWS),$(SIGNOFF_NIBBLE_B0))
 	$(call handoff_level,b0,ldb_core,$(call b0_results,ldb_core),$(B0_CORE_VIEWS),$(SIGNOFF_CORE_B0))
-	cp runs.rst $(HANDOFF)/
+	cp runs/runs.rst runs/signoff.csv $(HANDOFF)/

@@ -70,6 +70,8 @@ export LDB_SDC = $(SDC_FILE)
 export LDB_PARTITION_VIEW_SLOW = $(LDB_NIBBLE_VIEWS)/ldb_nibble_slow.lib
 export LDB_PARTITION_VIEW_FAST = $(LDB_NIBBLE_VIEWS)/ldb_nibble_fast.lib
 export HOLD_SLACK_MARGIN = 15
+# Repair keeps every buffer, so that the ctl_ repeaters stand.
+export SKIP_BUFFER_REMOVAL = 1
 
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(LDB_ROOT)/flow/common/supply_connect.tcl

@@ -8,16 +8,19 @@
 # the partition east of that channel, so each segment spans one partition
 # and its channel (about 79 um, over the partition on M6 and M7). The
 # column's drivers take the first segment from the channel west of
-# u_nibble_0, which the column abuts. The repeaters are dont_touch, so that
-# repair does not remove them. Their nets stay free, so that repair can size
-# the column's drivers and add hold delay: R14 held the nets too, and its
-# small column inverters left edges of up to 674 ps at the first repeaters.
-# A repeater of every copy in that channel as well (1,239 in all) put 354
-# of them into the column and global routing did not converge there. Being dont_touch, they are not resized
-# either: R14's BUFx4f took 80 to 113 ps a segment at SS with 20 to 32 fF
-# of wire and pin, five of them 518 ps from the column's register to
-# u_nibble_5, against the partitions' budget of 450 ps (-31.6 ps in
-# sign-off). BUFx12f has three times the drive for 2.3 fF of input.
+# u_nibble_0, which the column abuts.
+#
+# Neither the repeaters nor their nets are dont_touch, and the top's repair
+# keeps every buffer (SKIP_BUFFER_REMOVAL), so repair can size the column's
+# drivers and the repeaters and add hold delay. R14 held both: its small
+# column inverters left edges of up to 674 ps at the first repeaters, and
+# its BUFx4f took 80 to 113 ps a segment at SS with 20 to 32 fF of wire and
+# pin, 518 ps in all from the column's register to u_nibble_5 against the
+# partitions' budget of 450 ps. BUFx12f has three times the drive for
+# 2.3 fF of input. Held repeaters on free nets stop repair at global
+# routing (RSZ-3006 on a dont_touch load), and a repeater of every copy in
+# the column's channel as well put 354 of them into the column, where
+# global routing did not converge.
 set block [ord::get_db_block]
 set repeater BUFx12f_ASAP7_75t_L
 set channel_offset 3.0
@@ -104,12 +107,7 @@ foreach partition $partitions {
   }
   incr index
 }
-# Supply pins first: the global connections skip dont_touch cells, which
-# left the repeaters' pins on no net in R14.
 global_connect
-foreach {inst name} $repeaters {
-  set_dont_touch [get_cells [$inst getName]]
-}
 foreach {inst name} $repeaters {
   $inst rename $name
 }

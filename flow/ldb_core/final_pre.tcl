@@ -6,18 +6,21 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Supply pins of late cells
-# The ctl_ repeaters are dont_touch from placement on, and global_connect
-# skips dont_touch cells: their 1,770 supply pins were on no net in R14's
-# sign-off run, though the rails reach them by abutment.
+# global_connect skips dont_touch cells (the spares), so they are freed for
+# it and held again. In R14 the ctl_ repeaters, then dont_touch, had 1,770
+# supply pins on no net in sign-off, though the rails reach them by
+# abutment.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-set held [get_cells -quiet ctl_repeater_*]
-if {[llength $held]} {
-  unset_dont_touch $held
+set held [lsearch -all -inline -not [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[$inst isDoNotTouch] ? $inst : ""}
+}] ""]
+foreach inst $held {
+  $inst setDoNotTouch 0
 }
 global_connect
-if {[llength $held]} {
-  set_dont_touch $held
+foreach inst $held {
+  $inst setDoNotTouch 1
 }
 
 # Nets named like a cell
