@@ -202,7 +202,8 @@ if {$rams ne ""} {
 
 # Port buffers
 # Ports are buffered before global placement, when the scan ports still had
-# no loads or a tie cell, so the stitched scan ports can lack one.
+# no loads or a tie cell, so the stitched scan ports can lack one. A hold
+# buffer (HB) that repair put at a port stands for its buffer.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -217,7 +218,7 @@ foreach bterm [$block getBTerms] {
   }
   set iterms [$net getITerms]
   if {$iterms eq "" || ([llength $iterms] == 1
-      && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]])} {
+      && [regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]])} {
     continue
   }
   set box [$bterm getBBox]
