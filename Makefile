@@ -3,6 +3,7 @@
 LDB_ROOT := $(CURDIR)
 include flow/sources.mk
 include flow/dont_use.mk
+include flow/ldb_core/dont_use.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
@@ -91,7 +92,8 @@ route-nibble: $(STAMPS)/nibble.route
 # ORFS's run target pipes the tool through tee, so success is judged by the
 # database that the script writes last.
 eco = rm -f $(call results,$(1))/5_4_eco.odb && \
-  $(call orfs,$(1)) DONT_USE_CELLS="$(LDB_DONT_USE)" LDB_ECO_ROUTE_PASSES=$(2) \
+  $(call orfs,$(1)) DONT_USE_CELLS="$(if $(filter ldb_core,$(1)),$(LDB_CORE_DONT_USE),$(LDB_DONT_USE))" \
+    LDB_ECO_ROUTE_PASSES=$(2) \
     RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run > /dev/null && \
   test -s $(call results,$(1))/5_4_eco.odb && \
   cp $(call results,$(1))/5_4_eco.odb $(call results,$(1))/5_route.odb
@@ -147,7 +149,8 @@ $(STAMPS)/nibble.lib: $(STAMPS)/nibble.lib.hash $(STAMPS)/nibble.final
 abstract-nibble: $(STAMPS)/nibble.lef $(STAMPS)/nibble.lib
 
 # top
-CORE_CONFIG := flow/ldb_core/config.mk flow/ldb_core/flow.sdc constraints/ldb_core_func.sdc $(COMMON_FLOW)
+CORE_CONFIG := flow/ldb_core/config.mk flow/ldb_core/dont_use.mk flow/ldb_core/flow.sdc constraints/ldb_core_func.sdc \
+  $(COMMON_FLOW)
 
 $(STAMPS)/core.synth.hash: $(STAMPS)/nibble.lef.hash $(STAMPS)/nibble.lib.hash FORCE
 	$(call hash,$(LDB_ALL_RTL) $(CORE_CONFIG) flow/common/scan_swap.tcl \
@@ -161,7 +164,7 @@ synth-core: $(STAMPS)/core.synth
 $(STAMPS)/core.floorplan.hash: $(STAMPS)/core.synth.hash FORCE
 	$(call hash,$(STAMPS)/core.synth.hash flow/ldb_core/floorplan.tcl flow/ldb_core/pdn.tcl)
 $(STAMPS)/core.floorplan: $(STAMPS)/core.floorplan.hash $(STAMPS)/core.synth
-	$(call orfs,ldb_core) DONT_USE_CELLS="$(LDB_DONT_USE)" do-floorplan
+	$(call orfs,ldb_core) DONT_USE_CELLS="$(LDB_CORE_DONT_USE)" do-floorplan
 	touch $@
 floorplan-core: $(STAMPS)/core.floorplan
 
@@ -169,7 +172,7 @@ $(STAMPS)/core.place.hash: $(STAMPS)/core.floorplan.hash FORCE
 	$(call hash,$(STAMPS)/core.floorplan.hash flow/common/scan_stitch.tcl flow/common/spares.tcl \
 	  flow/ldb_core/place_post.tcl flow/ldb_core/scan_tail.tcl flow/ldb_core/ctl_bus.tcl flow/common/supply_connect.tcl)
 $(STAMPS)/core.place: $(STAMPS)/core.place.hash $(STAMPS)/core.floorplan
-	$(call orfs,ldb_core) DONT_USE_CELLS="$(LDB_DONT_USE)" do-place
+	$(call orfs,ldb_core) DONT_USE_CELLS="$(LDB_CORE_DONT_USE)" do-place
 	touch $@
 place-core: $(STAMPS)/core.place
 
@@ -180,14 +183,14 @@ place-core: $(STAMPS)/core.place
 $(STAMPS)/core.cts.hash: $(STAMPS)/core.place.hash FORCE
 	$(call hash,$(STAMPS)/core.place.hash flow/ldb_core/cts_pre.tcl flow/ldb_core/cts_post.tcl flow/common/parasitics.tcl)
 $(STAMPS)/core.cts: $(STAMPS)/core.cts.hash $(STAMPS)/core.place
-	$(call orfs,ldb_core) DONT_USE_CELLS="$(LDB_DONT_USE)" do-cts
+	$(call orfs,ldb_core) DONT_USE_CELLS="$(LDB_CORE_DONT_USE)" do-cts
 	touch $@
 cts-core: $(STAMPS)/core.cts
 
 $(STAMPS)/core.route.hash: $(STAMPS)/core.cts.hash FORCE
 	$(call hash,$(STAMPS)/core.cts.hash flow/common/supply_connect.tcl)
 $(STAMPS)/core.route: $(STAMPS)/core.route.hash $(STAMPS)/core.cts
-	$(call orfs,ldb_core) DONT_USE_CELLS="$(LDB_DONT_USE)" do-route
+	$(call orfs,ldb_core) DONT_USE_CELLS="$(LDB_CORE_DONT_USE)" do-route
 	touch $@
 route-core: $(STAMPS)/core.route
 
@@ -202,7 +205,7 @@ eco-core: $(STAMPS)/core.eco
 $(STAMPS)/core.final.hash: $(STAMPS)/core.eco.hash FORCE
 	$(call hash,$(STAMPS)/core.eco.hash flow/ldb_core/final_pre.tcl)
 $(STAMPS)/core.final: $(STAMPS)/core.final.hash $(STAMPS)/core.eco
-	$(call orfs,ldb_core) DONT_USE_CELLS="$(LDB_DONT_USE)" do-finish do-gds
+	$(call orfs,ldb_core) DONT_USE_CELLS="$(LDB_CORE_DONT_USE)" do-finish do-gds
 	@mkdir -p build/be-core
 	python3 scripts/layout_image.py $(call results,ldb_core)/6_final.def build/be-core/ldb_core_final.png \
 	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
