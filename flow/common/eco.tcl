@@ -109,6 +109,28 @@ global_route -start_incremental
 set signatures_before [net_signatures]
 set places_before [instance_places]
 
+# Nets at the route stage's own markers
+# The router left its last markers on nets that its repair passes could not
+# mend (R15: six at one read-data pin of the DRAM map). Their wires go too,
+# so that they are routed afresh with the changed nets.
+set marker_nets {}
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[file exists $report]} {
+  set file [open $report]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    lappend marker_nets [string map {\\ ""} $name]
+  }
+  close $file
+}
+set marker_nets [lsort -unique $marker_nets]
+foreach name $marker_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+note "[llength $marker_nets] nets at the route stage's markers: [join $marker_nets {, }]"
+
 # SRAM clocks
 # Routing moves the registers' leaves against the short clock branch of
 # each SRAM, which the tree stage matched on placement estimates. Each

@@ -14,12 +14,16 @@ set_multicycle_path 1 -hold -from [get_ports scan_en]
 # partly in the leaf wires of the tree at both ends. Until the wires are
 # routed, the map-word registers carry 40 ps more setup uncertainty, so that
 # timing repair leaves that margin on these paths. The ECO stage times the
-# extracted wires without it, and sign-off never reads this file.
-if {![info exists ::ldb_routed_wires]} {
-  set mpr_word_clocks [get_pins -quiet -of_objects [get_cells -quiet u_training/u_mpr_readback.map_word*] \
-    -filter "name == CLK"]
-  if {[llength $mpr_word_clocks] == 0} {
-    error "flow.sdc: no MPR map-word register found"
-  }
+# extracted wires without it, and takes it off explicitly, since the stage's
+# database comes with the constraints written at global routing (R15's first
+# ECO chased it for 75 nets). Sign-off never reads this file.
+set mpr_word_clocks [get_pins -quiet -of_objects [get_cells -quiet u_training/u_mpr_readback.map_word*] \
+  -filter "name == CLK"]
+if {[llength $mpr_word_clocks] == 0} {
+  error "flow.sdc: no MPR map-word register found"
+}
+if {[info exists ::ldb_routed_wires]} {
+  unset_clock_uncertainty -setup $mpr_word_clocks
+} else {
   set_clock_uncertainty -setup 65 $mpr_word_clocks
 }
