@@ -248,19 +248,20 @@ foreach bterm [$block getBTerms] {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${name}_port_buffer]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
-  set port_net [odb::dbNet_create $block ${name}_port]
+  # The port keeps its net, whose name the netlist gives the port: moved to
+  # a new net, the port left its old net under the port's own name, so the
+  # written netlist drove each scan_out from two cells in a loop (R15).
+  set inner [odb::dbNet_create $block ${name}_inner]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $port_net
-    }
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm Y] connect $inner
   } else {
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
   }
   incr port_buffers
   utl::report "port buffer for [$bterm getName]"

@@ -18,10 +18,33 @@ proc net_loads {net} {
   return $loads
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Placement buffers can stand between the lockup latch and u_nibble_0 (one
+# did in R15, with the partition's R15 views). They go once the partition
+# takes scan_in[0] again.
 set latch [$block findInst scan_lockup_0]
 set partition_in [[$block findInst u_nibble_0] findITerm {scan_in[0]}]
 set partition_out [[$block findInst u_nibble_5] findITerm {scan_out[0]}]
-if {$latch eq "NULL" || [$partition_in getNet] ne [[$latch findITerm Q] getNet]} {
+set between {}
+set net [$partition_in getNet]
+while {$latch ne "NULL" && $net ne [[$latch findITerm Q] getNet]} {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+      || [llength [net_loads $net]] != 1} {
+    break
+  }
+  lappend between [$driver getInst]
+  set net [[[$driver getInst] findITerm A] getNet]
+}
+if {$latch eq "NULL" || $net ne [[$latch findITerm Q] getNet]} {
   utl::error FLW 20 "chain 0 does not end in front of u_nibble_0/scan_in\[0\]"
 }
 set chain_end [[$latch findITerm Q] getNet]
@@ -60,6 +83,13 @@ if {$first eq ""} {
 # scan_in[0] straight into u_nibble_0
 $partition_in disconnect
 $partition_in connect $entry
+foreach buffer $between {
+  set output [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+    odb::dbNet_destroy $output
+  }
+}
 
 # u_nibble_5's chain 0 into the first top flop, and the lockup latch onto
 # whatever u_nibble_5 drove (the scan_out[0] port or its buffer)
