@@ -204,7 +204,9 @@ marked as planned for R14.
      - the top's sign-off ``slack``: -31.6 ps at one endpoint, the
        ``ctl_rd_rank`` copy into ``u_nibble_5``, against views that now take
        setup at a 100 ps edge; the first segment's edge from the column's
-       inverters is over the slew limit; open (R14)
+       inverters is over the slew limit; open (R14). With BUFx12f
+       repeaters that repair may size, global routing against R14's views
+       read +0.3 ps (R15, side folder); the top's R15 build did not finish
    * - 3.2
      - The top's clock tree was built by the stock clustering. It spread the
        top's registers over 210 ps (insertion 574 to 784 ps) and clocked the
@@ -246,7 +248,8 @@ marked as planned for R14.
        density beside both read fields, and an M5 strap pitch of 5.04 µm,
        which puts a strap pair at the east ends of the rows beside the maps.
      - sign-off ``routing``, ``lvs`` and ``drc`` of the partition: no
-       violation, no short, no deck marker (R14)
+       violation, no short, no deck marker (R14); R15 keeps one short at a
+       read-data pin of the DRAM map (``macro_data[229]``), open
    * - 3.5
      - Static drop reached 0.63% on VSS (0.52% on VDD) against the
        partition's 0.5% share, at a clock delay buffer at the east end of the
@@ -255,7 +258,8 @@ marked as planned for R14.
      - medium
      - The strap pitch of row 3.4, which puts a strap pair at the east end
        of those rows.
-     - sign-off ``ir`` of the partition: 0.31% VDD, 0.40% VSS (R14)
+     - sign-off ``ir`` of the partition: 0.31% VDD, 0.40% VSS (R14); R15
+       reads 0.544% on VDD at a leaf clock buffer of its new tree, open
    * - 3.6
      - After routing, setup missed by 25.1 ps at 6 MPR read-word endpoints,
        behind a select of 150 loads driven from one flop through a chain of
@@ -271,7 +275,9 @@ marked as planned for R14.
      - sign-off ``slack`` and ``electrical`` of the partition: hold -14.4 ps
        at FF at 6 scan inputs and slew at 15 pins, but setup still -24.0 ps
        on the same MPR path, which global routing had left at +22.1 ps; open
-       (R14)
+       (R14). After the ECO stage (3.7) setup and slew are met in sign-off,
+       and hold misses by 4.2 ps at FF on the ``ctl_mpr_rd`` input path,
+       open (R15)
    * - 3.7
      - The timing ECO stage is not in the chain to GDS. After its repairs on
        R13's extracted wires and a full reroute, hold came to +4.2 ps and
@@ -283,7 +289,10 @@ marked as planned for R14.
        stage at both levels.
      - ``make eco-nibble``: extraction moved to a session of its own, since
        OpenRCX rewrote the kept wires; neither round finished in time, so the
-       stage is still outside the chain; open (R14)
+       stage is still outside the chain; open (R14). In the chain at both
+       levels since R15, with margins of 5 and 6 ps: on the partition two
+       rounds took setup from -13.2 ps to met and slew from 21 pins to none
+       in sign-off (R15)
    * - 3.8
      - The SRAM clocks came out 78.0 and 84.7 ps ahead of the registers after
        routing, against 50 ± 15 ps. The clock-tree hook aimed 50 ps ahead of
@@ -293,7 +302,8 @@ marked as planned for R14.
      - medium
      - The hook computes the registers' mean arrival itself.
      - our clock report on the partition: 44.0 ps (host map) and 25.3 ps
-       (DRAM map) ahead at SS, the latter open (R14)
+       (DRAM map) ahead at SS, the latter open (R14); 44.9 and 49.9 ps
+       (R15)
    * - 3.9
      - The top's own scan chain runs into ``u_nibble_0/scan_in[0]``, which
        sign-off's [[inserted]] cannot declare since it takes only ports, so

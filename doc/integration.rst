@@ -386,7 +386,7 @@ so the limit is shared out between them.
      - 2.5%
      - 1.96%
      - 2.36%
-     - R14, on the final database with the ctl_ repeaters' supply pins
+     - R14, on the final database with the ``ctl_`` repeaters' supply pins
        connected
 
 The supply straps of both levels are listed below. The top's M6 straps land on

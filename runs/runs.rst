@@ -236,7 +236,7 @@ placement is with ideal clocks. Area is standard-cell area without the SRAMs.
      - 3,139
    * - R14
      - ``ldb_core``
-     - global route, R13 placement with ctl_ repeaters, stock tree, side folder
+     - global route, R13 placement with ``ctl_`` repeaters, stock tree, side folder
      - -125.2
      - -181.0
      - +15.0
@@ -279,6 +279,87 @@ placement is with ideal clocks. Area is standard-cell area without the SRAMs.
      -
      - 18 router markers; none in sign-off's routing check
      - 3,139
+   * - R15
+     - ``ldb_nibble``
+     - global route, R14 placement, new tree clusters and hold buffers, side folder
+     - +20.2 (20 ps margin)
+     - 0
+     - +15.1
+     - 0
+     - not run
+     -
+   * - R15
+     - ``ldb_nibble``
+     - ECO stage on R14's routed partition, side folder
+     - +18.6 (stage extraction)
+     - 0
+     - +6.1
+     -
+     - 0 after routing
+     -
+   * - R15
+     - ``ldb_nibble``
+     - global route by ``make abstract-nibble``
+     - +14.0 (20 ps margin)
+     - 0
+     - +10.8
+     - 0
+     - not run
+     -
+   * - R15
+     - ``ldb_nibble``
+     - detailed route (7 passes)
+     - -13.2 (stage extraction)
+     - -40.8
+     - -9.1
+     -
+     - 6 markers on one net
+     -
+   * - R15
+     - ``ldb_nibble``
+     - ECO stage (two rounds), GDS, sign-off
+     - met (sign-off, SS)
+     - 0
+     - -4.2 (sign-off, FF)
+     -
+     - 1 short and 5 markers on one net in sign-off; deck passes
+     - 3,037
+   * - R15
+     - ``ldb_core``
+     - global route, R14 views, BUFx12f repeaters also in the column's channel, scan hold margin 15 ps, side folder
+     -
+     -
+     -
+     - 172
+     - not run
+     -
+   * - R15
+     - ``ldb_core``
+     - global route, R14 views, repeaters held on free nets, side folder
+     - stopped (RSZ-3006)
+     -
+     -
+     - 0
+     - not run
+     -
+   * - R15
+     - ``ldb_core``
+     - global route, R14 views, repeaters and nets free, side folder
+     - +0.3
+     - 0
+     - +15.1
+     - 0
+     - not run
+     -
+   * - R15
+     - ``ldb_core``
+     - placement against R15's views
+     - stopped (FLW-0020)
+     -
+     -
+     -
+     -
+     -
 
 Each run has a short record beside this table, under its run number. R5
 records the bench and mutant runs that changed the design or the tests, and

@@ -9,22 +9,23 @@ pattern compare and sweep control, two 64x256 eye-map SRAMs and four
 eye-analysis lanes. The design is described in doc/ (specification, interface
 and design review).
 
-![ldb_nibble floorplan: cells by unit beside the two eye maps, with the gap between the maps](runs/ldb_nibble_floorplan.png)
+![ldb_nibble floorplan (R15): cells by unit beside the two eye maps, with the gap between the maps](runs/ldb_nibble_floorplan.png)
 
-**Status: not signed off.** Neither level signs off yet (R14). The
-partition's whole sign-off run passes routing, LVS, DRC and IR for the first
-time (IR 0.31% and 0.40% against 0.5%), and stays open on setup (-24.0 ps at
-6 MPR endpoints), hold (-14.4 ps at FF at 6 scan inputs), slew at 15 scan
-inputs and the clock slew of 4 read-data registers. The top, rebuilt with
-ctl_ repeaters in every channel, a designed clock tree and its scan chain
-behind `u_nibble_5`, passes equivalence, the RTL check, clocks, LVS and
-routing, and stays open on setup (-31.6 ps at one endpoint), hold (-17.4 ps
-at FF), slew at the first repeaters, and its repeaters' supply pins, which
-kept sign-off's IR from counting them. The timing ECO on the routed
-database is not yet in the chain to GDS. B0 was built from R14's A0 at both levels
-and passes equivalence to the patched RTL and its `[frozen]` tables. R14 was run stage by stage with the make targets, not as one
-unattended `make signoff`. Figures come from the runs named in each row; the
-run record (runs/r14-closure.rst) names the commits.
+**Status: not signed off.** Neither level signs off yet. R15 put the
+timing ECO stage into the chain to GDS and rebuilt the partition with it.
+The partition's whole sign-off run (R15) says SIGNOFF OPEN with 23 checks
+passed: setup is met at every corner (+6.0 ps at SS), slew and the scan-out
+port buffers are in place, and equivalence, the RTL check, DRC, gate
+simulation, power, coverage and mutants pass. It stays open on hold
+(-4.2 ps at FF at 4 endpoints from the `ctl_mpr_rd` input), the clock slew
+of 13 clock pins (87.1 ps at TT against 60 ps), one short at a read-data pin
+of the DRAM map (routing and LVS) and VDD drop (0.544% against 0.5%). The
+top was not rebuilt to the end in R15: its figures below are R14's, and so
+are B0's. R15 ran stage by stage with the make targets, not as one
+unattended `make signoff`, and the partition's final database was made by
+the final stage's commands by hand after a netlist fix (runs/r15-closure.rst).
+Partition figures come from commit 97b544c's scripts on that database; the
+run record names the commits of each step.
 
 **RTL freeze.** The RTL was frozen at commit bdb2358. R14 changed it twice,
 each for a reason named in the commit: the partition's `sts_train_busy` and
@@ -38,24 +39,24 @@ a failing test, named in its commit message.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 833 ps | partition setup -24.0 ps (6 MPR endpoints); top -31.6 ps (1 endpoint, the `ctl_rd_rank` copy into `u_nibble_5`) | R14 |
-| hold at TT and FF | met | partition -14.4 ps at FF (6 scan inputs), -0.1 ps at TT; top -17.4 ps at FF and -1.2 ps at TT (spare-flop scan inputs) | R14 |
+| core clock at SS, 0.63 V, 100 C | 833 ps | partition setup met, +6.0 ps at SS (R15); top -31.6 ps (1 endpoint, the `ctl_rd_rank` copy into `u_nibble_5`, R14) | R15, R14 |
+| hold at TT and FF | met | partition -4.2 ps at FF (4 endpoints from the `ctl_mpr_rd` input), +5.5 ps at TT (R15); top -17.4 ps at FF and -1.2 ps at TT (spare-flop scan inputs, R14) | R15, R14 |
 | setup / hold uncertainty | 25 ps / 10 ps | in the constraints of both modes | |
 | throughput, writes and reads | at least 48 bits per cycle | 48 and 48 (workload run) | R14 |
 | strobe capture to output | at most 8 cycles plus rank delay | asserted on every beat of every run | R14 |
 | partition outline | at most 8,900 um2 | 69.066 x 128.79 um, 8,895 um2 | R14 |
 | top outline | at most 67,800 um2 | 500.904 x 135.27 um, 67,757 um2 | R14 |
-| partition utilization | 56% including spares | 59.2% at the final stage (3,174.9 um2 of cells beside the SRAMs), over our own 57% bound after 3,633 hold buffers at the tree (open) | R14 |
-| SLVT share | at most 25% of cells | partition 1.46%; top 2.65% | R14 |
-| cells | 20,000 per partition, 12,000 top, 132,000 in all (estimates; the specification records the corrected sizes) | partition 22,601 logic cells (17,031 in sign-off's count, buffers and ties aside); top 6,937 of its own; 144,043 in all, 1.09 times the estimate, mostly the partitions' hold buffers | R14 |
-| spare cells | at most 3% of the whole core's cell area, a group within 20 um of every logic cell | partition 1.10% of its own area, farthest cell 12.9 um; whole core 1.55% (the top's own share 9.65% of its area), no logic cell beyond 20 um at either level, farthest 16.1 um at the top | R14 |
-| static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.31% VDD, 0.40% VSS; top 1.96% VDD, 2.36% VSS (2.76% for the chip's VSS), measured on a copy of the final database whose repeaters' supply pins the final hook's new step connected; the sign-off run itself could not count those cells | R14 |
-| power (workload, TT) | | partition 16.2 mW (11.7 mW of it the SRAMs' Liberty estimate); top 101.9 mW in all, 97.0 mW of it the six partitions at their own run's figure | R14 |
-| SRAM clock ahead of its flops | 50 +- 15 ps | 25.3 ps (DRAM map, open) and 44.0 ps (host map) at SS after routing | R14 |
+| partition utilization | 56% including spares | 56.7% at the final stage (3,036.8 um2 of cells beside the SRAMs), within our own 57% bound | R15 |
+| SLVT share | at most 25% of cells | partition 3.28% (R15); top 2.65% (R14) | R15, R14 |
+| cells | 20,000 per partition, 12,000 top, 132,000 in all (estimates; the specification records the corrected sizes) | partition 20,412 placed cells in sign-off's count (R15); R14: 22,601 logic cells (17,031 in sign-off's count, buffers and ties aside); top 6,937 of its own; 144,043 in all, 1.09 times the estimate, mostly the partitions' hold buffers | R14 |
+| spare cells | at most 3% of the whole core's cell area, a group within 20 um of every logic cell | partition 1.16% of its own area, farthest cell 13.0 um (R15); whole core 1.55% (the top's own share 9.65% of its area), no logic cell beyond 20 um at either level, farthest 16.1 um at the top | R15, R14 |
+| static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.544% on VDD at a leaf clock buffer (open), VSS within its share (R15); top 1.96% VDD, 2.36% VSS, measured on a copy of R14's final database whose repeaters' supply pins were connected | R15, R14 |
+| power (workload, TT) | | partition 16.1 mW (11.7 mW of it the SRAMs' Liberty estimate, R15); top 101.9 mW in all with R14's partitions (R14) | R15, R14 |
+| SRAM clock ahead of its flops | 50 +- 15 ps | 49.9 ps (DRAM map) and 44.9 ps (host map) at SS after routing | R15 |
 | partition clocks at the top | registers within 25 ps of the top's mean | partitions' registers -0.4 to +21.6 ps from the top's mean at SS, -6.4 to -35.6 ps at FF (`u_nibble_0` at FF over the 25 ps); top skew 130.8 ps at SS (R13: 13 to 97 ps ahead, 210 ps) | R14 |
-| DRC after routing | 0 | partition 0 (router and sign-off's deck); top 0 (router, and sign-off's deck on 143 of 714 windows) | R14 |
-| mutants | 26 of 30 and 14 of 20 | partition 29 and 18 (one more proved equivalent); top 28 and 17 (R13) | R14, R13 |
-| coverage | 90% of lines and branches | partition 99.7% and 99.6% with its own bench (99.0% and 98.8% from the top's); top 99.2% and 99.1% | R14 |
+| DRC after routing | 0 | partition: one short and 5 more router markers on one read-data net of the DRAM map in sign-off's routing check, sign-off's deck passes (R15); top 0 (R14) | R15, R14 |
+| mutants | 26 of 30 and 14 of 20 | partition 29 and 19 (96.7% and 95.0%, R15); top 28 and 17 (R13) | R15, R13 |
+| coverage | 90% of lines and branches | partition 99.7% and 99.6% with its own bench (R15); top 99.2% and 99.1% (R14) | R15, R14 |
 
 ## Closed and open
 
@@ -64,7 +65,8 @@ both levels; the reference model and the testbench (sign-off's twelve runs
 plus three directed runs and a Gray-count check), which pass at both levels;
 the constraints of both modes; synthesis, scan swap and stitching, the
 floorplans, placement, clock trees, global and detailed routing and GDS of
-both levels; the partition's routing, LVS, DRC and IR in sign-off (R14); the
+both levels; the partition's setup, slew, structure, equivalence and DRC
+in sign-off, and its SRAM clocks and utilization in our checks (R15); the
 crossing, equivalence, gate-simulation, mutant and coverage checks in the
 whole sign-off runs; the own checks, each of which rejects its bad input
 (`make check-cases`, and `make check-cases-flat` for flat timing); the B0
@@ -101,25 +103,32 @@ review, rows 3.1 to 3.12, and runs/r14-closure.rst):
   edge. The views now take setup at a 100 ps edge with the derates measured
   back in, and carry 100 ps as the pins' limit.
 
+R15's fixes (runs/r15-closure.rst, design review rows 3.1 to 3.8):
+- The timing ECO stage is in the chain at both levels: small margins,
+  routes of the changed nets only, a second round when the first misses. On
+  the partition it took setup from -13.2 ps to met and slew from 21 pins to
+  none in sign-off (on R14's partition, in a side folder: -24.0 to +18.6 ps).
+- Partition tree and repair: leaf clusters of 20 within 20 um, a 20% slew
+  margin, 40 ps more flow-only setup uncertainty on the MPR read-word paths
+  until routed, scan hold margin 8 ps, and the hold buffers HB1xp67 to
+  HB4xp67 freed for the partition. Utilization came to 56.7% (R14: 59.2%),
+  and the SRAM clocks to 49.9 and 44.9 ps ahead.
+
 Open, each with its figure in `signoff/pending` where sign-off judges it:
-- Partition setup -24.0 ps at SS at 6 MPR read-word endpoints. The path is
-  the same as R13's: one register's select to about 150 loads through a
-  chain of placement buffers, which global routing left at +22.1 ps. The
-  ECO's repair on extracted wires closed it in R13's trial (+20.0 ps
-  estimated), but the ECO is not in the chain.
-- Partition hold -14.4 ps at FF at 6 scan inputs, slew up to 422.8 ps at 15
-  scan inputs, `scan_out[0..2]` without port buffers, and clock slew 79.0 ps
-  at 4 host-map read-data registers (the half-density area spread them).
-- The DRAM map's clock 25.3 ps ahead of the registers, against 50 +- 15.
-- Partition utilization 59.2% against our own bound of 57%, after 1,423
-  functional and 2,210 scan-input hold buffers at the tree with 15 ps of
-  margin each.
-- The ECO stage: extraction now runs in a session of its own (OpenRCX
-  rewrote the wires that the ECO keeps, which caused R13's 300,000
-  violations), and the changed nets are routed incrementally, but a
-  detailed-route pass takes about 25 minutes at 4 threads, and neither round
-  finished (R14). It is not in the chain to GDS, so `make signoff` does not
-  run it.
+- Partition hold -4.2 ps at FF at 4 endpoints, all from the `ctl_mpr_rd`
+  input to the `mpr_addr` registers, which the ECO stage could not mend
+  (R15).
+- Partition clock slew 87.1 ps at TT at 13 clock pins against 60 ps, and
+  VDD drop 0.544% at one leaf clock buffer against 0.5%, both new with R15's
+  tree of smaller leaf clusters (R15).
+- One read-data net of the DRAM map (`macro_data[229]`) keeps a short and 5
+  more markers at the map's pins through routing and both ECO rounds
+  (sign-off's routing and LVS, R15).
+- The ECO stage's routes take a detailed-route pass over the whole block for
+  each round (51 minutes for two rounds on the partition at 12 threads). A
+  route in a scratch session that holds every other net took 11 minutes for
+  85 nets in a trial, with 6 markers left against held neighbours; it is not
+  in the chain.
 - The top: setup -31.6 ps at SS at one endpoint (the `ctl_rd_rank` copy
   into `u_nibble_5`, against views that take setup at a 100 ps edge; flat
   timing reads that leg at -2.8 ps); hold -17.4 ps at FF at 4 scan inputs of
@@ -127,11 +136,12 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   ctl_ repeaters, which the column's small inverters drive over about 85 um;
   `u_nibble_0`'s registers 35.6 ps early at FF against 25 ps; and the
   repeaters' 1,770 supply pins on no net, so sign-off's IR could not count
-  them (R14). The fixes for the next run are committed and not yet run: a
-  repeater in the channel beside the column, repeater nets left free for
-  repair, and supply pins connected before the repeaters are marked
-  dont_touch and again in the final hook (that step was tried on this final
-  database: no pin left loose, IR 1.96% and 2.36%).
+  them (R14). R15's fixes: BUFx12f repeaters that repair may size, with
+  their nets free and every buffer kept (+0.3 ps at global route against
+  R14's views in a side folder), supply pins connected in the final hook,
+  and a scan-tail hook that walks past placement buffers. The top's R15
+  build was started from placement and had not finished when these figures
+  were written.
 - Flat timing, on both levels' sign-off netlists and parasitics, with every
   loaded net annotated (2,429 drivers without a load named apart): setup
   -24.0 ps at SS (the partition's own MPR path), hold -17.4 ps at FF (the
@@ -148,12 +158,12 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   equivalence to the patched RTL, its `[frozen]` table, LVS and DRC in its
   own sign-off run (SIGNOFF FAIL with 25 checks passed; the fails are the A0
   top's misses, whose B0 rows were written while the run was going), and our checks found no layer below M1 changed and no
-  instance moved; its misses are the A0 top's. `make handoff` of both
-  revisions was not made (R14).
-- The release run: R14 was made stage by stage with the make targets that
-  `make signoff` runs (`route-nibble`, `abstract-nibble`, `final-core`, the
-  sign-off runs, `checks`, `flat-timing`, `b0-nibble`), not as one unattended
-  `make signoff` from a clean checkout; that run is still to be made.
+  instance moved; its misses are the A0 top's (R14). B0 was not built
+  again on R15's partition.
+- The release run: R14 and R15 were made stage by stage with the make
+  targets that `make signoff` runs, not as one unattended `make signoff`
+  from a clean checkout; that run is still to be made. `make handoff` now
+  covers both revisions and ends `make signoff`, but has not been run.
 - Mutants that no test can kill, since none changes a port for any legal
   stimulus: at the top a stored-code mux input bit that reaches only unread
   output bits, a run-merge term whose parent sees the same run through its
