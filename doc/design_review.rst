@@ -206,7 +206,9 @@ marked as planned for R14.
        setup at a 100 ps edge; the first segment's edge from the column's
        inverters is over the slew limit; open (R14). With BUFx12f
        repeaters that repair may size, global routing against R14's views
-       read +0.3 ps (R15, side folder); the top's R15 build did not finish
+       read +0.3 ps (R15, side folder); against R15's partition views
+       -57.3 ps, since the partition's HB4xp67 hold buffers at its ``ctl_``
+       pins grew their setup arcs by up to 40 ps; open (R15)
    * - 3.2
      - The top's clock tree was built by the stock clustering. It spread the
        top's registers over 210 ps (insertion 574 to 784 ps) and clocked the

@@ -274,4 +274,16 @@ chain and ``u_nibble_0/scan_in[0]`` (FLW-0020), which the trials against
 R14's views had not met. The hook now walks past such buffers and removes
 them once the partition takes ``scan_in[0]`` again; in a side session the
 same placement passed with it. The top was started again from placement on
-commit 97b544c at 8 threads.
+commit 97b544c at 8 threads. The designed tree put the partitions' registers
+within -9.9 to +1.0 ps of the top's mean at SS and -10.0 to +1.9 ps at FF
+(placement estimates; R14: -12.8 to +21.1 ps). Global routing had no
+overflow; repair buffered 139 nets with 127 buffers and ended setup at
+-57.3 ps (13 endpoints, TNS -316.2 ps, ``u_nibble_5/ctl_host_rank[0]``
+worst), against +0.3 ps in the trial on R14's views. The partition's views
+explain it: R15's partition repairs the hold of its ``ctl_`` inputs
+(minimum input delay 0 ps) with HB4xp67 right at the pins, which took the
+falling setup arc of ``ctl_host_rank[0]`` from -42.2 ps (R14, BUFx2) to
+-2.0 ps, 40 ps more that the top must find. The next step is to time the
+hold of those inputs against the top's real minimum arrival, or at least to
+keep HB cells off the pins. The top's later stages did not finish in this
+session.

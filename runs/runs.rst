@@ -360,6 +360,15 @@ placement is with ideal clocks. Area is standard-cell area without the SRAMs.
      -
      -
      -
+   * - R15
+     - ``ldb_core``
+     - global route against R15's views, by ``make final-core``
+     - -57.3
+     - -316.2
+     - +15.0
+     - 0
+     - not run
+     -
 
 Each run has a short record beside this table, under its run number. R5
 records the bench and mutant runs that changed the design or the tests, and
