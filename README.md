@@ -24,8 +24,9 @@ top was not rebuilt to the end in R15: its figures below are R14's, and so
 are B0's. R15 ran stage by stage with the make targets, not as one
 unattended `make signoff`, and the partition's final database was made by
 the final stage's commands by hand after a netlist fix (runs/r15-closure.rst).
-Partition figures come from commit 97b544c's scripts on that database; the
-run record names the commits of each step.
+The partition's database was built by commits a379c87 to 3fb248f, with
+the port-net fix of 97b544c applied to it by hand; the run record names the
+commits of each step.
 
 **RTL freeze.** The RTL was frozen at commit bdb2358. R14 changed it twice,
 each for a reason named in the commit: the partition's `sts_train_busy` and
