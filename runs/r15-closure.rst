@@ -285,5 +285,6 @@ explain it: R15's partition repairs the hold of its ``ctl_`` inputs
 falling setup arc of ``ctl_host_rank[0]`` from -42.2 ps (R14, BUFx2) to
 -2.0 ps, 40 ps more that the top must find. The next step is to time the
 hold of those inputs against the top's real minimum arrival, or at least to
-keep HB cells off the pins. The top's later stages did not finish in this
-session.
+keep HB cells off the pins. Detailed routing ended with no violation after
+five passes (about 30 minutes at 8 threads); the top's ECO stage, final
+stage and sign-off did not finish in this session.

@@ -369,6 +369,15 @@ placement is with ideal clocks. Area is standard-cell area without the SRAMs.
      - 0
      - not run
      -
+   * - R15
+     - ``ldb_core``
+     - detailed route by ``make final-core``
+     -
+     -
+     -
+     -
+     - 0 after 5 passes
+     -
 
 Each run has a short record beside this table, under its run number. R5
 records the bench and mutant runs that changed the design or the tests, and

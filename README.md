@@ -144,7 +144,8 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   build reached global routing against R15's partition views at -57.3 ps
   (13 endpoints into `u_nibble_5`), since the partition now puts HB4xp67
   hold buffers right at its `ctl_` pins and its setup arcs grew by up to
-  40 ps; its later stages had not finished when these figures were written.
+  40 ps; it routed with no violation, and its ECO stage, final stage and
+  sign-off had not finished when these figures were written.
 - Flat timing, on both levels' sign-off netlists and parasitics, with every
   loaded net annotated (2,429 drivers without a load named apart): setup
   -24.0 ps at SS (the partition's own MPR path), hold -17.4 ps at FF (the
