@@ -86,7 +86,8 @@ $(STAMPS)/nibble.route: $(STAMPS)/nibble.route.hash $(STAMPS)/nibble.cts
 	touch $@
 route-nibble: $(STAMPS)/nibble.route
 
-# Timing ECO on the routed database (flow/common/eco.tcl). Its 5_4_eco.odb
+# Timing ECO on the routed database (flow/common/eco.tcl, with its edits in
+# flow/common/eco_edits.tcl). Its 5_4_eco.odb
 # takes the place of 5_route.odb, from which the final stage starts; the
 # route stage's own result stays in 5_3_fillcell.odb, which the ECO reads.
 # ORFS's run target pipes the tool through tee, so success is judged by the
@@ -100,7 +101,7 @@ eco = rm -f $(call results,$(1))/5_4_eco.odb && \
 
 .PHONY: eco-nibble eco-core
 $(STAMPS)/nibble.eco.hash: $(STAMPS)/nibble.route.hash FORCE
-	$(call hash,$(STAMPS)/nibble.route.hash flow/common/eco.tcl)
+	$(call hash,$(STAMPS)/nibble.route.hash flow/common/eco.tcl flow/common/eco_edits.tcl flow/common/clock_means.tcl)
 $(STAMPS)/nibble.eco: $(STAMPS)/nibble.eco.hash $(STAMPS)/nibble.route
 	$(call eco,ldb_nibble,10)
 	touch $@
@@ -181,7 +182,8 @@ place-core: $(STAMPS)/core.place
 # holds theirs, since the views themselves do not exist yet when make
 # hashes a clean checkout.
 $(STAMPS)/core.cts.hash: $(STAMPS)/core.place.hash FORCE
-	$(call hash,$(STAMPS)/core.place.hash flow/ldb_core/cts_pre.tcl flow/ldb_core/cts_post.tcl flow/common/parasitics.tcl)
+	$(call hash,$(STAMPS)/core.place.hash flow/ldb_core/cts_pre.tcl flow/ldb_core/cts_post.tcl flow/common/clock_means.tcl \
+	  flow/common/parasitics.tcl)
 $(STAMPS)/core.cts: $(STAMPS)/core.cts.hash $(STAMPS)/core.place
 	$(call orfs,ldb_core) DONT_USE_CELLS="$(LDB_CORE_DONT_USE)" do-cts
 	touch $@
@@ -195,7 +197,7 @@ $(STAMPS)/core.route: $(STAMPS)/core.route.hash $(STAMPS)/core.cts
 route-core: $(STAMPS)/core.route
 
 $(STAMPS)/core.eco.hash: $(STAMPS)/core.route.hash FORCE
-	$(call hash,$(STAMPS)/core.route.hash flow/common/eco.tcl)
+	$(call hash,$(STAMPS)/core.route.hash flow/common/eco.tcl flow/common/eco_edits.tcl flow/common/clock_means.tcl)
 $(STAMPS)/core.eco: $(STAMPS)/core.eco.hash $(STAMPS)/core.route
 	$(call eco,ldb_core,10)
 	touch $@

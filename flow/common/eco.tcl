@@ -5,6 +5,7 @@
 # again after the first round (R13) brought setup from +10 ps after repair
 # back to -26.8 ps. A second round repairs what the new wires broke.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_edits.tcl]
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 set block [ord::get_db_block]
@@ -59,6 +60,7 @@ proc timing_summary {label} {
     [expr {[clock seconds] - $::stage_start}]]
 }
 
+eco_rename_nets_named_as_cells
 extract_wires 5_4_eco_before
 
 # port budgets against the routed tree's mean arrival, on routed wires
@@ -112,7 +114,9 @@ set places_before [instance_places]
 # Nets at the route stage's own markers
 # The router left its last markers on nets that its repair passes could not
 # mend (R15: six at one read-data pin of the DRAM map). Their wires go too,
-# so that they are routed afresh with the changed nets.
+# so that they are routed afresh with the changed nets. The report escapes
+# bus brackets; R15's ECO looked the names up without the escapes, found
+# neither net and kept their wires.
 set marker_nets {}
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 if {[file exists $report]} {
@@ -124,12 +128,15 @@ if {[file exists $report]} {
 }
 set marker_nets [lsort -unique $marker_nets]
 foreach name $marker_nets {
-  set net [$block findNet $name]
+  set net [eco_find_net $name]
   if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 note "[llength $marker_nets] nets at the route stage's markers: [join $marker_nets {, }]"
+
+# Partition clocks at the top (flow/common/eco_edits.tcl)
+eco_balance_partition_clocks 10.0
 
 # SRAM clocks
 # Routing moves the registers' leaves against the short clock branch of
@@ -222,6 +229,13 @@ if {$rams ne ""} {
   }
 }
 
+# Placement edits (flow/common/eco_edits.tcl): clock leaves that reach too
+# far, large clock buffers on one rail, and registers at the macro pins of
+# the route stage's markers
+eco_split_clock_leaves 30
+eco_spread_clock_buffers 0.5 5.04
+eco_place_by_macro_pins $marker_nets
+
 # Port buffers
 # Ports are buffered before global placement, when the scan ports still had
 # no loads or a tie cell, so the stitched scan ports can lack one. A hold
@@ -280,12 +294,20 @@ note "$port_buffers port buffers added"
 # extracted wires.
 set ::eco_setup_margin [expr {[info exists ::env(LDB_ECO_SETUP_MARGIN)] ? $::env(LDB_ECO_SETUP_MARGIN) : 5}]
 set ::eco_hold_margin [expr {[info exists ::env(LDB_ECO_HOLD_MARGIN)] ? $::env(LDB_ECO_HOLD_MARGIN) : 6}]
+# Delay cells for the endpoints that hold repair leaves short: the hold
+# buffers where the level allows them, else the slowest plain buffer.
+if {[info exists ::env(DONT_USE_CELLS)] && [lsearch -exact $::env(DONT_USE_CELLS) HB*] < 0} {
+  set ::eco_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+} else {
+  set ::eco_hold_cells {BUFx2_ASAP7_75t_R}
+}
 proc repair {wires} {
   estimate_parasitics -placement
   read_wires $wires
   repair_design -verbose
   repair_timing -setup -setup_margin $::eco_setup_margin -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $::eco_hold_margin -verbose
+  eco_hold_at_pins $::eco_hold_margin $::eco_setup_margin $::eco_hold_cells
 }
 
 # Cells that repair left alone keep their places, so that legalizing moves
@@ -387,6 +409,9 @@ proc route_changes {label} {
 }
 
 # first round
+# The hold cells at the input ports first take the fastest cell that keeps
+# the hold margin on the routed wires (flow/common/eco_edits.tcl).
+eco_trim_port_hold_cells $::eco_hold_margin $::eco_hold_cells
 repair 5_4_eco_before
 legalize $places_before
 set changed [changed_nets $signatures_before]

@@ -64,7 +64,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # the whole top spread 210 ps at SS and put the partitions' registers up to
 # 97 ps ahead of the top's mean (R13).
 export PRE_CTS_TCL = $(LDB_ROOT)/flow/ldb_core/cts_pre.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -clk_nets clock_column
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -clk_nets clock_column_net
 export POST_CTS_TCL = $(LDB_ROOT)/flow/ldb_core/cts_post.tcl
 export LDB_SDC = $(SDC_FILE)
 export LDB_PARTITION_VIEW_SLOW = $(LDB_NIBBLE_VIEWS)/ldb_nibble_slow.lib

@@ -12,8 +12,12 @@ set block [ord::get_db_block]
 # trunk nets route over the partitions, which take M1 to M5
 set_routing_layers -clock M6-M7
 
+# A net never takes the name of a cell: SPEF names a net's inner nodes
+# NET:N, which the reader takes for a pin of a cell of that name, and R15's
+# routed top lost the wires of all 154 trunk and pad nets that way (their
+# loads read 2 to 5 fF instead of some 30).
 proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }
@@ -103,7 +107,7 @@ foreach inst [lreverse $partitions] x [lreverse $channels] {
 
 # column tree root
 # Its input is padded by cts_post.tcl, and clock_tree_synthesis builds the
-# column's tree below it (CTS_ARGS -clk_nets clock_column).
+# column's tree below it (CTS_ARGS -clk_nets clock_column_net).
 set column [clock_net clock_column]
 clock_buffer clock_column_root $trunk_cell [expr {[lindex $channels 0] - $gap / 2 - 1.0}] [expr {$bottom + 0.5 * $height}] \
   $driven $column

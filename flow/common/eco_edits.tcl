@@ -1,0 +1,479 @@
+# Placement and netlist edits of the timing ECO (flow/common/eco.tcl)
+#
+# Each procedure finds its objects by query on the routed database, edits
+# them and reports what it did through the ECO's note. The ECO's own
+# legalizing and incremental routing then take the edited cells and nets.
+
+set ::eco_edits_dir [file dirname [file normalize [info script]]]
+
+proc eco_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A net by its name as a report gives it, with or without the escapes of
+# its bus brackets
+proc eco_find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]]
+  }
+  return $net
+}
+
+proc eco_is_sequential {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 0
+  }
+  return [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]
+}
+
+# Clock leaves that reach too far
+# A leaf net of the tree whose sinks are all registers can still span a long
+# wire when the tree builder put two groups under one buffer: in R15 the
+# leaf clkbuf_leaf_4 of the sweep row clock drove nine registers 10 to 16 um
+# north of it and four 33 um south, and sign-off read 87.1 ps of slew at 13
+# clock pins at TT against 60 ps. The sinks farther than reach_um from the
+# driver, and those nearer to their centre than to the driver, move to a
+# copy of the driver placed at that centre, fed from the driver's own input
+# net.
+proc eco_split_clock_leaves {reach_um} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $reach_um]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set source [$driver getInst]
+    if {![regexp {^BUF} [[$source getMaster] getName]]} {
+      continue
+    }
+    lassign [eco_center $source] dx dy
+    set far {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      # the tree's dummy loads stay where they are
+      if {[string match clkload* [$inst getName]]} {
+        continue
+      }
+      if {![eco_is_sequential $inst]} {
+        set leaf 0
+        break
+      }
+      lassign [eco_center $inst] x y
+      if {abs($x - $dx) + abs($y - $dy) > $reach} {
+        lappend far $iterm
+      }
+    }
+    if {!$leaf || $far eq "" || [llength $far] == [llength [$net getITerms]] - 1} {
+      continue
+    }
+    set sx 0
+    set sy 0
+    foreach iterm $far {
+      lassign [eco_center [$iterm getInst]] x y
+      incr sx $x
+      incr sy $y
+    }
+    set cx [expr {$sx / [llength $far]}]
+    set cy [expr {$sy / [llength $far]}]
+    # sinks nearer to the far group's centre than to the driver go with it
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || $iterm in $far || [string match clkload* [$inst getName]]} {
+        continue
+      }
+      lassign [eco_center $inst] x y
+      if {abs($x - $cx) + abs($y - $cy) < abs($x - $dx) + abs($y - $dy)} {
+        lappend far $iterm
+      }
+    }
+    set name [string map {/ _ \\ "" [ _ ] _} [$net getName]]
+    set copy [odb::dbInst_create $block [$source getMaster] ${name}_far]
+    $copy setLocation $cx $cy
+    $copy setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block ${name}_far_net]
+    $branch setSigType CLOCK
+    [$copy findITerm A] connect [[$source findITerm A] getNet]
+    [$copy findITerm Y] connect $branch
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    incr split
+    note [format "clock leaf %s: %d of its sinks beyond %.0f um moved to %s at (%.1f, %.1f) um" \
+      [$net getName] [llength $far] $reach_um [$copy getName] \
+      [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
+  }
+  note "$split clock leaves split"
+}
+
+# Large clock buffers on one rail
+# Two BUFx24 of the register tree stood on adjacent rows at the same x in
+# R15 and drew their current through the same rail and via stack: sign-off
+# read 0.544% VDD drop there against 0.5%. Of two clock buffers of 16 or
+# more drive, each with at least 8 sinks spread over 20 um, that stand one
+# above the other on a shared rail, overlapping by more than overlap_um,
+# the second moves one supply-strap pitch toward the middle of the block
+# (the legalizer then finds it a site).
+proc eco_spread_clock_buffers {overlap_um pitch_um} {
+  set block [ord::get_db_block]
+  set gap [ord::microns_to_dbu $overlap_um]
+  set pitch [ord::microns_to_dbu $pitch_um]
+  set die [$block getDieArea]
+  # only buffers with large loads: at least 8 sinks over at least 20 um
+  set big {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^BUFx(16|24)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] < 9} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [eco_center [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] >= [ord::microns_to_dbu 20]} {
+      lappend big $inst
+    }
+  }
+  set moved 0
+  set done {}
+  for {set i 0} {$i < [llength $big]} {incr i} {
+    set a [lindex $big $i]
+    set box_a [$a getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $big]} {incr j} {
+      set b [lindex $big $j]
+      set box_b [$b getBBox]
+      # one above the other, on the rail between them
+      if {$b in $done || [$box_b xMin] > [$box_a xMax] - $gap || [$box_a xMin] > [$box_b xMax] - $gap
+          || ([$box_b yMin] != [$box_a yMax] && [$box_a yMin] != [$box_b yMax])} {
+        continue
+      }
+      lappend done $b
+      lassign [$b getLocation] x y
+      # toward the middle of the block
+      if {$x > ([$die xMin] + [$die xMax]) / 2} {
+        set x [expr {$x - $pitch}]
+      } else {
+        set x [expr {$x + $pitch}]
+      }
+      $b setLocation $x $y
+      $b setPlacementStatus PLACED
+      incr moved
+      note [format "clock buffer %s moved %.2f um from %s" [$b getName] $pitch_um [$a getName]]
+    }
+  }
+  note "$moved clock buffers moved apart"
+}
+
+# Registers at macro pins with router markers
+# The route stage's markers in R15 sat on one read-data net of the DRAM map,
+# whose register stood 8 um north of the map's pin: the router ran the net
+# along the map's pin edge and shorted it there. A register alone on a net
+# with a macro pin moves level with that pin, just outside the macro, so
+# that the net leaves the pin straight on its own layer.
+proc eco_place_by_macro_pins {net_names} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach name $net_names {
+    set net [eco_find_net $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set macro_pins {}
+    set cells {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_pins $iterm
+      } else {
+        lappend cells $iterm
+      }
+    }
+    if {[llength $macro_pins] != 1 || [llength $cells] != 1} {
+      continue
+    }
+    set pin [lindex $macro_pins 0]
+    set cell [[lindex $cells 0] getInst]
+    set macro [[$pin getInst] getBBox]
+    set box [$pin getBBox]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set width [[$cell getMaster] getWidth]
+    set height [[$cell getMaster] getHeight]
+    set margin [ord::microns_to_dbu 0.5]
+    if {[$box xMin] <= [$macro xMin] + $margin} {
+      set x [expr {[$macro xMin] - $width - 2 * $margin}]
+    } elseif {[$box xMax] >= [$macro xMax] - $margin} {
+      set x [expr {[$macro xMax] + 2 * $margin}]
+    } else {
+      continue
+    }
+    $cell setLocation $x [expr {$py - $height / 2}]
+    $cell setPlacementStatus PLACED
+    incr moved
+    note [format "%s moved level with %s/%s at (%.2f, %.2f) um" [$cell getName] \
+      [[$pin getInst] getName] [[$pin getMTerm] getName] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $py]]
+  }
+  note "$moved cells moved to their macro pins"
+}
+
+# Hold at the data pin
+# Hold repair can leave an endpoint short when its delay would go on a net
+# that other, setup-critical paths share: in R15 four endpoints from the
+# ctl_mpr_rd input stayed at -1.8 ps after repair, and sign-off read
+# -4.2 ps at FF. Each endpoint still under the hold margin gets a delay
+# cell right at its pin, the smallest of the allowed cells that clears the
+# margin while the pin keeps the setup margin; an endpoint where none does
+# is left as it was.
+proc eco_hold_at_pins {hold_margin_ps setup_margin_ps cells} {
+  set block [ord::get_db_block]
+  # Slacks here are in the libraries' time unit, the picosecond. The path
+  # ends are read first: an edit invalidates them.
+  set names {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin_ps \
+      -group_path_count 200 -endpoint_path_count 1] {
+    lappend names [get_full_name [get_property $path_end endpoint]]
+  }
+  set fixed 0
+  set left 0
+  foreach pin_name [lsort -unique $names] {
+    set pins [get_pins -quiet $pin_name]
+    if {$pins eq ""} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pins]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    if {[get_property $pins slack_min] >= $hold_margin_ps} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set index 0
+    while {[$block findInst eco_hold_[incr index]] ne "NULL"} {}
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cells 0]] eco_hold_$index]
+    set inner [odb::dbNet_create $block eco_hold_${index}_net]
+    lassign [$inst getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    $iterm disconnect
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $inner
+    $iterm connect $inner
+    set chosen ""
+    foreach cell $cells {
+      $delay swapMaster [[ord::get_db] findMaster $cell]
+      set hold [get_property [get_pins $pin_name] slack_min]
+      set setup [get_property [get_pins $pin_name] slack_max]
+      if {$hold >= $hold_margin_ps && $setup >= $setup_margin_ps} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      $iterm disconnect
+      $iterm connect $net
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $inner
+      incr left
+      note "hold at $pin_name: no delay cell clears $hold_margin_ps ps and keeps setup"
+    } else {
+      incr fixed
+      note [format "hold at %s: %s, hold slack %.1f ps, setup slack %.1f ps" $pin_name $chosen $hold $setup]
+    }
+  }
+  note "hold at the pin: $fixed endpoints given a delay cell, $left left"
+}
+
+# Hold cells at the input ports
+# Hold repair before routing puts its delay cells where the paths from an
+# input port start, and in R15 it took HB4xp67 for 57 of the 58 ctl_ inputs:
+# that cell's delay at SS went into every instance's setup arc at its pin,
+# and the top's paths into the far partition missed setup by 57 ps. Each
+# hold cell on a net from an input port (or from its port buffer) takes the
+# fastest of the allowed cells with which every path through it still keeps
+# the hold margin.
+proc eco_trim_port_hold_cells {hold_margin_ps cells} {
+  set block [ord::get_db_block]
+  set trimmed 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" || [[$bterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$iterm isOutputSignal] || [lsearch -exact $cells $master] < 0} {
+          continue
+        }
+        set output [get_pins -quiet [get_full_name [get_cells [$inst getName]]]/Y]
+        set chosen $master
+        foreach cell $cells {
+          if {$cell eq $master} {
+            break
+          }
+          $inst swapMaster [[ord::get_db] findMaster $cell]
+          if {[get_property $output slack_min] >= $hold_margin_ps} {
+            set chosen $cell
+            break
+          }
+        }
+        $inst swapMaster [[ord::get_db] findMaster $chosen]
+        if {$chosen ne $master} {
+          incr trimmed
+          note [format "hold cell %s at port %s: %s to %s, hold slack %.1f ps" [$inst getName] \
+            [$bterm getName] $master $chosen [get_property $output slack_min]]
+        }
+      }
+    }
+  }
+  note "$trimmed hold cells at input ports made faster"
+}
+
+# Nets named as cells
+# SPEF names a net's inner nodes NET:N, and the reader takes NET:N for a pin
+# of a cell named NET: such a net's wires are dropped when the parasitics
+# are read. R15's routed top had 154 clock nets named as their drivers, and
+# the ECO's timing saw no wire on any of them. A net without a port that
+# shares its name with a cell takes the suffix _net.
+proc eco_rename_nets_named_as_cells {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$net getBTerms] ne "" || [$block findInst [$net getName]] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    set new ${name}_net
+    while {[$block findNet $new] ne "NULL"} {
+      append new _
+    }
+    $net rename $new
+    incr renamed
+  }
+  note "$renamed nets named as cells renamed"
+}
+
+# Partition clocks against the top's mean, on the routed wires
+# The top's tree stage pads each partition's branch on placement estimates.
+# On R15's routed top the column's registers came out some 120 ps later than
+# estimated and the partitions' clk pins 30 to 60 ps later, which left the
+# partitions' registers 62 to 96 ps ahead of the top's mean at SS. Each
+# partition's branch head gets delay buffers (or loses its own pads) one at
+# a time while that brings its registers nearer the mean at SS and FF
+# together, until they are within tolerance_ps. Only a level that places
+# partitions (LDB_PARTITION_VIEW_SLOW set) has this step.
+proc eco_balance_partition_clocks {tolerance_ps} {
+  if {![info exists ::env(LDB_PARTITION_VIEW_SLOW)]} {
+    return
+  }
+  source [file join $::eco_edits_dir clock_means.tcl]
+  set block [ord::get_db_block]
+  set ::ldb_insertion [list [view_insertion $::env(LDB_PARTITION_VIEW_SLOW)] \
+    [view_insertion $::env(LDB_PARTITION_VIEW_FAST)]]
+  set ::ldb_mean [register_mean]
+  note [format "top registers' mean %.1f ps at SS, %.1f ps at FF" {*}$::ldb_mean]
+  set pad_cell BUFx4f_ASAP7_75t_SL
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match u_nibble_* $name] || ![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set feed [$block findInst clock_feed_$name]
+    if {$feed eq "NULL"} {
+      continue
+    }
+    lassign [partition_offsets $name] slow fast
+    set before [list $slow $fast]
+    set added 0
+    set removed 0
+    for {set step 0} {$step < 16} {incr step} {
+      if {max(abs($slow), abs($fast)) <= $tolerance_ps} {
+        break
+      }
+      set head [$feed findITerm A]
+      set input [$head getNet]
+      if {$slow < 0 && $fast < 0} {
+        # early: one more buffer at the head of the branch
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] \
+          clock_delay_eco_${name}_$step]
+        set net [odb::dbNet_create $block clock_delay_eco_${name}_${step}_net]
+        $net setSigType CLOCK
+        lassign [$feed getLocation] x y
+        $pad setLocation $x [expr {$y + [ord::microns_to_dbu 1.08]}]
+        $pad setPlacementStatus PLACED
+        $head disconnect
+        [$pad findITerm A] connect $input
+        [$pad findITerm Y] connect $net
+        $head connect $net
+        lassign [partition_offsets $name] new_slow new_fast
+        if {max(abs($new_slow), abs($new_fast)) >= max(abs($slow), abs($fast))} {
+          $head disconnect
+          $head connect $input
+          odb::dbInst_destroy $pad
+          odb::dbNet_destroy $net
+          break
+        }
+        incr added
+      } elseif {$slow > 0 && $fast > 0} {
+        # late: the branch's own first pad goes, if it has one
+        set driver [$input getFirstOutput]
+        if {$driver eq "NULL" || ![string match clock_delay_* [[$driver getInst] getName]]} {
+          break
+        }
+        set pad [$driver getInst]
+        set upper [[$pad findITerm A] getNet]
+        $head disconnect
+        $head connect $upper
+        lassign [partition_offsets $name] new_slow new_fast
+        if {max(abs($new_slow), abs($new_fast)) >= max(abs($slow), abs($fast))} {
+          $head disconnect
+          $head connect $input
+          break
+        }
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $input
+        incr removed
+      } else {
+        break
+      }
+      set slow $new_slow
+      set fast $new_fast
+    }
+    note [format "%s: registers %+.1f / %+.1f ps from the mean at SS / FF on routed wires, %+.1f / %+.1f ps after %d delay buffers added and %d removed" \
+      $name {*}$before $slow $fast $added $removed]
+  }
+}
