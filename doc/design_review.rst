@@ -347,3 +347,82 @@ marked as planned for R14.
      - None. The counts were estimates, and no logic is added to reach them.
      - our cell-count check, which prints each count against its estimate
        (R13)
+
+Review of R15's databases
+-------------------------
+
+R15's routed partition and top were read again against their sign-off
+reports and the ECO stage's own timing, each miss traced to its cause on the
+database. The fixes are in the ECO stage (``flow/common/eco_edits.tcl``) and
+the top's tree scripts; runs/r16-closure.rst has the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 31 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 4.1
+     - 154 clock nets of the top shared their driving cell's name. SPEF
+       names a net's inner nodes ``NET:N``, which the reader takes for a pin
+       of the cell ``NET``, so every such net was read with no wire (a trunk
+       hop of 29.4 fF read 2.8 fF), and the top's routed timing read
+       -60.0 ps setup and -66.7 ps hold where the wires give -19.8 and
+       +12.3 ps. Any run that reads the top's SPEF is touched, which
+       accounts for at least part of row 3.1's gap between flat timing and
+       the top's own run.
+     - high
+     - Every net that the tree scripts create is named ``<cell>_net``; the
+       ECO stage renames any net that still shares a cell's name before it
+       extracts.
+     - the ECO stage's note of renamed nets; the reader's annotation report
+       (0 partially annotated drivers on the renamed R15 top, R16)
+   * - 4.2
+     - With the wires read, the routed partitions' registers stood 36.5 to
+       67.5 ps ahead of the top's mean at SS: the tree stage balances the
+       branches on placement estimates, and the routed column came out some
+       120 ps later than estimated, the partitions' clk pins 30 to 60 ps.
+     - high
+     - The ECO stage pads each partition's branch on the routed wires.
+     - our clock report at the top (R16)
+   * - 4.3
+     - The partition's hold repair put HB4xp67 at 57 of its 58 ``ctl_``
+       pins, whose delay at SS stood in every instance's setup arc; the
+       top's paths into ``u_nibble_5`` missed setup by 57.3 ps at global
+       routing.
+     - medium
+     - The ECO stage gives each hold cell on a net from an input port the
+       fastest HB cell that keeps the hold margin on routed wires.
+     - the partition's views and the top's sign-off (R16)
+   * - 4.4
+     - Hold repair left four ``mpr_addr`` endpoints short, since their delay
+       would have gone on a net that sixteen endpoints share.
+     - medium
+     - A delay cell at the data pin of each endpoint still under the margin.
+     - the partition's sign-off (R16)
+   * - 4.5
+     - One clock leaf drove nine registers 10 to 16 um north of it and four
+       33 um south: 87.1 ps of slew at 13 clock pins at TT.
+     - medium
+     - The ECO stage splits a leaf whose registers reach past 30 um.
+     - sign-off ``clocks`` (R16)
+   * - 4.6
+     - The ECO stage's marker step looked the report's escaped net names up
+       unescaped and found none, so the one marked read-data net of the DRAM
+       map kept its shorted wires; its register stood 8 um from its pin.
+     - medium
+     - Marked nets are found by their escaped names, and a cell alone on a
+       net with one macro pin moves level with that pin.
+     - sign-off ``routing`` and ``lvs`` (R16)
+   * - 4.7
+     - The VDD drop of 0.544% sits where two BUFx24 of the register tree
+       stand one above the other on one rail. Moved apart by the ECO stage,
+       the first round read -56.2 ps of setup against -14.8 ps without the
+       move, through the rerouted clock nets.
+     - medium
+     - Open: the grid beside the maps (strap pitch or M3 straps), in a new
+       floorplan.
+     - planned

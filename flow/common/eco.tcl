@@ -230,10 +230,11 @@ if {$rams ne ""} {
 }
 
 # Placement edits (flow/common/eco_edits.tcl): clock leaves that reach too
-# far, large clock buffers on one rail, and registers at the macro pins of
-# the route stage's markers
+# far, and the cells at the macro pins of the route stage's markers. Moving
+# one of two large clock buffers that share a rail (R15's VDD drop spot) was
+# tried in R16: the first round then read -56.2 ps at 156 endpoints of the
+# eye-analysis lanes against -17.0 ps in R15, and the step was taken out.
 eco_split_clock_leaves 30
-eco_spread_clock_buffers 0.5 5.04
 eco_place_by_macro_pins $marker_nets
 
 # Port buffers

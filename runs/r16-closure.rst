@@ -1,0 +1,82 @@
+R16: ECO edits on the routed partition, top clock nets and branches
+===================================================================
+
+R16 started from R15's routed databases. It read R15's open items on them
+(hold at the ``ctl_mpr_rd`` endpoints, the 87 ps clock slew, the short at a
+read-data pin of the DRAM map, the VDD drop spot, and the top's setup
+against R15's views), found the cause of each, and put the fixes into the
+ECO stage (``flow/common/eco_edits.tcl``, called by ``flow/common/eco.tcl``)
+and into the top's tree scripts. The partition's ECO stage ran again on
+R15's routed partition (``make eco-nibble``, 8 threads); the top was built
+again from synthesis against the new partition views (``make final-core``).
+
+Findings on R15's databases
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - R15 item
+     - cause, as read on the databases
+     - fix
+   * - top: routed setup -60.0 ps, hold -66.7 ps in the ECO's own timing
+     - 154 clock nets of the top (trunk, feeds, spare-flop branches and the
+       tree scripts' delay pads) had the same name as their driving cell.
+       SPEF names a net's inner nodes ``NET:N``, and the reader took
+       ``clock_early_u_nibble_5:40`` for a pin of the cell
+       ``clock_early_u_nibble_5``, so those nets were read with no wire:
+       a trunk hop of 29.4 fF in the SPEF read 2.8 fF. With the nets renamed
+       on a copy of the same database, the reader reported 0 partially
+       annotated drivers (154 before) and timing read -19.8 ps setup and
+       +12.3 ps hold.
+     - the top's tree scripts name every net ``<cell>_net``; the ECO stage
+       renames any net that shares a cell's name before it extracts
+   * - top: partitions' registers against the top's mean
+     - with the wires read, the routed partitions' registers stood 36.5 to
+       67.5 ps ahead of the top's registers' mean at SS (28.1 to 61.4 ps at
+       FF); the tree stage had put them within -9.9 to +1.9 ps on placement
+       estimates. The column's registers came out about 120 ps later than
+       estimated, the partitions' clk pins 30 to 60 ps later.
+     - the ECO stage pads each partition's branch on the routed wires (a
+       delay buffer at a time while the worst of SS and FF improves). On a
+       copy of R15's routed top it added 4 to 6 buffers a branch, put every
+       partition within +11.5 / -21.1 ps (SS / FF) of the mean and took
+       setup from -19.8 to +3.7 ps.
+   * - partition: hold -4.2 ps at FF at four ``mpr_addr`` endpoints
+     - the repair kept the endpoints at -1.8 ps because their delay would
+       have gone on ``ctl_mpr_rd``'s net, which sixteen endpoints share;
+       each endpoint alone had 84 ps of setup slack at SS
+     - a delay cell at the data pin of each endpoint still under the hold
+       margin, the smallest that clears it and keeps 5 ps of setup
+   * - top: setup into the far partition -57.3 ps at global routing
+     - R15's partition took HB4xp67 for the hold of 57 of its 58 ``ctl_``
+       inputs, right at the pins, so the cell's delay at SS stood in every
+       instance's setup arc (``ctl_host_rank[0]`` fall: -42.2 to -2.0 ps)
+     - each hold cell on a net from an input port takes the fastest HB cell
+       with which every path through it keeps the hold margin on routed
+       wires: 79 of them moved to HB1 to HB3 (for example ``ctl_host_rank[0]``
+       HB4 to HB2 with 8.6 ps of hold slack left)
+   * - partition: clock slew 87.1 ps at 13 pins (TT)
+     - the leaf ``clkbuf_leaf_4`` of the sweep row clock drove nine
+       registers 10 to 16 um north and four 33 um south of it
+     - a clock leaf whose registers reach past 30 um from its driver gives
+       the far ones a copy of the driver at their centre
+   * - partition: one short and five markers on ``macro_data[229]``
+     - the register stood 8 um north of its SRAM pin, and the router ran the
+       net along the map's pin edge; the ECO's marker step had looked the
+       report's escaped names up unescaped, found neither marked net and
+       left their wires
+     - the marked nets are found by their escaped names; a cell alone on a
+       net with one macro pin moves level with that pin, just outside the
+       macro (the register and a buffer on ``wd_in[7]``)
+   * - partition: VDD drop 0.544% at ``clkbuf_2_2_0_clk_regs``
+     - two BUFx24 of the register tree, ``clkbuf_2_2_0_clk_regs`` and
+       ``clkbuf_2_3_0_clk_regs``, stand one above the other at the same x
+       and share one rail and via stack
+     - tried: moving one of them a strap pitch away in the ECO. The first
+       round then read -56.2 ps at 156 eye-analysis endpoints (without the
+       move: -14.8 ps; R15: -17.0 ps); under placement estimates alone the move changed no slack, so
+       the loss came with the rerouted clock nets. The step was taken out;
+       the drop stays open for the grid (strap pitch or M3 straps beside
+       the maps), which needs a new floorplan.
