@@ -80,3 +80,86 @@ Findings on R15's databases
        the loss came with the rerouted clock nets. The step was taken out;
        the drop stays open for the grid (strap pitch or M3 straps beside
        the maps), which needs a new floorplan.
+
+Partition ECO and sign-off
+--------------------------
+
+The first ECO run with the new edits also moved one of the two stacked
+clock buffers; its first round read -56.2 ps (TNS -4,031.2 ps, 156
+endpoints, all in the eye-analysis lanes) and it was stopped in its second
+round. Without the move (commit 3bf1c14's scripts, ``make eco-nibble`` at 8
+threads, then ``make abstract-nibble``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage extraction
+     - setup at SS
+     - hold
+     - slew
+     - routing markers
+   * - R15 routed (the stage's input)
+     - -13.2 ps
+     - -9.1 ps
+     - 21 pins
+     - 6 on one net (not found by the R15 ECO)
+   * - round 1 (268 nets changed)
+     - -14.8 ps
+     - +2.3 ps
+     - 0
+     - 0
+   * - round 2 (62 nets changed, 138 routed)
+     - -9.0 ps
+     - +2.7 ps
+     - 0
+     - 0
+
+The stage took 74 minutes. Before its first round it split one clock leaf
+(four registers of the sweep row buffer moved to a copy of the leaf
+buffer), moved the register of ``macro_data[229]`` and the buffer on
+``wd_in[7]`` level with their pins, added the three scan-out port buffers and
+made 79 hold cells at input ports faster (HB4xp67 to HB1xp67 for the strobe
+data inputs, HB2 or HB3 for most ``ctl_`` inputs). In its second round the
+delay cell at the data pin went to 8 endpoints and left 2, whose setup could
+not take one.
+
+The whole sign-off run (``signoff run signoff/ldb_nibble.toml``, 6 threads)
+said SIGNOFF OPEN with 26 checks passed; open are ``slack`` and ``ir``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - R15
+     - R16
+   * - setup at SS
+     - +6.0 ps
+     - -9.0 ps at 2 endpoints (``g_lane[2]`` ``start8_q[0][3]`` and
+       ``[0][4]``, from ``sweep_host``)
+   * - hold at FF
+     - -4.2 ps at 4 endpoints
+     - +3.1 ps
+   * - clock slew at TT
+     - 87.1 ps at 13 pins
+     - 42.4 ps, none over 60 ps
+   * - routing and LVS
+     - one short and 5 markers on ``macro_data[229]``
+     - pass
+   * - VDD drop
+     - 0.544%
+     - 0.544% (unchanged spot)
+   * - cell area
+     - 3,000.99 um2
+     - 3,000.05 um2
+
+An earlier whole run of the same database (into another folder) had the
+same figures and failed only on the pending rows of ``routing``, ``lvs`` and
+``clocks``, under which nothing failed any more; it was stopped, the rows
+were removed, and the run above was made. Our own checks on the final
+database all pass: utilization 56.6%, SRAM clocks 50.4 and 45.0 ps ahead of
+their registers at SS, spares 1.16% with the farthest logic cell 13.0 um
+from a complete group, SLVT 3.29%, floorplan and scan chains.
+
+The two setup endpoints lie on the block's known critical path (R15's
+sign-off path ended in the same lanes at +6.0 ps). The stage ends after two
+rounds; a third round on its own output is the next step.

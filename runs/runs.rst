@@ -378,6 +378,51 @@ placement is with ideal clocks. Area is standard-cell area without the SRAMs.
      -
      - 0 after 5 passes
      -
+   * - R16
+     - ``ldb_nibble``
+     - ECO stage with the new edits and the move of two stacked clock buffers, on R15's routed partition (stopped in round 2)
+     - -56.2 (round 1, stage extraction)
+     - -4031.2
+     - -28.5
+     -
+     - 0 after round 1
+     -
+   * - R16
+     - ``ldb_nibble``
+     - ECO stage (two rounds) without the move, ``make eco-nibble`` at 8 threads, then ``make abstract-nibble``
+     - -9.0 (stage extraction)
+     - -12.7
+     - +2.7
+     -
+     - 0 after routing
+     -
+   * - R16
+     - ``ldb_nibble``
+     - sign-off (whole run): SIGNOFF OPEN, 26 passed, open: slack, ir
+     - -9.0 (sign-off, SS, 2 endpoints)
+     - -12.7
+     - +3.1
+     -
+     - 0 (routing, LVS and DRC pass)
+     - 3,000.1
+   * - R16
+     - ``ldb_core``
+     - ECO stage on R15's routed top, side run with make's command (stopped in round 2)
+     - -19.8 routed, +8.8 after round 1 (stage extraction)
+     -
+     - +2.8 after round 1
+     -
+     - 0 after round 1
+     -
+   * - R16
+     - ``ldb_core``
+     - global route against R16's partition views, by ``make final-core`` at 8 threads
+     - -42.5
+     - -74.5
+     -
+     - 0
+     - not run
+     -
 
 Each run has a short record beside this table, under its run number. R5
 records the bench and mutant runs that changed the design or the tests, and
