@@ -327,8 +327,8 @@ proc eco_rename_nets_named_as_cells {} {
 # estimated and the partitions' clk pins 30 to 60 ps later, which left the
 # partitions' registers 62 to 96 ps ahead of the top's mean at SS. Each
 # partition's branch head gets delay buffers (or loses its own pads) one at
-# a time while that brings its registers nearer the mean at SS and FF
-# together, until they are within tolerance_ps. Only a level that places
+# a time while that brings the worse of SS and FF nearer the mean, until
+# both are within tolerance_ps. Only a level that places
 # partitions (LDB_PARTITION_VIEW_SLOW set) has this step.
 proc eco_balance_partition_clocks {tolerance_ps} {
   if {![info exists ::env(LDB_PARTITION_VIEW_SLOW)]} {
@@ -360,7 +360,10 @@ proc eco_balance_partition_clocks {tolerance_ps} {
       }
       set head [$feed findITerm A]
       set input [$head getNet]
-      if {$slow < 0 && $fast < 0} {
+      # The corners can fall on both sides of the mean (R16's top: +0.0 ps
+      # at SS and -32.0 ps at FF after four buffers). The side with the
+      # larger offset decides; a step stays only if the worst corner gains.
+      if {$slow + $fast < 0} {
         # early: one more buffer at the head of the branch
         set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] \
           clock_delay_eco_${name}_$step]
@@ -382,7 +385,7 @@ proc eco_balance_partition_clocks {tolerance_ps} {
           break
         }
         incr added
-      } elseif {$slow > 0 && $fast > 0} {
+      } elseif {$slow + $fast > 0} {
         # late: the branch's own first pad goes, if it has one
         set driver [$input getFirstOutput]
         if {$driver eq "NULL" || ![string match clock_delay_* [[$driver getInst] getName]]} {

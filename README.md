@@ -9,24 +9,21 @@ pattern compare and sweep control, two 64x256 eye-map SRAMs and four
 eye-analysis lanes. The design is described in doc/ (specification, interface
 and design review).
 
-![ldb_nibble floorplan (R15): cells by unit beside the two eye maps, with the gap between the maps](runs/ldb_nibble_floorplan.png)
+![ldb_nibble floorplan (R16): cells by unit beside the two eye maps, with the gap between the maps](runs/ldb_nibble_floorplan.png)
 
-**Status: not signed off.** Neither level signs off yet. R15 put the
-timing ECO stage into the chain to GDS and rebuilt the partition with it.
-The partition's whole sign-off run (R15) says SIGNOFF OPEN with 23 checks
-passed: setup is met at every corner (+6.0 ps at SS), slew and the scan-out
-port buffers are in place, and equivalence, the RTL check, DRC, gate
-simulation, power, coverage and mutants pass. It stays open on hold
-(-4.2 ps at FF at 4 endpoints from the `ctl_mpr_rd` input), the clock slew
-of 13 clock pins (87.1 ps at TT against 60 ps), one short at a read-data pin
-of the DRAM map (routing and LVS) and VDD drop (0.544% against 0.5%). The
-top was not rebuilt to the end in R15: its figures below are R14's, and so
-are B0's. R15 ran stage by stage with the make targets, not as one
-unattended `make signoff`, and the partition's final database was made by
-the final stage's commands by hand after a netlist fix (runs/r15-closure.rst).
-The partition's database was built by commits a379c87 to 3fb248f, with
-the port-net fix of 97b544c applied to it by hand; the run record names the
-commits of each step.
+**Status: not signed off.** Neither level signs off yet. R16 found on R15's
+databases why the remaining items missed and put the fixes into the ECO
+stage and the top's tree scripts (runs/r16-closure.rst). The partition's
+whole sign-off run (R16, on the database built by commit 3bf1c14's scripts)
+says SIGNOFF OPEN with 26 checks passed: hold, clock slew, routing, LVS,
+DRC, electrical, structure, equivalence, the RTL check, gate simulation,
+power, coverage and mutants pass. It stays open on setup, -9.0 ps at SS at
+two endpoints of one eye-analysis lane, and on VDD drop, 0.544% against
+0.5% at two stacked clock buffers, whose fix is a new grid beside the maps.
+TOP_STATUS
+R16 ran stage by stage with the make targets (`eco-nibble`,
+`abstract-nibble`, `final-core`), not as one unattended `make signoff` from
+a clean checkout.
 
 **RTL freeze.** The RTL was frozen at commit bdb2358. R14 changed it twice,
 each for a reason named in the commit: the partition's `sts_train_busy` and
@@ -40,24 +37,24 @@ a failing test, named in its commit message.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 833 ps | partition setup met, +6.0 ps at SS (R15); top -31.6 ps (1 endpoint, the `ctl_rd_rank` copy into `u_nibble_5`, R14) | R15, R14 |
-| hold at TT and FF | met | partition -4.2 ps at FF (4 endpoints from the `ctl_mpr_rd` input), +5.5 ps at TT (R15); top -17.4 ps at FF and -1.2 ps at TT (spare-flop scan inputs, R14) | R15, R14 |
+| core clock at SS, 0.63 V, 100 C | 833 ps | partition -9.0 ps at SS (2 endpoints of eye-analysis lane 2, R16); TOP_SETUP |
+| hold at TT and FF | met | partition met, +3.1 ps at FF (R16); TOP_HOLD |
 | setup / hold uncertainty | 25 ps / 10 ps | in the constraints of both modes | |
 | throughput, writes and reads | at least 48 bits per cycle | 48 and 48 (workload run) | R14 |
 | strobe capture to output | at most 8 cycles plus rank delay | asserted on every beat of every run | R14 |
 | partition outline | at most 8,900 um2 | 69.066 x 128.79 um, 8,895 um2 | R14 |
 | top outline | at most 67,800 um2 | 500.904 x 135.27 um, 67,757 um2 | R14 |
-| partition utilization | 56% including spares | 56.7% at the final stage (3,036.8 um2 of cells beside the SRAMs), within our own 57% bound | R15 |
-| SLVT share | at most 25% of cells | partition 3.28% (R15); top 2.65% (R14) | R15, R14 |
+| partition utilization | 56% including spares | 56.6% at the final stage (3,035.8 um2 of cells beside the SRAMs), within our own 57% bound | R16 |
+| SLVT share | at most 25% of cells | partition 3.29% (R16); TOP_SLVT |
 | cells | 20,000 per partition, 12,000 top, 132,000 in all (estimates; the specification records the corrected sizes) | partition 20,412 placed cells in sign-off's count (R15); R14: 22,601 logic cells (17,031 in sign-off's count, buffers and ties aside); top 6,937 of its own; 144,043 in all, 1.09 times the estimate, mostly the partitions' hold buffers | R14 |
 | spare cells | at most 3% of the whole core's cell area, a group within 20 um of every logic cell | partition 1.16% of its own area, farthest cell 13.0 um (R15); whole core 1.55% (the top's own share 9.65% of its area), no logic cell beyond 20 um at either level, farthest 16.1 um at the top | R15, R14 |
-| static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.544% on VDD at a leaf clock buffer (open), VSS within its share (R15); top 1.96% VDD, 2.36% VSS, measured on a copy of R14's final database whose repeaters' supply pins were connected | R15, R14 |
-| power (workload, TT) | | partition 16.1 mW (11.7 mW of it the SRAMs' Liberty estimate, R15); top 101.9 mW in all with R14's partitions (R14) | R15, R14 |
-| SRAM clock ahead of its flops | 50 +- 15 ps | 49.9 ps (DRAM map) and 44.9 ps (host map) at SS after routing | R15 |
+| static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.544% on VDD at two stacked clock buffers of the register tree (open), 0.373% on VSS (R16); TOP_IR |
+| power (workload, TT) | | partition 16.1 mW (11.7 mW of it the SRAMs' Liberty estimate, R16); TOP_POWER |
+| SRAM clock ahead of its flops | 50 +- 15 ps | 50.4 ps (DRAM map) and 45.0 ps (host map) at SS on the final database | R16 |
 | partition clocks at the top | registers within 25 ps of the top's mean | partitions' registers -0.4 to +21.6 ps from the top's mean at SS, -6.4 to -35.6 ps at FF (`u_nibble_0` at FF over the 25 ps); top skew 130.8 ps at SS (R13: 13 to 97 ps ahead, 210 ps) | R14 |
-| DRC after routing | 0 | partition: one short and 5 more router markers on one read-data net of the DRAM map in sign-off's routing check, sign-off's deck passes (R15); top 0 (R14) | R15, R14 |
-| mutants | 26 of 30 and 14 of 20 | partition 29 and 19 (96.7% and 95.0%, R15); top 28 and 17 (R13) | R15, R13 |
-| coverage | 90% of lines and branches | partition 99.7% and 99.6% with its own bench (R15); top 99.2% and 99.1% (R14) | R15, R14 |
+| DRC after routing | 0 | partition 0: sign-off's routing, LVS and deck pass (R16); TOP_DRC |
+| mutants | 26 of 30 and 14 of 20 | partition passes in sign-off (R16); top 28 and 17 (R13) | R16, R13 |
+| coverage | 90% of lines and branches | partition passes in sign-off with its own bench (R16); top 99.2% and 99.1% (R14) | R16, R14 |
 
 ## Closed and open
 
