@@ -163,3 +163,20 @@ from a complete group, SLVT 3.29%, floorplan and scan chains.
 The two setup endpoints lie on the block's known critical path (R15's
 sign-off path ended in the same lanes at +6.0 ps). The stage ends after two
 rounds; a third round on its own output is the next step.
+
+B0 on R16's partition
+---------------------
+
+``make b0-nibble b0-frozen`` (6 threads) ran the B0 ECO script on R16's final
+partition: it used 25 spares of the two clusters (15 of the DQS cluster, 10
+of the status cluster), rewired 2 A0 cells, routed 51 nets again (2 router
+markers, which sign-off's routing check and deck did not find) and wrote the
+B0 GDS and views; ``b0-frozen`` wrote a new except list for the
+``[frozen]`` table (the spares taken differ from R14's). The B0 partition's
+whole sign-off run said SIGNOFF OPEN with 28 checks passed, among them
+``frozen``, ``rebuilt``, equivalence to the patched RTL, routing, LVS and DRC;
+open are A0's two items, setup (-9.0 ps at the same lane-2 endpoints) and
+the VDD drop (0.544%). Our B0 checks on it pass: no layer below M1 differs,
+no instance was added, removed, moved or changed master (42,542), only
+cluster spares were used, and every logic cell stays within 13.0 um of a
+complete grid group.
