@@ -180,3 +180,55 @@ the VDD drop (0.544%). Our B0 checks on it pass: no layer below M1 differs,
 no instance was added, removed, moved or changed master (42,542), only
 cluster spares were used, and every logic cell stays within 13.0 um of a
 complete grid group.
+
+Top against R16's partition views
+---------------------------------
+
+``make final-core`` at 8 threads rebuilt the top from synthesis on commit
+3bf1c14's scripts, once the partition's R16 views existed: floorplan and
+placement took 7 minutes, the tree 8, global routing 9 and detailed routing
+30 (2,014 markers after the first pass, none after six). On placement
+estimates the tree put the partitions' registers within -9.8 to +1.9 ps of
+the top's mean at SS and -11.4 to +2.9 ps at FF. Global routing had no
+overflow; repair ended setup at -42.5 ps (4 endpoints, ``u_nibble_5/ctl_mpr_rd``
+worst), against -57.3 ps (13 endpoints) on R15's views.
+
+The ECO stage (8 threads) found no net named as a cell and, on the routed
+wires, read setup +3.6 ps, hold -3.0 ps and 54 slew violations. It padded the
+six partition branches with 3 to 5 buffers each, from -24.6 to -60.3 ps at SS
+(-23.2 to -60.2 ps at FF) to -0.4 to +6.8 ps at SS; at FF ``u_nibble_0`` was
+left at -32.0 ps, since the step stopped when SS and FF fell on both sides
+of the mean (the later version of the step, commit 68aee5e, reaches
++13.5 / -23.6 ps on the same database; it was not used for this build). It
+split three clock leaves of the column. Its first round's route met a pin
+without an access point (DRT-1231 on the scan enable of a control-word
+register), whose net lost its wires and was routed again after
+``pin_access``, the first use of that path; the round ended at setup
++9.1 ps and hold +4.1 ps, with the 54 slew violations left.
+
+The 54 violations are all at partition output pins (``dphy_mdq_code[5]``,
+``dphy_mdq_code[3]``, ``dphy_deskew[4]`` and others in every instance), up to
+142.7 ps at SS against the 100 ps that the partition's views give as the
+pins' limit: the partition's output drivers are sized for the 5 fF of its
+constraints, and the top loads them with its wire to the port buffer. Repair
+at the top cannot change the driver inside the partition.
+
+At landing the stage's second round (42 nets changed, 91 to route) had met
+a second pin without an access point (``u_cmd_pipe/_0239_``) and was routing
+again; its end figures, the final stage, the top's sign-off, our top checks,
+flat timing and the B0 top are not in this record.
+
+Next steps
+----------
+
+- A further ECO round on the partition's own output for the two lane-2
+  setup endpoints (-9.0 ps), with the stage looping while timing misses.
+- The partition's grid beside the maps for the VDD drop (a new floorplan,
+  so the partition and the top are built again).
+- The partition's output drivers against the top's load (the 54 slew
+  violations at its output pins), either by a larger port buffer or by the
+  top's port buffers at the partition's pins.
+- The top's ECO with the later balance step (commit 68aee5e), then its
+  sign-off, our checks, flat timing (R16's net-name fix touches every run
+  that reads the top's SPEF), the B0 top and the hand-off, as one
+  ``make signoff`` from a clean checkout.

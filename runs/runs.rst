@@ -423,6 +423,24 @@ placement is with ideal clocks. Area is standard-cell area without the SRAMs.
      - 0
      - not run
      -
+   * - R16
+     - ``ldb_core``
+     - detailed route by ``make final-core`` (6 passes)
+     - +3.6 (ECO stage extraction)
+     - 0
+     - -3.0
+     -
+     - 0
+     -
+   * - R16
+     - ``ldb_core``
+     - ECO stage, round 1 (partition branches padded, 230 nets changed, one DRT-1231 retry); round 2 still routing at landing
+     - +9.1 (stage extraction)
+     - 0
+     - +4.1
+     -
+     - 0 after round 1
+     -
 
 Each run has a short record beside this table, under its run number. R5
 records the bench and mutant runs that changed the design or the tests, and

@@ -20,7 +20,12 @@ DRC, electrical, structure, equivalence, the RTL check, gate simulation,
 power, coverage and mutants pass. It stays open on setup, -9.0 ps at SS at
 two endpoints of one eye-analysis lane, and on VDD drop, 0.544% against
 0.5% at two stacked clock buffers, whose fix is a new grid beside the maps.
-TOP_STATUS
+The top was built again from synthesis against the partition's R16 views
+(`make final-core`, commit 3bf1c14's scripts): it routed with no violation,
+and its ECO stage read setup +9.1 ps and hold +4.1 ps after its first round
+(stage extraction), with 54 slew violations left at partition output pins;
+its second round was still routing when these figures were written, so the
+top has no R16 sign-off run, and its sign-off figures below are R14's.
 R16 ran stage by stage with the make targets (`eco-nibble`,
 `abstract-nibble`, `final-core`), not as one unattended `make signoff` from
 a clean checkout.
@@ -37,22 +42,22 @@ a failing test, named in its commit message.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 833 ps | partition -9.0 ps at SS (2 endpoints of eye-analysis lane 2, R16); TOP_SETUP |
-| hold at TT and FF | met | partition met, +3.1 ps at FF (R16); TOP_HOLD |
+| core clock at SS, 0.63 V, 100 C | 833 ps | partition -9.0 ps at SS (2 endpoints of eye-analysis lane 2, R16); top +9.1 ps after the ECO stage's first round, stage extraction (R16; sign-off not run); R14 sign-off -31.6 ps | R16, R14 |
+| hold at TT and FF | met | partition met, +3.1 ps at FF (R16); top +4.1 ps after the ECO stage's first round, stage extraction (R16); R14 sign-off -17.4 ps at FF at spare-flop scan inputs | R16, R14 |
 | setup / hold uncertainty | 25 ps / 10 ps | in the constraints of both modes | |
 | throughput, writes and reads | at least 48 bits per cycle | 48 and 48 (workload run) | R14 |
 | strobe capture to output | at most 8 cycles plus rank delay | asserted on every beat of every run | R14 |
 | partition outline | at most 8,900 um2 | 69.066 x 128.79 um, 8,895 um2 | R14 |
 | top outline | at most 67,800 um2 | 500.904 x 135.27 um, 67,757 um2 | R14 |
 | partition utilization | 56% including spares | 56.6% at the final stage (3,035.8 um2 of cells beside the SRAMs), within our own 57% bound | R16 |
-| SLVT share | at most 25% of cells | partition 3.29% (R16); TOP_SLVT |
+| SLVT share | at most 25% of cells | partition 3.29% (R16); top 2.65% (R14) | R16, R14 |
 | cells | 20,000 per partition, 12,000 top, 132,000 in all (estimates; the specification records the corrected sizes) | partition 20,412 placed cells in sign-off's count (R15); R14: 22,601 logic cells (17,031 in sign-off's count, buffers and ties aside); top 6,937 of its own; 144,043 in all, 1.09 times the estimate, mostly the partitions' hold buffers | R14 |
-| spare cells | at most 3% of the whole core's cell area, a group within 20 um of every logic cell | partition 1.16% of its own area, farthest cell 13.0 um (R15); whole core 1.55% (the top's own share 9.65% of its area), no logic cell beyond 20 um at either level, farthest 16.1 um at the top | R15, R14 |
-| static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.544% on VDD at two stacked clock buffers of the register tree (open), 0.373% on VSS (R16); TOP_IR |
-| power (workload, TT) | | partition 16.1 mW (11.7 mW of it the SRAMs' Liberty estimate, R16); TOP_POWER |
+| spare cells | at most 3% of the whole core's cell area, a group within 20 um of every logic cell | partition 1.16% of its own area, farthest cell 13.0 um (R16); whole core 1.55% (the top's own share 9.65% of its area), no logic cell beyond 20 um at either level, farthest 16.1 um at the top | R16, R14 |
+| static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.544% on VDD at two stacked clock buffers of the register tree (open), 0.373% on VSS (R16); top 1.96% VDD, 2.36% VSS, measured on a copy of R14's final database whose repeaters' supply pins were connected (R14) | R16, R14 |
+| power (workload, TT) | | partition 16.1 mW (11.7 mW of it the SRAMs' Liberty estimate, R16); top 101.9 mW in all with R14's partitions (R14) | R16, R14 |
 | SRAM clock ahead of its flops | 50 +- 15 ps | 50.4 ps (DRAM map) and 45.0 ps (host map) at SS on the final database | R16 |
-| partition clocks at the top | registers within 25 ps of the top's mean | partitions' registers -0.4 to +21.6 ps from the top's mean at SS, -6.4 to -35.6 ps at FF (`u_nibble_0` at FF over the 25 ps); top skew 130.8 ps at SS (R13: 13 to 97 ps ahead, 210 ps) | R14 |
-| DRC after routing | 0 | partition 0: sign-off's routing, LVS and deck pass (R16); TOP_DRC |
+| partition clocks at the top | registers within 25 ps of the top's mean | R16, ECO stage on the routed top (stage extraction, not our clock report): -0.4 to +6.8 ps at SS, -32.0 to -0.8 ps at FF (`u_nibble_0` over at FF); R14 clock report: -0.4 to +21.6 ps at SS, -6.4 to -35.6 ps at FF | R16, R14 |
+| DRC after routing | 0 | partition 0: sign-off's routing, LVS and deck pass (R16); top: detailed routing ended with 0 violations (R16); sign-off 0 (R14) | R16, R14 |
 | mutants | 26 of 30 and 14 of 20 | partition passes in sign-off (R16); top 28 and 17 (R13) | R16, R13 |
 | coverage | 90% of lines and branches | partition passes in sign-off with its own bench (R16); top 99.2% and 99.1% (R14) | R16, R14 |
 
@@ -112,59 +117,63 @@ R15's fixes (runs/r15-closure.rst, design review rows 3.1 to 3.8):
   HB4xp67 freed for the partition. Utilization came to 56.7% (R14: 59.2%),
   and the SRAM clocks to 49.9 and 44.9 ps ahead.
 
+R16's fixes (runs/r16-closure.rst, design review rows 4.1 to 4.7), all in
+the ECO stage (`flow/common/eco_edits.tcl`) or the top's tree scripts:
+- The top's tree scripts named 154 clock nets after their driving cells,
+  and SPEF's inner nodes `NET:N` then read as pins of those cells: every
+  such net was read with no wire. The nets now carry `_net`, and the ECO
+  stage renames any net that shares a cell's name before it extracts. On
+  R15's routed top this took the stage's timing from -60.0 ps setup and
+  -66.7 ps hold to -19.8 and +12.3 ps.
+- The ECO stage pads each partition's clock branch on the routed wires,
+  since the tree stage's placement estimates left the routed partitions
+  24.6 to 67.5 ps ahead of the top's mean at SS (R15 and R16).
+- Hold cells at the partition's input ports take the fastest HB cell that
+  keeps the hold margin (79 cells, mostly HB4xp67 to HB1 or HB2), and an
+  endpoint that hold repair leaves short gets a delay cell at its pin.
+- A clock leaf whose registers reach past 30 um is split (partition clock
+  slew 87.1 to 42.4 ps), and a cell alone on a marked net with a macro pin
+  moves level with the pin (the short at `macro_data[229]` is gone); the
+  marked nets are now found by their escaped names.
+
 Open, each with its figure in `signoff/pending` where sign-off judges it:
-- Partition hold -4.2 ps at FF at 4 endpoints, all from the `ctl_mpr_rd`
-  input to the `mpr_addr` registers, which the ECO stage could not mend
-  (R15).
-- Partition clock slew 87.1 ps at TT at 13 clock pins against 60 ps, and
-  VDD drop 0.544% at one leaf clock buffer against 0.5%, both new with R15's
-  tree of smaller leaf clusters (R15).
-- One read-data net of the DRAM map (`macro_data[229]`) keeps a short and 5
-  more markers at the map's pins through routing and both ECO rounds
-  (sign-off's routing and LVS, R15).
-- The ECO stage's routes take a detailed-route pass over the whole block for
-  each round (51 minutes for two rounds on the partition at 12 threads). A
-  route in a scratch session that holds every other net took 11 minutes for
-  85 nets in a trial, with 6 markers left against held neighbours; it is not
-  in the chain.
-- The top: setup -31.6 ps at SS at one endpoint (the `ctl_rd_rank` copy
-  into `u_nibble_5`, against views that take setup at a 100 ps edge; flat
-  timing reads that leg at -2.8 ps); hold -17.4 ps at FF at 4 scan inputs of
-  spare flops in the channels; slew up to 674.1 ps at 87 pins, at the first
-  ctl_ repeaters, which the column's small inverters drive over about 85 um;
-  `u_nibble_0`'s registers 35.6 ps early at FF against 25 ps; and the
-  repeaters' 1,770 supply pins on no net, so sign-off's IR could not count
-  them (R14). R15's fixes: BUFx12f repeaters that repair may size, with
-  their nets free and every buffer kept (+0.3 ps at global route against
-  R14's views in a side folder), supply pins connected in the final hook,
-  and a scan-tail hook that walks past placement buffers. The top's R15
-  build reached global routing against R15's partition views at -57.3 ps
-  (13 endpoints into `u_nibble_5`), since the partition now puts HB4xp67
-  hold buffers right at its `ctl_` pins and its setup arcs grew by up to
-  40 ps; it routed with no violation, and its ECO stage, final stage and
-  sign-off had not finished when these figures were written.
-- Flat timing, on both levels' sign-off netlists and parasitics, with every
-  loaded net annotated (2,429 drivers without a load named apart): setup
-  -24.0 ps at SS (the partition's own MPR path), hold -17.4 ps at FF (the
-  top's spare flops), and shift passes at SS. On the boundary paths the
-  views read 9 to 30 ps more pessimistic than flat, as intended by the
-  100 ps edge (R14).
-- B0: the partition's B0 was built by `make b0-nibble` from R14's A0 and
-  signed off with its `[frozen]` table: equivalence to the patched RTL,
-  frozen, routing, LVS, DRC, bench, coverage and mutants pass, and power and
-  IR passed when run again after the workload name was fixed; slack,
-  electrical and clocks carry A0's misses. Our B0 checks pass: nothing
-  below M1 differs, no instance moved, only cluster spares were used. The
-  B0 top (the A0 top with the B0 partition's views and GDS) passed
-  equivalence to the patched RTL, its `[frozen]` table, LVS and DRC in its
-  own sign-off run (SIGNOFF FAIL with 25 checks passed; the fails are the A0
-  top's misses, whose B0 rows were written while the run was going), and our checks found no layer below M1 changed and no
-  instance moved; its misses are the A0 top's (R14). B0 was not built
-  again on R15's partition.
-- The release run: R14 and R15 were made stage by stage with the make
-  targets that `make signoff` runs, not as one unattended `make signoff`
-  from a clean checkout; that run is still to be made. `make handoff` now
-  covers both revisions and ends `make signoff`, but has not been run.
+- Partition setup -9.0 ps at SS at 2 endpoints of eye-analysis lane 2
+  (`start8_q[0][3]` and `[0][4]`, from `sweep_host`), as the ECO stage's own
+  extraction read after its second and last round (R16). A further round on
+  the stage's output is the next step.
+- Partition VDD drop 0.544% against 0.5% at two BUFx24 of the register tree
+  that stand one above the other on one rail. Moving one apart in the ECO
+  stage cost setup through the rerouted clock nets (-56.2 ps after the first
+  round), so the fix is the grid beside the maps, in a new floorplan (R16).
+- The top (R16, from commit 3bf1c14's scripts): routed with no violation;
+  the ECO stage padded the partition branches on routed wires (-0.4 to
+  +6.8 ps at SS, but `u_nibble_0` -32.0 ps at FF, over our 25 ps; the step's
+  later version, commit 68aee5e, reaches -23.6 ps on the same database) and
+  read setup +9.1 ps and hold +4.1 ps after its first round. 54 slew
+  violations stay at partition output pins (up to 142.7 ps at SS against the
+  views' 100 ps), whose drivers inside the partition are sized for the 5 fF
+  of its constraints. The stage's second round, the final stage, the top's
+  sign-off, our top checks, flat timing and the B0 top were not finished
+  in this session; the top's sign-off rows in `signoff/pending` are R14's.
+- Flat timing was not run on R16's databases; on R14's, setup -24.0 ps at
+  SS and hold -17.4 ps at FF across the hierarchy, every loaded net
+  annotated. R16's finding on the top's net names (row 4.1) touches every
+  run that reads the top's SPEF, flat timing among them.
+- B0: the partition's B0 was built again on R16's A0 by `make b0-nibble` and
+  its sign-off run says SIGNOFF OPEN with 28 checks passed (frozen, rebuilt,
+  equivalence to the patched RTL, routing, LVS, DRC); its open items are
+  A0's setup and VDD drop. Our B0 checks pass on it: nothing below M1
+  differs, no instance moved, cluster spares only (R16). The B0 top was not
+  built on R16's top; on R14's it passed equivalence, `[frozen]`, LVS and
+  DRC with the A0 top's misses (R14).
+- The release run: R16 was made stage by stage with the make targets, not as
+  one unattended `make signoff` from a clean checkout; that run is still to
+  be made. `make handoff` covers both revisions and ends `make signoff`, but
+  has not been run.
+- The ECO stage routes each round with a pass over the whole block (74
+  minutes for the partition's two rounds at 8 threads). A route in a scratch
+  session that holds every other net took 11 minutes for 85 nets in a
+  trial, with 6 markers left against held neighbours; it is not in the chain.
 - Mutants that no test can kill, since none changes a port for any legal
   stimulus: at the top a stored-code mux input bit that reaches only unread
   output bits, a run-merge term whose parent sees the same run through its
