@@ -68,13 +68,14 @@ both levels; the reference model and the testbench (sign-off's twelve runs
 plus three directed runs and a Gray-count check), which pass at both levels;
 the constraints of both modes; synthesis, scan swap and stitching, the
 floorplans, placement, clock trees, global and detailed routing and GDS of
-both levels; the partition's setup, slew, structure, equivalence and DRC
-in sign-off, and its SRAM clocks and utilization in our checks (R15); the
+both levels; the partition's hold, slew, clock slew, routing, LVS,
+structure, equivalence and DRC in sign-off, and its SRAM clocks,
+utilization, spares, SLVT share and floorplan in our checks (R16); the
 crossing, equivalence, gate-simulation, mutant and coverage checks in the
 whole sign-off runs; the own checks, each of which rejects its bad input
 (`make check-cases`, and `make check-cases-flat` for flat timing); the B0
 RTL patch, bench patch, ECO script, sign-off configurations and own checks
-(GDS below M1, spares after B0), each tried on R13's partition.
+(GDS below M1, spares after B0), run on R16's partition.
 
 R14's fixes, class by class, with the run that covers each (doc/design
 review, rows 3.1 to 3.12, and runs/r14-closure.rst):
