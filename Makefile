@@ -153,10 +153,14 @@ abstract-nibble: $(STAMPS)/nibble.lef $(STAMPS)/nibble.lib
 CORE_CONFIG := flow/ldb_core/config.mk flow/ldb_core/dont_use.mk flow/ldb_core/flow.sdc constraints/ldb_core_func.sdc \
   $(COMMON_FLOW)
 
-$(STAMPS)/core.synth.hash: $(STAMPS)/nibble.lef.hash $(STAMPS)/nibble.lib.hash FORCE
-	$(call hash,$(LDB_ALL_RTL) $(CORE_CONFIG) flow/common/scan_swap.tcl \
-	  $(STAMPS)/nibble.lef.hash $(STAMPS)/nibble.lib.hash)
-$(STAMPS)/core.synth: $(STAMPS)/core.synth.hash $(STAMPS)/nibble.lef $(STAMPS)/nibble.lib
+# The top's stages up to routing follow the partition's abstract by its
+# content: they are hashed once the partition's LEF is built, so that an
+# ECO of the partition that leaves its pins and blockages as they were does
+# not rebuild the top from synthesis. Its timing views reach the top at the
+# ECO stage, which times and balances the top again on them.
+$(STAMPS)/core.synth.hash: $(STAMPS)/nibble.lef FORCE
+	$(call hash,$(LDB_ALL_RTL) $(CORE_CONFIG) flow/common/scan_swap.tcl $(NIBBLE_VIEWS)/ldb_nibble.lef)
+$(STAMPS)/core.synth: $(STAMPS)/core.synth.hash | $(STAMPS)/nibble.lef $(STAMPS)/nibble.lib
 	$(call orfs,ldb_core) DONT_USE_CELLS="$(LDB_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
 	$(call scan_swap,ldb_core)
 	touch $@
@@ -177,10 +181,8 @@ $(STAMPS)/core.place: $(STAMPS)/core.place.hash $(STAMPS)/core.floorplan
 	touch $@
 place-core: $(STAMPS)/core.place
 
-# The tree is balanced against the partition's insertion delay. Every top
-# stage follows the partition's views through the synthesis hash, which
-# holds theirs, since the views themselves do not exist yet when make
-# hashes a clean checkout.
+# The tree is balanced against the partition's insertion delay in the views
+# at hand; the ECO stage balances it again on the final ones.
 $(STAMPS)/core.cts.hash: $(STAMPS)/core.place.hash FORCE
 	$(call hash,$(STAMPS)/core.place.hash flow/ldb_core/cts_pre.tcl flow/ldb_core/cts_post.tcl flow/common/clock_means.tcl \
 	  flow/common/parasitics.tcl)
@@ -196,9 +198,10 @@ $(STAMPS)/core.route: $(STAMPS)/core.route.hash $(STAMPS)/core.cts
 	touch $@
 route-core: $(STAMPS)/core.route
 
-$(STAMPS)/core.eco.hash: $(STAMPS)/core.route.hash FORCE
-	$(call hash,$(STAMPS)/core.route.hash flow/common/eco.tcl flow/common/eco_edits.tcl flow/common/clock_means.tcl)
-$(STAMPS)/core.eco: $(STAMPS)/core.eco.hash $(STAMPS)/core.route
+$(STAMPS)/core.eco.hash: $(STAMPS)/core.route.hash $(STAMPS)/nibble.lib FORCE
+	$(call hash,$(STAMPS)/core.route.hash flow/common/eco.tcl flow/common/eco_edits.tcl flow/common/clock_means.tcl \
+	  $(foreach view,slow typical fast,$(NIBBLE_VIEWS)/ldb_nibble_$(view).lib))
+$(STAMPS)/core.eco: $(STAMPS)/core.eco.hash $(STAMPS)/core.route | $(STAMPS)/nibble.lib
 	$(call eco,ldb_core,10)
 	touch $@
 eco-core: $(STAMPS)/core.eco

@@ -68,6 +68,13 @@ set ::clock_tree_built 1
 set ::ldb_routed_wires 1
 read_sdc $::env(LDB_SDC)
 
+# The views promise an edge of at most 100 ps at every pin of the level
+# (flow/common/abstract.tcl), and the level above sees each output's own
+# edge, which the kit's limit of 320 ps did not hold: R16's partition drove
+# dphy_mdq_code[5] at 137.7 ps into the top's smallest load. Repair holds
+# the output ports to 90 ps, which leaves 10 ps for the wire above.
+set_max_transition 90 [all_outputs]
+
 # The flow keeps the scan inputs out of hold repair after the tree, and the
 # summaries time them with the rest.
 set scan_inputs [get_pins -hierarchical */SI]
@@ -137,6 +144,9 @@ note "[llength $marker_nets] nets at the route stage's markers: [join $marker_ne
 
 # Partition clocks at the top (flow/common/eco_edits.tcl)
 eco_balance_partition_clocks 10.0
+
+# Supply stubs where two large clock buffers share a rail
+eco_supply_stubs 4
 
 # SRAM clocks
 # Routing moves the registers' leaves against the short clock branch of
@@ -302,11 +312,15 @@ if {[info exists ::env(DONT_USE_CELLS)] && [lsearch -exact $::env(DONT_USE_CELLS
 } else {
   set ::eco_hold_cells {BUFx2_ASAP7_75t_R}
 }
+# Delay cells for a capturing register's clock pin, shortest first
+set ::eco_clock_delay_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
+  HB4xp67_ASAP7_75t_L}
 proc repair {wires} {
   estimate_parasitics -placement
   read_wires $wires
   repair_design -verbose
   repair_timing -setup -setup_margin $::eco_setup_margin -skip_buffer_removal -verbose
+  eco_late_capture_clocks $::eco_setup_margin $::eco_hold_margin $::eco_clock_delay_cells
   repair_timing -hold -hold_margin $::eco_hold_margin -verbose
   eco_hold_at_pins $::eco_hold_margin $::eco_setup_margin $::eco_hold_cells
 }
@@ -419,23 +433,33 @@ set changed [changed_nets $signatures_before]
 note "round 1: [llength $changed] nets changed"
 route_changes round1
 
-# second round, on the new wires
-# Only when the first round's wires still miss: each round costs a detailed
-# route over the whole block (about 20 minutes a pass on four threads).
-extract_wires 5_4_eco_round1
-timing_summary "round 1 routed"
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
-    || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+# further rounds, each on the last round's wires
+# Only while the last round's wires still miss: each round costs a detailed
+# route over the whole block (about 30 minutes on eight threads). In R16 the
+# partition read -14.8 ps after the first round's route and -9.0 ps after
+# the second's; a round stops when it changes nothing.
+set rounds [expr {[info exists ::env(LDB_ECO_ROUNDS)] ? $::env(LDB_ECO_ROUNDS) : 3}]
+for {set round 2} {$round <= $rounds} {incr round} {
+  set last 5_4_eco_round[expr {$round - 1}]
+  extract_wires $last
+  timing_summary "round [expr {$round - 1}] routed"
+  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+      && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    note "round $round: not needed"
+    break
+  }
   global_route -start_incremental
   set signatures_before [net_signatures]
   set places_before [instance_places]
-  repair 5_4_eco_round1
+  repair $last
   legalize $places_before
   set changed [changed_nets $signatures_before]
-  note "round 2: [llength $changed] nets changed"
-  route_changes round2
-} else {
-  note "round 2: not needed"
+  note "round $round: [llength $changed] nets changed"
+  if {$changed eq ""} {
+    global_route -end_incremental -allow_congestion
+    break
+  }
+  route_changes round$round
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -414,3 +414,230 @@ proc eco_balance_partition_clocks {tolerance_ps} {
       $name {*}$before $slow $fast $added $removed]
   }
 }
+
+# Supply stubs at stacked clock buffers
+# Two heavily loaded clock buffers in adjacent rows share the rail between
+# them, and
+# their current leaves that rail through the one via stack of the nearest
+# strap. In R16 the partition's worst VDD drop, 3.81 mV (0.544% against
+# 0.5%), sat at two stacked BUFx24 of the register tree 0.2 um from a strap,
+# while cells 1 um away read 2.2 mV less. Moving one buffer apart cost setup
+# through its rerouted clock nets (R16). Instead, two M3 stubs over the pair
+# join the shared rail to the neighbouring rails of the same net, reach_rails
+# on each side, so that the pair draws through their via stacks too. Signal
+# wires that cross a stub are left to the detailed router's repair passes,
+# which reroute them around it.
+proc eco_supply_stubs {reach_rails} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set m2 [$tech findLayer M2]
+  set m3 [$tech findLayer M3]
+  set via [$tech findVia VIA23]
+  set half_width [expr {[$m3 getWidth] / 2}]
+  set row_pitch [[lindex [$block getRows] 0] getSite]
+  set row_height [$row_pitch getHeight]
+  # M3 track positions
+  set track_origin 0
+  set track_step [$m3 getPitch]
+  foreach grid [$block getTrackGrids] {
+    if {[$grid getTechLayer] eq $m3} {
+      lassign [$grid getGridPatternX 0] track_origin count track_step
+    }
+  }
+
+  # large clock buffers
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^BUFx(16|24)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    # Only buffers with a heavy load: each load counts with its drive
+    # strength (a BUFx24 input as 24, a register as 1), and the sum must
+    # reach 100, as at the upper levels of a tree, whose loads are large
+    # buffers. A leaf under 20 registers weighs about 20.
+    set weight 0
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        if {[regexp {^BUFx(\d+)} [[[$load getInst] getMaster] getName] -> strength]} {
+          incr weight $strength
+        } else {
+          incr weight
+        }
+      }
+    }
+    if {$weight >= 100} {
+      lappend buffers $inst
+    }
+  }
+
+  set stubs 0
+  foreach lower $buffers {
+    set low_box [$lower getBBox]
+    foreach upper $buffers {
+      set up_box [$upper getBBox]
+      if {[$up_box yMin] != [$low_box yMax]} {
+        continue
+      }
+      set x0 [expr {max([$low_box xMin], [$up_box xMin])}]
+      set x1 [expr {min([$low_box xMax], [$up_box xMax])}]
+      if {$x1 - $x0 < [ord::microns_to_dbu 0.5]} {
+        continue
+      }
+      set rail_y [$up_box yMin]
+      # the supply whose M2 rail runs along the shared edge
+      set supply ""
+      foreach name {VDD VSS} {
+        set net [$block findNet $name]
+        foreach swire [$net getSWires] {
+          foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m2 && [$box yMin] <= $rail_y && [$box yMax] >= $rail_y
+                && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
+              set supply $net
+            }
+          }
+        }
+      }
+      if {$supply eq ""} {
+        note "supply stub at [$lower getName] and [$upper getName]: no rail found at y [ord::dbu_to_microns $rail_y] um"
+        continue
+      }
+      # the same net's rails within reach, by their centres
+      set rails {}
+      set reach [expr {$reach_rails * 2 * $row_height + $row_height / 2}]
+      foreach swire [$supply getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] && [$box getTechLayer] eq $m2 && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
+            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {abs($centre - $rail_y) <= $reach} {
+              lappend rails $centre
+            }
+          }
+        }
+      }
+      set rails [lsort -integer -unique $rails]
+      if {[llength $rails] < 2} {
+        continue
+      }
+      set bottom [expr {[lindex $rails 0] - 14}]
+      set top [expr {[lindex $rails end] + 14}]
+      # two stubs, on the M3 tracks nearest a third and two thirds of the
+      # pair's common width
+      set swire [odb::dbSWire_create $supply ROUTED]
+      foreach part {1 2} {
+        set wanted [expr {$x0 + ($x1 - $x0) * $part / 3}]
+        set x [expr {$track_origin + round(double($wanted - $track_origin) / $track_step) * $track_step}]
+        odb::dbSBox_create $swire $m3 [expr {$x - $half_width}] $bottom [expr {$x + $half_width}] $top STRIPE
+        foreach y $rails {
+          odb::dbSBox_create $swire $via $x $y STRIPE
+        }
+        incr stubs
+      }
+      note [format "supply stubs: %s shared by %s and %s at y %.3f um, joined to %d rails over %.2f um" \
+        [$supply getName] [$lower getName] [$upper getName] [ord::dbu_to_microns $rail_y] \
+        [llength $rails] [ord::dbu_to_microns [expr {$top - $bottom}]]]
+    }
+  }
+  note "$stubs supply stubs added"
+}
+
+# Late clock at setup endpoints that repair leaves short
+# Where repair cannot mend a setup path, the capturing register's own clock
+# can come later, by a delay cell between its leaf and its clock pin. In
+# R16 the partition's two endpoints left at -9.0 ps captured from a leaf of
+# the eye-analysis lane tree 68 ps ahead of the register tree's mean, since
+# the tree builder balances a gated branch only coarsely. The cell is the
+# first of cells that clears setup_margin_ps at the endpoint, keeps every
+# path launched from the register at setup_margin_ps or its slack before,
+# and keeps hold at hold_margin_ps on both sides.
+proc eco_launch_slack {names side} {
+  set worst 1e9
+  foreach name $names {
+    set slack [get_property [get_pins $name] slack_$side]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc eco_late_capture_clocks {setup_margin_ps hold_margin_ps cells} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    lappend names [get_full_name [get_property $path_end endpoint]]
+  }
+  set fixed 0
+  set left 0
+  foreach pin_name [lsort -unique $names] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [get_property $pin slack_max] >= 0} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![eco_is_sequential $inst] || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_pin $iterm
+      }
+    }
+    if {$clock_pin eq ""} {
+      continue
+    }
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend outputs [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    set launch_before [eco_launch_slack $outputs max]
+    set launch_floor [expr {min($setup_margin_ps, $launch_before)}]
+    set launch_hold_floor [expr {min($hold_margin_ps, [eco_launch_slack $outputs min])}]
+    set leaf [$clock_pin getNet]
+    set index 0
+    while {[$block findInst eco_late_clock_[incr index]] ne "NULL"} {}
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cells 0]] eco_late_clock_$index]
+    set net [odb::dbNet_create $block eco_late_clock_${index}_net]
+    $net setSigType CLOCK
+    lassign [$inst getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    $clock_pin disconnect
+    [$delay findITerm A] connect $leaf
+    [$delay findITerm Y] connect $net
+    $clock_pin connect $net
+    set chosen ""
+    foreach cell $cells {
+      $delay swapMaster [[ord::get_db] findMaster $cell]
+      set setup [get_property $pin slack_max]
+      set hold [get_property $pin slack_min]
+      set launch [eco_launch_slack $outputs max]
+      set launch_hold [eco_launch_slack $outputs min]
+      if {$setup >= $setup_margin_ps && $launch >= $launch_floor && $hold >= $hold_margin_ps
+          && $launch_hold >= $launch_hold_floor} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      $clock_pin disconnect
+      $clock_pin connect $leaf
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $net
+      incr left
+      note [format "late clock at %s: no delay cell clears %.1f ps and keeps the register's launched paths" \
+        $pin_name $setup_margin_ps]
+    } else {
+      incr fixed
+      note [format "late clock at %s: %s, setup slack %.1f ps, launched paths %.1f ps (%.1f before)" \
+        $pin_name $chosen $setup $launch $launch_before]
+    }
+  }
+  note "late clocks: $fixed endpoints given a delay cell on their clock pin, $left left"
+}
