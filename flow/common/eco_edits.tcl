@@ -415,6 +415,31 @@ proc eco_balance_partition_clocks {tolerance_ps} {
   }
 }
 
+# true if a master has a pin or an obstruction on the layer
+proc eco_master_uses {layer master} {
+  set key [list [$layer getName] [$master getName]]
+  if {[info exists ::eco_master_layers($key)]} {
+    return $::eco_master_layers($key)
+  }
+  set uses 0
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] eq $layer} {
+      set uses 1
+    }
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $layer} {
+          set uses 1
+        }
+      }
+    }
+  }
+  set ::eco_master_layers($key) $uses
+  return $uses
+}
+
 # Supply stubs at stacked clock buffers
 # Two heavily loaded clock buffers in adjacent rows share the rail between
 # them, and
@@ -524,21 +549,73 @@ proc eco_supply_stubs {reach_rails} {
       }
       set bottom [expr {[lindex $rails 0] - 14}]
       set top [expr {[lindex $rails end] + 14}]
-      # two stubs, on the M3 tracks nearest a third and two thirds of the
-      # pair's common width
-      set swire [odb::dbSWire_create $supply ROUTED]
+      # Cells that draw on M2 themselves (the flops' internal M2) may not
+      # stand under a supply via, which the placement check holds as a
+      # blocked layer: a stub stands only on a track whose every via falls
+      # between cells without M2.
+      set near {}
+      foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] > $x0 - 100 && [$box xMin] < $x1 + 100 && [$box yMax] > $bottom && [$box yMin] < $top
+            && [eco_master_uses $m2 [$inst getMaster]]} {
+          lappend near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      set tracks {}
+      set first [expr {$track_origin + (($x0 - $track_origin + $track_step - 1) / $track_step) * $track_step}]
+      for {set x $first} {$x <= $x1} {incr x $track_step} {
+        set clear 1
+        foreach box $near {
+          lassign $box bx0 by0 bx1 by1
+          if {$x + 14 > $bx0 && $x - 14 < $bx1 && $top > $by0 && $bottom < $by1} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          lappend tracks $x
+        }
+      }
+      # two stubs, on the clear tracks nearest a third and two thirds of the
+      # pair's common width and three tracks apart at least
+      set placed {}
       foreach part {1 2} {
         set wanted [expr {$x0 + ($x1 - $x0) * $part / 3}]
-        set x [expr {$track_origin + round(double($wanted - $track_origin) / $track_step) * $track_step}]
+        set best ""
+        foreach x $tracks {
+          set apart 1
+          foreach other $placed {
+            if {abs($x - $other) < 3 * $track_step} {
+              set apart 0
+            }
+          }
+          if {!$apart} {
+            continue
+          }
+          if {$best eq "" || abs($x - $wanted) < abs($best - $wanted)} {
+            set best $x
+          }
+        }
+        if {$best ne ""} {
+          lappend placed $best
+        }
+      }
+      if {$placed eq ""} {
+        note "supply stubs at [$lower getName] and [$upper getName]: no M3 track clear of cells with M2"
+        continue
+      }
+      set swire [odb::dbSWire_create $supply ROUTED]
+      foreach x $placed {
         odb::dbSBox_create $swire $m3 [expr {$x - $half_width}] $bottom [expr {$x + $half_width}] $top STRIPE
         foreach y $rails {
           odb::dbSBox_create $swire $via $x $y STRIPE
         }
         incr stubs
       }
-      note [format "supply stubs: %s shared by %s and %s at y %.3f um, joined to %d rails over %.2f um" \
+      note [format "supply stubs: %s shared by %s and %s at y %.3f um, joined to %d rails over %.2f um at x %s um" \
         [$supply getName] [$lower getName] [$upper getName] [ord::dbu_to_microns $rail_y] \
-        [llength $rails] [ord::dbu_to_microns [expr {$top - $bottom}]]]
+        [llength $rails] [ord::dbu_to_microns [expr {$top - $bottom}]] \
+        [join [lmap x $placed {format %.3f [ord::dbu_to_microns $x]}] ", "]]
     }
   }
   note "$stubs supply stubs added"
