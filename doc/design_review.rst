@@ -426,3 +426,73 @@ the top's tree scripts; runs/r16-closure.rst has the figures.
      - Open: the grid beside the maps (strap pitch or M3 straps), in a new
        floorplan.
      - planned
+
+Review of R16's databases
+-------------------------
+
+R16's final partition and routed top were read again against the
+partition's sign-off report and the top's ECO stage, and each miss traced to
+its cause on the databases. Each fix was tried on a copy of R16's final
+partition with the flow's own timing and grid analysis before it went into
+the ECO stage (``flow/common/eco.tcl`` and ``flow/common/eco_edits.tcl``);
+runs/r17-closure.rst has the figures of the run that carries them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 31 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 5.1
+     - The top's ECO stage found 54 slew violations at partition output
+       pins (``dphy_mdq_code``, ``dphy_deskew``, ``dphy_mdqs_code``,
+       ``hphy_vref``), up to 142.7 ps against the views' 100 ps, and 137.7 ps
+       at ``dphy_mdq_code[5]`` even with a buffer beside the pin: the
+       transition is the partition's own driver into its output pin, which
+       the views carry and the top cannot repair.
+     - medium
+     - The partition's ECO stage holds every output port to 90 ps, under
+       the views' 100 ps limit.
+     - the partition's views and the top's ECO stage (R17)
+   * - 5.2
+     - Row 4.7's VDD drop, 0.544% (3.81 mV) in sign-off, at two BUFx16 or
+       BUFx24 of the register tree that stand one above the other on a
+       shared rail; the via stack at the M5 strap at x 17.0 um carries the
+       pair's current.
+     - medium
+     - Where two clock buffers with a heavy load share a rail, the ECO
+       stage joins that rail to the same net's rails up to four rows away
+       with M3 stubs and VIA23, only on tracks whose vias fall between cells
+       without M2, three tracks apart. Trial with the flow's grid analysis:
+       3.55 to 2.26 mV at the pair, and the placement check passes.
+     - sign-off ``ir`` on the partition (R17)
+   * - 5.3
+     - Setup -9.0 ps at SS at two endpoints of eye-analysis lane 2
+       (``start8_q[0][3]`` and ``[0][4]``, from ``sweep_host``): their
+       capture leaf reaches them at 273 ps against 341 ps at the launch
+       register, so the path loses 68 ps of clock; the gated branch of the
+       lane clock is balanced coarsely against the registers' tree.
+     - medium
+     - A delay cell (BUFx2 or HB1 to HB4) on the clock pin of each setup
+       endpoint that repair leaves short, when its hold keeps the margin.
+       Trial on R16's final database: +6.5 and +10.2 ps.
+     - sign-off ``slack`` on the partition (R17)
+   * - 5.4
+     - The ECO stage stopped after its second round at -9.0 ps, with the
+       round still gaining (-14.8 to -9.0 ps).
+     - low
+     - Repair rounds repeat up to three, and stop once a round changes
+       nothing.
+     - the ECO stage's log (R17)
+   * - 5.5
+     - The top's synthesis hash held the hash of the partition's timing
+       views, so an ECO of the partition that changed only its timing and
+       kept its pins and blockages rebuilt the top from synthesis (about an
+       hour to routing at 8 threads, R16).
+     - low
+     - The top's stages up to routing hash the content of the partition's
+       LEF, and its ECO stage the three timing views.
+     - make's hash files (R17)
