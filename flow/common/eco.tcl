@@ -71,8 +71,10 @@ read_sdc $::env(LDB_SDC)
 # The views promise an edge of at most 100 ps at every pin of the level
 # (flow/common/abstract.tcl), and the level above sees each output's own
 # edge, which the kit's limit of 320 ps did not hold: R16's partition drove
-# dphy_mdq_code[5] at 137.7 ps into the top's smallest load. Repair holds
-# the output ports to 90 ps, which leaves 10 ps for the wire above.
+# dphy_mdq_code[5] at 137.7 ps into the top's smallest load. The output
+# ports are held to 90 ps, which leaves 10 ps for the wire above; repair
+# does not see a port's own limit, so each round resizes the ports' drivers
+# itself (eco_output_port_slew).
 set_max_transition 90 [all_outputs]
 
 # The flow keeps the scan inputs out of hold repair after the tree, and the
@@ -312,6 +314,8 @@ if {[info exists ::env(DONT_USE_CELLS)] && [lsearch -exact $::env(DONT_USE_CELLS
 } else {
   set ::eco_hold_cells {BUFx2_ASAP7_75t_R}
 }
+# Drivers of output ports, weakest first (eco_output_port_slew)
+set ::eco_port_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 # Delay cells for a capturing register's clock pin, shortest first
 set ::eco_clock_delay_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
   HB4xp67_ASAP7_75t_L}
@@ -319,6 +323,7 @@ proc repair {wires} {
   estimate_parasitics -placement
   read_wires $wires
   repair_design -verbose
+  eco_output_port_slew 90.0 $::eco_hold_margin $::eco_setup_margin $::eco_port_cells
   repair_timing -setup -setup_margin $::eco_setup_margin -skip_buffer_removal -verbose
   eco_late_capture_clocks $::eco_setup_margin $::eco_hold_margin $::eco_clock_delay_cells
   repair_timing -hold -hold_margin $::eco_hold_margin -verbose

@@ -718,3 +718,65 @@ proc eco_late_capture_clocks {setup_margin_ps hold_margin_ps cells} {
   }
   note "late clocks: $fixed endpoints given a delay cell on their clock pin, $left left"
 }
+
+# Output port slew
+# Repair mends a slew against the limit at the driver's own pin and not
+# against a tighter limit that a port sets at the net's far end, so a weak
+# cell at an output port stays: R17's first ECO left 78 output ports over
+# 90 ps, up to 219 ps at dphy_mdq_code[5], driven by an HB3xp67 that hold
+# repair had put 27 um from the pin (its hold slack at the port read
+# 110 ps). The driver of each such port takes the smallest buffer that
+# brings the port's edge 5 ps under the limit and keeps the port's hold
+# and setup margins.
+proc eco_port_slew {port} {
+  expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}
+}
+proc eco_output_port_slew {limit_ps hold_margin_ps setup_margin_ps cells} {
+  set block [ord::get_db_block]
+  set fixed 0
+  set left 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set port [get_ports [$bterm getName]]
+    set slew [eco_port_slew $port]
+    if {$slew <= $limit_ps - 5.0} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      incr left
+      note [format "output port %s: %.1f ps, driven by no buffer" [$bterm getName] $slew]
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    set setup_floor [expr {min($setup_margin_ps, [get_property $port slack_max])}]
+    set chosen ""
+    foreach cell $cells {
+      $driver swapMaster [[ord::get_db] findMaster $cell]
+      if {[eco_port_slew $port] <= $limit_ps - 5.0 && [get_property $port slack_min] >= $hold_margin_ps
+          && [get_property $port slack_max] >= $setup_floor} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      $driver swapMaster [[ord::get_db] findMaster $master]
+      incr left
+      note [format "output port %s: %.1f ps, no buffer at %s meets %.0f ps" [$bterm getName] $slew \
+        [$driver getName] [expr {$limit_ps - 5.0}]]
+    } else {
+      incr fixed
+      note [format "output port %s: %s %s to %s, %.1f to %.1f ps, hold slack %.1f ps" [$bterm getName] \
+        [$driver getName] $master $chosen $slew [eco_port_slew $port] [get_property $port slack_min]]
+    }
+  }
+  note "output ports: $fixed drivers resized for slew, $left left"
+}
