@@ -206,10 +206,22 @@ $(STAMPS)/core.eco: $(STAMPS)/core.eco.hash $(STAMPS)/core.route | $(STAMPS)/nib
 	touch $@
 eco-core: $(STAMPS)/core.eco
 
+# Slew on long wires: a buffer halfway along the wire to a pin that the ECO
+# stage leaves over its limit (flow/ldb_core/eco_wire.tcl)
+$(STAMPS)/core.wire.hash: $(STAMPS)/core.eco.hash FORCE
+	$(call hash,$(STAMPS)/core.eco.hash flow/ldb_core/eco_wire.tcl)
+$(STAMPS)/core.wire: $(STAMPS)/core.wire.hash $(STAMPS)/core.eco
+	rm -f $(call results,ldb_core)/5_5_wire.odb
+	$(call orfs,ldb_core) DONT_USE_CELLS="$(LDB_CORE_DONT_USE)" \
+	  RUN_SCRIPT=$(CURDIR)/flow/ldb_core/eco_wire.tcl RUN_LOG_NAME_STEM=5_5_wire run > /dev/null
+	test -s $(call results,ldb_core)/5_5_wire.odb
+	cp $(call results,ldb_core)/5_5_wire.odb $(call results,ldb_core)/5_route.odb
+	touch $@
+
 # final report and GDS with the partition's layout merged in, and a picture
-$(STAMPS)/core.final.hash: $(STAMPS)/core.eco.hash FORCE
-	$(call hash,$(STAMPS)/core.eco.hash flow/ldb_core/final_pre.tcl)
-$(STAMPS)/core.final: $(STAMPS)/core.final.hash $(STAMPS)/core.eco
+$(STAMPS)/core.final.hash: $(STAMPS)/core.wire.hash FORCE
+	$(call hash,$(STAMPS)/core.wire.hash flow/ldb_core/final_pre.tcl)
+$(STAMPS)/core.final: $(STAMPS)/core.final.hash $(STAMPS)/core.wire
 	$(call orfs,ldb_core) DONT_USE_CELLS="$(LDB_CORE_DONT_USE)" do-finish do-gds
 	@mkdir -p build/be-core
 	python3 scripts/layout_image.py $(call results,ldb_core)/6_final.def build/be-core/ldb_core_final.png \

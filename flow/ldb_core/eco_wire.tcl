@@ -1,0 +1,167 @@
+# Slew on long wires of the routed top
+# The ECO stage repairs slew by resizing drivers and buffering the nets that
+# repair finds at fault at their driver. A load pin whose edge is slow from
+# the wire's RC and not from its driver stays: on R17's top, 326.6 ps
+# against 320 ps at SS at the input of
+# ctl_repeater_1_u_nibble_5_ctl_train_vref_5_, 100 um from an INVx4 whose
+# own edge is 123 ps. This stage takes the ECO stage's routed database and
+# its extracted wires, puts a buffer halfway along the wire to each load pin
+# over its limit, legalizes the buffer with every other cell held, routes
+# the touched nets and times the result on new extracted wires.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+set summary [open $::env(REPORTS_DIR)/5_5_wire.rpt w]
+proc note {line} {
+  utl::report $line
+  puts $::summary $line
+  flush $::summary
+}
+
+proc read_wires {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+set_propagated_clock [all_clocks]
+read_wires $::env(RESULTS_DIR)/5_4_eco_after.spef
+set ::clock_tree_built 1
+set ::ldb_routed_wires 1
+read_sdc $::env(LDB_SDC)
+set_max_transition 90 [all_outputs]
+
+proc timing_summary {label} {
+  note [format "%s: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance violations" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+timing_summary "ECO stage's wires"
+
+# The pins over their limit, from the report; a line that does not parse,
+# or a count that differs from the timer's, stops the stage.
+proc slew_violators {} {
+  sta::with_output_to_variable report {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+      lappend pins $pin $limit
+    } elseif {[string match "*VIOLATED*" $line]} {
+      error "unparsed slew report line: $line"
+    }
+  }
+  return [lsort -unique -stride 2 $pins]
+}
+set violators [slew_violators]
+if {[llength $violators] / 2 != [sta::max_slew_violation_count]} {
+  error "slew report lists [expr {[llength $violators] / 2}] pins, the timer counts [sta::max_slew_violation_count]"
+}
+
+remove_fillers
+global_route -start_incremental
+set places_before [dict create]
+foreach inst [$block getInsts] {
+  dict set places_before [$inst getName] [$inst getLocation]
+}
+
+set cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set added 0
+foreach {pin_name limit} $violators {
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    note "slew at $pin_name: not a cell pin, left"
+    continue
+  }
+  set net [$iterm getNet]
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver eq ""} {
+    note "slew at $pin_name: no driving cell, left"
+    continue
+  }
+  lassign [$driver getAvgXY] ok dx dy
+  lassign [$iterm getAvgXY] ok lx ly
+  set index 0
+  while {[$block findInst eco_wire_buffer_[incr index]] ne "NULL"} {}
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cells 0]] eco_wire_buffer_$index]
+  set inner [odb::dbNet_create $block eco_wire_buffer_${index}_net]
+  $buffer setLocation [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]
+  $buffer setPlacementStatus PLACED
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  $iterm connect $inner
+  estimate_parasitics -placement
+  read_wires $::env(RESULTS_DIR)/5_4_eco_after.spef
+  set load [get_pins $pin_name]
+  set input [get_pins eco_wire_buffer_$index/A]
+  set chosen ""
+  foreach cell $cells {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    set edge [expr {max([get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+    set edge_in [expr {max([get_property $input slew_max_rise], [get_property $input slew_max_fall])}]
+    if {$edge <= $limit - 20.0 && $edge_in <= $limit - 20.0} {
+      set chosen $cell
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    set chosen [lindex $cells end]
+    $buffer swapMaster [[ord::get_db] findMaster $chosen]
+  }
+  incr added
+  note [format "slew at %s: %s halfway from %s, edge %.1f ps at the pin, %.1f ps at the buffer" $pin_name $chosen \
+    [[$driver getInst] getName] \
+    [expr {max([get_property $load slew_max_rise], [get_property $load slew_max_fall])}] \
+    [expr {max([get_property $input slew_max_rise], [get_property $input slew_max_fall])}]]
+}
+note "$added buffers added on long wires"
+timing_summary "with the buffers on placement estimates"
+
+# Only the buffers move in legalizing.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $places_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_wire.rpt
+if {$added > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_wire_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_wire.log \
+    -droute_end_iter 10 -verbose 1
+  note "[detailed_route_num_drvs] routing violations"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+if {![design_is_routed]} {
+  error "the stage left nets unrouted"
+}
+
+# Extraction on a copy, in a session of its own (flow/common/eco.tcl says why)
+set copy $::env(RESULTS_DIR)/5_5_wire_extract.odb
+set spef $::env(RESULTS_DIR)/5_5_wire.spef
+write_db $copy
+set script [open $::env(OBJECTS_DIR)/5_5_wire_extract.tcl w]
+puts $script "read_db $copy
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef"
+close $script
+exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(OBJECTS_DIR)/5_5_wire_extract.tcl \
+  >& $::env(LOG_DIR)/5_5_wire_extract.log
+file delete $copy
+read_wires $spef
+timing_summary "after the stage"
+close $summary
+orfs_write_db $::env(RESULTS_DIR)/5_5_wire.odb
