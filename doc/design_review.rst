@@ -455,8 +455,10 @@ runs/r17-closure.rst has the figures of the run that carries them.
        the views carry and the top cannot repair.
      - medium
      - The partition's ECO stage holds every output port to 90 ps, under
-       the views' 100 ps limit.
-     - the partition's views and the top's ECO stage (R17)
+       the views' 100 ps limit, and each round resizes the drivers of the
+       ports that still miss it (row 5.6).
+     - the top's ECO stage and sign-off (R17): no slew violation at a
+       partition pin
    * - 5.2
      - Row 4.7's VDD drop, 0.544% (3.81 mV) in sign-off, at two BUFx16 or
        BUFx24 of the register tree that stand one above the other on a
@@ -468,7 +470,7 @@ runs/r17-closure.rst has the figures of the run that carries them.
        with M3 stubs and VIA23, only on tracks whose vias fall between cells
        without M2, three tracks apart. Trial with the flow's grid analysis:
        3.55 to 2.26 mV at the pair, and the placement check passes.
-     - sign-off ``ir`` on the partition (R17)
+     - sign-off ``ir`` on the partition (R17): VDD 0.339%, VSS 0.373%
    * - 5.3
      - Setup -9.0 ps at SS at two endpoints of eye-analysis lane 2
        (``start8_q[0][3]`` and ``[0][4]``, from ``sweep_host``): their
@@ -479,14 +481,18 @@ runs/r17-closure.rst has the figures of the run that carries them.
      - A delay cell (BUFx2 or HB1 to HB4) on the clock pin of each setup
        endpoint that repair leaves short, when its hold keeps the margin.
        Trial on R16's final database: +6.5 and +10.2 ps.
-     - sign-off ``slack`` on the partition (R17)
+     - not exercised in R17: the step looks at the endpoints that repair
+       leaves short on its own estimate, and repair cleared them all on
+       that estimate in every round; the routed rounds closed setup (+5.0
+       ps in the partition's sign-off, R17)
    * - 5.4
      - The ECO stage stopped after its second round at -9.0 ps, with the
        round still gaining (-14.8 to -9.0 ps).
      - low
      - Repair rounds repeat up to three, and stop once a round changes
        nothing.
-     - the ECO stage's log (R17)
+     - the ECO stage's log (R17: the partition met after two rounds, the
+       first R17 ECO after three)
    * - 5.5
      - The top's synthesis hash held the hash of the partition's timing
        views, so an ECO of the partition that changed only its timing and
@@ -495,4 +501,29 @@ runs/r17-closure.rst has the figures of the run that carries them.
      - low
      - The top's stages up to routing hash the content of the partition's
        LEF, and its ECO stage the three timing views.
-     - make's hash files (R17)
+     - make's hash files (R17: after the partition's second ECO, the top
+       resumed at its ECO stage with the LEF unchanged to the byte)
+   * - 5.6
+     - R17's first partition ECO left 78 output ports over the 90 ps of
+       row 5.1, up to 219 ps at ``dphy_mdq_code[5]``, each driven by an
+       HB3xp67 that hold repair had put up to 27 um from the pin: repair
+       mends a slew against the driver pin's own limit (the kit's 320 ps),
+       not against a tighter limit at the port.
+     - medium
+     - Each ECO round resizes the driver of a port that misses the limit to
+       the smallest buffer that brings its edge 5 ps under it and keeps the
+       port's hold and setup margins (BUFx2 or BUFx3, hold slack 65 ps or
+       more).
+     - the partition's sign-off and the top's ECO stage (R17)
+   * - 5.7
+     - The top's sign-off finds one slew of 326.6 ps against 320 ps at SS,
+       at the input of ``ctl_repeater_1_u_nibble_5_ctl_train_vref_5_``: an
+       INVx4 beside the column drives 35 fF over some 100 um to the first
+       repeater of that copy. The inverter's own edge is 123 ps; the rest
+       is the wire's RC, which a larger driver does not mend, and repair
+       buffers a long wire only when given a maximum wire length. It
+       counted the pin in each ECO round and changed nothing.
+     - low
+     - Open: a buffer halfway along the wire, or the copy's first
+       repeater nearer the column (``flow/ldb_core/ctl_bus.tcl``).
+     - sign-off ``electrical`` on the top (R17, pending)

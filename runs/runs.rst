@@ -441,6 +441,69 @@ placement is with ideal clocks. Area is standard-cell area without the SRAMs.
      -
      - 0 after round 1
      -
+   * - R17
+     - ``ldb_nibble``
+     - rebuilt from synthesis to routing on a fresh checkout (commit 9e5c3a1), ``make final-core`` at 12 threads: R16's routed figures to the tenth
+     - -13.2
+     - -40.8
+     - -9.1
+     - 0
+     - 2 nets at markers
+     -
+   * - R17
+     - ``ldb_nibble``
+     - ECO stage R17a (commit 9e5c3a1, supply stubs, three rounds), 12 threads
+     - +5.7 (stage extraction)
+     - 0
+     - +5.0
+     -
+     - 0
+     -
+   * - R17
+     - ``ldb_nibble``
+     - sign-off ``ir`` alone on R17a's final database: VDD 0.339%, VSS 0.373% (R16: 0.544% VDD)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R17
+     - ``ldb_nibble``
+     - ECO stage R17b (commit d4e95f1, output port drivers resized), ``make abstract-nibble`` at 12 threads, two rounds
+     - +7.3 (stage extraction)
+     - 0
+     - +4.1
+     -
+     - 0
+     -
+   * - R17
+     - ``ldb_nibble``
+     - whole sign-off on R17b's final database, 3 threads: SIGNOFF PASS, 28 checks passed
+     - +5.0
+     - 0
+     - +3.6 (FF)
+     -
+     - 0
+     - 2,999.1
+   * - R17
+     - ``ldb_core``
+     - global route against R17a's partition views (the LEF is R17b's to the byte), ``make final-core`` at 12 threads
+     - +0.1 (repair's estimate)
+     - 0
+     - +15.5
+     - 0
+     - not run
+     -
+   * - R17
+     - ``ldb_core``
+     - ECO stage on R17b's partition views (three rounds), ``make final-core`` at 12 threads
+     - +5.0 (stage extraction)
+     - 0
+     - +6.0
+     -
+     - 0
+     -
 
 Each run has a short record beside this table, under its run number. R5
 records the bench and mutant runs that changed the design or the tests, and
