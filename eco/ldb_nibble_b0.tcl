@@ -381,11 +381,12 @@ global_route -end_incremental -allow_congestion \
 # Detailed routing can stop with DRT-1231 on a pin of a net that the change
 # did not touch, whose access a repair pass has taken. The wires of such
 # nets are destroyed as well and the route runs again after pin_access.
-# Three passes: the first routes the changed nets over the whole block,
-# the next two repair around their markers. A0's own violations beside the
-# SRAM pins do not clear in later passes either, and a pass costs minutes.
+# Up to ten passes, as in the A0 ECO stage: the first routes the changed
+# nets over the whole block, the next repair around their markers. With
+# three, the B0 change on R17's A0 kept 15 markers, among them a short of
+# u_training/_0134_ to VSS on M4, which sign-off's LVS found.
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_b0_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_b0_eco.log -droute_end_iter 3 -verbose 1]
+  -output_maze $::env(RESULTS_DIR)/maze_b0_eco.log -droute_end_iter 10 -verbose 1]
 for {set attempt 0} {$attempt < 4} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$route_args} message]
