@@ -524,6 +524,8 @@ runs/r17-closure.rst has the figures of the run that carries them.
        buffers a long wire only when given a maximum wire length. It
        counted the pin in each ECO round and changed nothing.
      - low
-     - Open: a buffer halfway along the wire, or the copy's first
-       repeater nearer the column (``flow/ldb_core/ctl_bus.tcl``).
-     - sign-off ``electrical`` on the top (R17, pending)
+     - A stage after the top's ECO puts a buffer halfway along the wire to
+       each pin that the ECO leaves over its limit, legalized with every
+       other cell held (``flow/ldb_core/eco_wire.tcl``); on R17's top it
+       landed at the column's edge and took the pin under the limit.
+     - sign-off ``electrical`` on the top (R17)

@@ -2,19 +2,19 @@ name,figure,value
 ldb_core,bench_cycles,3014
 ldb_core,bench_read_bits_per_cycle,48
 ldb_core,bench_write_bits_per_cycle,48
-ldb_core,cell_area_um2,1038.17
+ldb_core,cell_area_um2,1181.37
 ldb_core,core_area_um2,66387.8
 ldb_core,die_area_um2,67757.3
 ldb_core,excepted_endpoints,30
 ldb_core,exceptions,7
-ldb_core,hold_slack_ns,-0.017396
+ldb_core,hold_slack_ns,0.005972
 ldb_core,max_delays_ns,0.833
 ldb_core,period_ns,0.833
-ldb_core,power_mw,101.938
-ldb_core,setup_slack_ns,-0.031628
+ldb_core,power_mw,102.015
+ldb_core,setup_slack_ns,0.005261
 ldb_core,synth_cells,4751
 ldb_core,timed_endpoints,7026
-ldb_core,wire_length_um,157613
+ldb_core,wire_length_um,154482
 ldb_core_b0,bench_cycles,3014
 ldb_core_b0,bench_read_bits_per_cycle,48
 ldb_core_b0,bench_write_bits_per_cycle,48
