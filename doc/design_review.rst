@@ -529,3 +529,13 @@ runs/r17-closure.rst has the figures of the run that carries them.
        other cell held (``flow/ldb_core/eco_wire.tcl``); on R17's top it
        landed at the column's edge and took the pin under the limit.
      - sign-off ``electrical`` on the top (R17)
+   * - 5.8
+     - After the top's wire stage, our clock report reads ``u_nibble_0``'s
+       registers +27.6 ps from the top's mean at SS against 25 ps (+21.5 ps
+       on the ECO stage's database): the top's mean moved 8.1 ps earlier and
+       the partition's registers 1.9 ps. The stage's route ran six passes
+       beside the column's clock tree; which nets it rerouted was not read.
+     - low
+     - Open: the wire stage's route kept off the clock nets, or the branch
+       padding of the ECO stage run again after it.
+     - our clock report (R17, pending)

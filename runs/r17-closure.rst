@@ -239,3 +239,114 @@ on the stage's own extraction the top read setup +5.3 ps, hold +13.2 ps
 and no slew or capacitance violation. The stage times hold with the flow's
 constraints, which leave out the scan inputs; the ECO stage's +6.0 ps
 includes them.
+
+The top's whole sign-off run (``signoff run signoff/ldb_core.toml
+--record``) ran twice. On the ECO stage's database (12 threads, 14
+minutes) it said SIGNOFF OPEN with 28 checks passed and ``electrical``
+open under its pending row: 326.6 ps at the one pin above, in both modes at
+SS. On the wire stage's database (8 threads, 20 minutes) it says
+**SIGNOFF PASS** with 29 checks passed; frozen, antenna, rebuilt, faults
+and record do not apply:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - R14 (the top's last sign-off figures before R17)
+     - R17
+   * - setup at SS
+     - -31.6 ps
+     - +5.3 ps (``u_cw_file`` to ``u_nibble_5/ctl_cw_data[0]``)
+   * - hold at FF
+     - -17.4 ps
+     - +6.0 ps (a scan input in the command pipe)
+   * - slew at SS
+     - up to 674.1 ps at 87 pins
+     - at most 313.5 ps against 320 ps
+   * - VDD / VSS drop
+     - 1.96% / 2.36% on a copy with the repeaters connected
+     - 1.95% / 2.35% against 2.5%
+   * - clock slew
+     -
+     - 49.0 ps at TT against 60 ps
+   * - power, workload at TT
+     - 101.9 mW
+     - 102.0 mW
+   * - levels
+     - the partition's run failed
+     - the partition's run says PASS
+   * - lines, branches, mutants
+     - 99.2%, 99.1%; mutants 28 and 17 (R13)
+     - 99.2%, 99.1%, 93.3% (control 85.0%)
+
+Own checks
+----------
+
+``make -k checks CHECK_STAGE=6_final`` passed every check on the ECO
+stage's top. On the wire stage's top it passes all but the top's clock
+report: ``u_nibble_0``'s registers stand +27.6 ps from the top's mean at
+SS against our 25 ps (+21.5 ps before the stage); the others stand within
+-10.4 and +6.9 ps at SS and -10.8 and +12.3 ps at FF. The top's mean moved
+from 724.9 to 716.8 ps at SS and ``u_nibble_0``'s registers from 746.3 to
+744.4 ps; the wire stage's detailed route ran six passes (26 markers after
+the first), whose repair passes may have rerouted clock nets of the column
+beside the new buffer, but that was not read. The partition's checks pass:
+SRAM clocks 50.5 and 45.0 ps ahead at SS, spares 1.16% with the farthest
+cell 13.0 um from a group, SLVT 3.40%; at the top, spares 1.61% of the
+whole core, farthest 15.4 um, SLVT 3.10%.
+
+Flat timing
+-----------
+
+``make flat-timing`` (sta across the hierarchy with each level's final
+netlist and the SPEF of its sign-off run) passes in both modes at SS and
+FF, on the ECO stage's top and again on the wire stage's top: setup +10.4
+ps at SS and hold +6.0 ps at FF, with every loaded net annotated; 2,043
+drivers have no load (711 clock-tree dummy loads, 1,332 spare-cell
+outputs). ``make check-cases-flat`` rejected both bad inputs (a cut net
+as unannotated, a tightened clock on slack) on both pairs of runs.
+
+On the boundary paths, flat timing reads up to 33.4 ps more setup slack
+than the top against the partition's views (most on the ``ctl_`` paths
+into the partitions, 27.6 to 33.4 ps), and on hold from the partitions to
+the top's ports 30.5 to 32.9 ps less at SS and about 19 ps less at FF. The
+views took setup at a 100 ps edge since R14, which accounts for pessimism
+of this kind on setup; the hold difference at the ports, where the views
+are the optimistic side, was not traced. Both are within the levels'
+margins here, and stay open in the README.
+
+B0 on R17's A0
+--------------
+
+``make NUM_CORES=3 b0-nibble b0-frozen`` ran the B0 ECO script on R17's
+final partition: 25 spares of the B0 clusters used, 51 nets routed again.
+With the script's three routing passes it kept 15 markers, among them a
+short of ``u_training/_0134_`` to VSS on M4 at (11.79, 37.25) um, and the
+B0 partition's sign-off failed LVS on it (the run was stopped after LVS
+and before its end). The script now allows ten passes, as the A0 ECO stage
+does (commit f143898); run again at 7 threads, the route ended with 0
+violations. The except list of the B0 ``[frozen]`` table came out as
+committed. ``make b0`` built the B0 top from the A0 top's final database;
+our B0 checks pass on both levels (nothing below M1 differs, none of 42,578
+partition or 55,824 top instances added, removed, moved or changed master,
+and the spare rule still holds).
+
+The B0 partition's sign-off (``signoff run signoff/ldb_nibble_b0.toml
+--record``, 8 threads, 17 minutes) says **SIGNOFF PASS** with 30 checks
+passed; its ``[frozen]`` table finds no change to the netlist outside the
+listed spares, the placement, the base layers, the clock tree, the pins,
+the ports or the outline. Setup +5.1 ps at SS, hold +3.8 ps at FF, VSS
+drop 0.373%, power 16.14 mW.
+
+Reproducing R17
+---------------
+
+The A0 databases come from the scripts of commit 04e808e and the B0
+partition from those of commit f143898, at 12 threads (the B0 ECO at 7).
+Two steps did not run in the order that a clean ``make signoff`` takes:
+the top's tree stage read the views of the partition's first R17 ECO
+(R17a), whose clock insertion (the views' clock-tree path values) differs
+from the final views' by at most 0.17 ps at SS and FF, and the partition's
+sign-off ran on the database that a clean make gives, since the partition's
+ECO stage ran last with the committed scripts. A clean checkout reads the
+final views at the tree stage, so its top may differ.

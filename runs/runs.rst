@@ -504,6 +504,33 @@ placement is with ideal clocks. Area is standard-cell area without the SRAMs.
      -
      - 0
      -
+   * - R17
+     - ``ldb_core``
+     - whole sign-off on the ECO stage's database, 12 threads: SIGNOFF OPEN, 28 checks passed, electrical open (one pin 326.6 ps at SS)
+     - +5.0
+     - 0
+     - +6.0 (FF)
+     -
+     - 0
+     -
+   * - R17
+     - ``ldb_core``
+     - wire stage (commit 04e808e), ``make final-core`` at 12 threads: one buffer on a long wire
+     - +5.3 (stage extraction)
+     - 0
+     - +13.2 (scan inputs left out)
+     -
+     - 0
+     -
+   * - R17
+     - ``ldb_core``
+     - whole sign-off on the wire stage's database, 8 threads: SIGNOFF PASS, 29 checks passed
+     - +5.3
+     - 0
+     - +6.0 (FF)
+     -
+     - 0
+     - 1,181.3
 
 Each run has a short record beside this table, under its run number. R5
 records the bench and mutant runs that changed the design or the tests, and

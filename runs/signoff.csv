@@ -50,16 +50,16 @@ ldb_nibble,wire_length_um,169059
 ldb_nibble_b0,bench_cycles,3014
 ldb_nibble_b0,bench_read_bits_per_cycle,48
 ldb_nibble_b0,bench_write_bits_per_cycle,48
-ldb_nibble_b0,cell_area_um2,3000.05
+ldb_nibble_b0,cell_area_um2,2999.08
 ldb_nibble_b0,core_area_um2,8472.31
 ldb_nibble_b0,die_area_um2,8895.01
 ldb_nibble_b0,excepted_endpoints,99
 ldb_nibble_b0,exceptions,11
-ldb_nibble_b0,hold_slack_ns,0.003916
+ldb_nibble_b0,hold_slack_ns,0.003773
 ldb_nibble_b0,max_delays_ns,0.833
 ldb_nibble_b0,period_ns,0.833
-ldb_nibble_b0,power_mw,16.1332
-ldb_nibble_b0,setup_slack_ns,-0.008981
+ldb_nibble_b0,power_mw,16.1369
+ldb_nibble_b0,setup_slack_ns,0.00507
 ldb_nibble_b0,synth_cells,18140
 ldb_nibble_b0,timed_endpoints,14877
-ldb_nibble_b0,wire_length_um,169438
+ldb_nibble_b0,wire_length_um,169460

@@ -9,26 +9,41 @@ pattern compare and sweep control, two 64x256 eye-map SRAMs and four
 eye-analysis lanes. The design is described in doc/ (specification, interface
 and design review).
 
-![ldb_nibble floorplan (R16): cells by unit beside the two eye maps, with the gap between the maps](runs/ldb_nibble_floorplan.png)
+![ldb_nibble floorplan (R17): cells by unit beside the two eye maps, with the gap between the maps](runs/ldb_nibble_floorplan.png)
 
-**Status: not signed off.** Neither level signs off yet. R16 found on R15's
-databases why the remaining items missed and put the fixes into the ECO
-stage and the top's tree scripts (runs/r16-closure.rst). The partition's
-whole sign-off run (R16, on the database built by commit 3bf1c14's scripts)
-says SIGNOFF OPEN with 26 checks passed: hold, clock slew, routing, LVS,
-DRC, electrical, structure, equivalence, the RTL check, gate simulation,
-power, coverage and mutants pass. It stays open on setup, -9.0 ps at SS at
-two endpoints of one eye-analysis lane, and on VDD drop, 0.544% against
-0.5% at two stacked clock buffers, whose fix is a new grid beside the maps.
-The top was built again from synthesis against the partition's R16 views
-(`make final-core`, commit 3bf1c14's scripts): it routed with no violation,
-and its ECO stage read setup +9.1 ps and hold +4.1 ps after its first round
-(stage extraction), with 54 slew violations left at partition output pins;
-its second round was still routing when these figures were written, so the
-top has no R16 sign-off run, and its sign-off figures below are R14's.
-R16 ran stage by stage with the make targets (`eco-nibble`,
-`abstract-nibble`, `final-core`), not as one unattended `make signoff` from
-a clean checkout.
+**Status: both levels sign off (A0), and so does the B0 partition; one of
+our own checks misses, and the B0 top's sign-off had not finished when this was written.** The
+figures below come from R17 (runs/r17-closure.rst): both levels were built
+from synthesis on a fresh checkout with the make targets at 12 threads;
+the A0 databases come from the scripts of commit 04e808e (the partition's
+ECO stage as of commit d4e95f1, the top's wire stage added in 04e808e) and
+the B0 partition from those of commit f143898. The top's tree stage read
+the views of the partition's first R17 ECO, whose clock insertion differs
+from the final views' by at most 0.2 ps; a clean make reads the final
+ones. Each level had a whole `signoff run`.
+- `ldb_nibble`: **SIGNOFF PASS**, 28 checks passed (setup +5.0 ps at SS,
+  hold +3.6 ps at FF, VDD drop 0.339%, VSS 0.373%, DRC, LVS and routing
+  clean).
+- `ldb_core`: **SIGNOFF PASS**, 29 checks passed (setup +5.3 ps at SS, hold
+  +6.0 ps at FF, VDD drop 1.95%, VSS 2.35%, slew at most 313.5 ps at SS
+  against 320 ps, DRC, LVS and routing clean, and the level check on the
+  partition's PASS).
+- Our own checks on both final databases pass (floorplan, reset, scan
+  shift, SLVT share, cell counts, spares, B0 registers, the partition's
+  clock tree) except the top's clock report: `u_nibble_0`'s registers
+  stand +27.6 ps from the top's mean at SS against our 25 ps (+21.5 ps
+  before the top's wire stage). Flat timing across the hierarchy passes
+  in both modes at SS and FF: setup +10.4 ps at SS, hold
+  +6.0 ps at FF, every loaded net annotated (2,043 drivers without a load:
+  711 clock-tree dummy loads and 1,332 spare-cell outputs).
+- Not done: one unattended `make signoff` from a clean checkout (R17 ran
+  the same stages target by target, and ran the partition's ECO stage
+  twice, the second time with the output-port fix).
+- B0 (R17, on R17's A0): the partition's B0 sign-off says **SIGNOFF PASS**
+  with 30 checks passed (frozen, rebuilt, equivalence to the patched RTL,
+  routing, LVS, DRC; setup +5.1 ps, hold +3.8 ps); our B0 checks pass at
+  both levels (nothing below M1 differs, no instance moved, cluster spares
+  only); the B0 top's sign-off was started on the built B0 top and had not finished when this was written.
 
 **RTL freeze.** The RTL was frozen at commit bdb2358. R14 changed it twice,
 each for a reason named in the commit: the partition's `sts_train_busy` and
@@ -42,24 +57,24 @@ a failing test, named in its commit message.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 833 ps | partition -9.0 ps at SS (2 endpoints of eye-analysis lane 2, R16); top +9.1 ps after the ECO stage's first round, stage extraction (R16; sign-off not run); R14 sign-off -31.6 ps | R16, R14 |
-| hold at TT and FF | met | partition met, +3.1 ps at FF (R16); top +4.1 ps after the ECO stage's first round, stage extraction (R16); R14 sign-off -17.4 ps at FF at spare-flop scan inputs | R16, R14 |
+| core clock at SS, 0.63 V, 100 C | 833 ps | partition +5.0 ps; top +5.3 ps; flat +10.4 ps | R17 |
+| hold at TT and FF | met | partition +3.6 ps at FF; top +6.0 ps at FF, +10.2 ps at TT; flat +6.0 ps at FF | R17 |
 | setup / hold uncertainty | 25 ps / 10 ps | in the constraints of both modes | |
-| throughput, writes and reads | at least 48 bits per cycle | 48 and 48 (workload run) | R14 |
-| strobe capture to output | at most 8 cycles plus rank delay | asserted on every beat of every run | R14 |
-| partition outline | at most 8,900 um2 | 69.066 x 128.79 um, 8,895 um2 | R14 |
-| top outline | at most 67,800 um2 | 500.904 x 135.27 um, 67,757 um2 | R14 |
-| partition utilization | 56% including spares | 56.6% at the final stage (3,035.8 um2 of cells beside the SRAMs), within our own 57% bound | R16 |
-| SLVT share | at most 25% of cells | partition 3.29% (R16); top 2.65% (R14) | R16, R14 |
-| cells | 20,000 per partition, 12,000 top, 132,000 in all (estimates; the specification records the corrected sizes) | partition 20,412 placed cells in sign-off's count (R15); R14: 22,601 logic cells (17,031 in sign-off's count, buffers and ties aside); top 6,937 of its own; 144,043 in all, 1.09 times the estimate, mostly the partitions' hold buffers | R14 |
-| spare cells | at most 3% of the whole core's cell area, a group within 20 um of every logic cell | partition 1.16% of its own area, farthest cell 13.0 um (R16); whole core 1.55% (the top's own share 9.65% of its area), no logic cell beyond 20 um at either level, farthest 16.1 um at the top | R16, R14 |
-| static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.544% on VDD at two stacked clock buffers of the register tree (open), 0.373% on VSS (R16); top 1.96% VDD, 2.36% VSS, measured on a copy of R14's final database whose repeaters' supply pins were connected (R14) | R16, R14 |
-| power (workload, TT) | | partition 16.1 mW (11.7 mW of it the SRAMs' Liberty estimate, R16); top 101.9 mW in all with R14's partitions (R14) | R16, R14 |
-| SRAM clock ahead of its flops | 50 +- 15 ps | 50.4 ps (DRAM map) and 45.0 ps (host map) at SS on the final database | R16 |
-| partition clocks at the top | registers within 25 ps of the top's mean | R16, ECO stage on the routed top (stage extraction, not our clock report): -0.4 to +6.8 ps at SS, -32.0 to -0.8 ps at FF (`u_nibble_0` over at FF); R14 clock report: -0.4 to +21.6 ps at SS, -6.4 to -35.6 ps at FF | R16, R14 |
-| DRC after routing | 0 | partition 0: sign-off's routing, LVS and deck pass (R16); top: detailed routing ended with 0 violations (R16); sign-off 0 (R14) | R16, R14 |
-| mutants | 26 of 30 and 14 of 20 | partition passes in sign-off (R16); top 28 and 17 (R13) | R16, R13 |
-| coverage | 90% of lines and branches | partition passes in sign-off with its own bench (R16); top 99.2% and 99.1% (R14) | R16, R14 |
+| throughput, writes and reads | at least 48 bits per cycle | 48 and 48 (workload run, sign-off of both levels) | R17 |
+| strobe capture to output | at most 8 cycles plus rank delay | asserted on every beat of every run | R17 |
+| partition outline | at most 8,900 um2 | 69.066 x 128.79 um, 8,895 um2 | R17 |
+| top outline | at most 67,800 um2 | 500.904 x 135.27 um, 67,757 um2 | R17 |
+| partition utilization | 56% including spares | 2,999.1 um2 of cells in sign-off's count (R16's 56.6% at the final stage by our measure, on the same floorplan) | R17, R16 |
+| SLVT share | at most 25% of cells | partition 3.40%, top 3.10% | R17 |
+| cells | 20,000 per partition, 12,000 top, 132,000 in all (estimates; the specification records the corrected sizes) | partition 20,425 placed cells (17,031 logic cells in sign-off's count, buffers and ties aside); top 6,903 of its own; 106,114 logic cells in all levels in sign-off's count | R17 |
+| spare cells | at most 3% of the whole core's cell area, a group within 20 um of every logic cell | partition 1.16% of its own area, farthest cell 13.0 um; whole core 1.61%, farthest 15.4 um at the top | R17 |
+| static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.339% VDD, 0.373% VSS; top 1.95% VDD, 2.35% VSS; the chip's worst rail 2.73% (VSS) against 3% | R17 |
+| power (workload, TT) | | partition 16.14 mW (11.72 mW of it the SRAMs' Liberty estimate); top 102.0 mW in all | R17 |
+| SRAM clock ahead of its flops | 50 +- 15 ps | 50.5 ps (DRAM map) and 45.0 ps (host map) at SS on the final database (our clock report) | R17 |
+| partition clocks at the top | registers within 25 ps of the top's mean | our clock report on the final top: -10.4 to +6.9 ps at SS and -10.8 to +12.3 ps at FF, but `u_nibble_0` +27.6 ps at SS (open); sign-off's clock checks pass | R17 |
+| DRC after routing | 0 | 0 at both levels: sign-off's routing, LVS and deck pass | R17 |
+| mutants | 26 of 30 and 14 of 20 | partition 96.7% and 95.0%; top 93.3% and 85.0% | R17 |
+| coverage | 90% of lines and branches | partition 99.7% and 99.6%; top 99.2% and 99.1% | R17 |
 
 ## Closed and open
 
@@ -67,15 +82,13 @@ Closed: the interface and specification, with the B0 sections; the RTL of
 both levels; the reference model and the testbench (sign-off's twelve runs
 plus three directed runs and a Gray-count check), which pass at both levels;
 the constraints of both modes; synthesis, scan swap and stitching, the
-floorplans, placement, clock trees, global and detailed routing and GDS of
-both levels; the partition's hold, slew, clock slew, routing, LVS,
-structure, equivalence and DRC in sign-off, and its SRAM clocks,
-utilization, spares, SLVT share and floorplan in our checks (R16); the
-crossing, equivalence, gate-simulation, mutant and coverage checks in the
-whole sign-off runs; the own checks, each of which rejects its bad input
-(`make check-cases`, and `make check-cases-flat` for flat timing); the B0
-RTL patch, bench patch, ECO script, sign-off configurations and own checks
-(GDS below M1, spares after B0), run on R16's partition.
+floorplans, placement, clock trees, global and detailed routing, the ECO
+stages and GDS of both levels; the partition's whole sign-off (SIGNOFF
+PASS, R17); the top's whole sign-off (SIGNOFF PASS, R17); our own checks on both final databases and flat
+timing (R17), each of which rejects its bad input (`make check-cases`, and
+`make check-cases-flat` for flat timing); the B0 RTL patch, bench patch,
+ECO script, sign-off configurations and own checks (GDS below M1, spares
+after B0).
 
 R14's fixes, class by class, with the run that covers each (doc/design
 review, rows 3.1 to 3.12, and runs/r14-closure.rst):
@@ -137,44 +150,58 @@ the ECO stage (`flow/common/eco_edits.tcl`) or the top's tree scripts:
   moves level with the pin (the short at `macro_data[229]` is gone); the
   marked nets are now found by their escaped names.
 
-Open, each with its figure in `signoff/pending` where sign-off judges it:
-- Partition setup -9.0 ps at SS at 2 endpoints of eye-analysis lane 2
-  (`start8_q[0][3]` and `[0][4]`, from `sweep_host`), as the ECO stage's own
-  extraction read after its second and last round (R16). A further round on
-  the stage's output is the next step.
-- Partition VDD drop 0.544% against 0.5% at two BUFx24 of the register tree
-  that stand one above the other on one rail. Moving one apart in the ECO
-  stage cost setup through the rerouted clock nets (-56.2 ps after the first
-  round), so the fix is the grid beside the maps, in a new floorplan (R16).
-- The top (R16, from commit 3bf1c14's scripts): routed with no violation;
-  the ECO stage padded the partition branches on routed wires (-0.4 to
-  +6.8 ps at SS, but `u_nibble_0` -32.0 ps at FF, over our 25 ps; the step's
-  later version, commit 68aee5e, reaches -23.6 ps on the same database) and
-  read setup +9.1 ps and hold +4.1 ps after its first round. 54 slew
-  violations stay at partition output pins (up to 142.7 ps at SS against the
-  views' 100 ps), whose drivers inside the partition are sized for the 5 fF
-  of its constraints. The stage's second round, the final stage, the top's
-  sign-off, our top checks, flat timing and the B0 top were not finished
-  in this session; the top's sign-off rows in `signoff/pending` are R14's.
-- Flat timing was not run on R16's databases; on R14's, setup -24.0 ps at
-  SS and hold -17.4 ps at FF across the hierarchy, every loaded net
-  annotated. R16's finding on the top's net names (row 4.1) touches every
-  run that reads the top's SPEF, flat timing among them.
-- B0: the partition's B0 was built again on R16's A0 by `make b0-nibble` and
-  its sign-off run says SIGNOFF OPEN with 28 checks passed (frozen, rebuilt,
-  equivalence to the patched RTL, routing, LVS, DRC); its open items are
-  A0's setup and VDD drop. Our B0 checks pass on it: nothing below M1
-  differs, no instance moved, cluster spares only (R16). The B0 top was not
-  built on R16's top; on R14's it passed equivalence, `[frozen]`, LVS and
-  DRC with the A0 top's misses (R14).
-- The release run: R16 was made stage by stage with the make targets, not as
-  one unattended `make signoff` from a clean checkout; that run is still to
-  be made. `make handoff` covers both revisions and ends `make signoff`, but
-  has not been run.
-- The ECO stage routes each round with a pass over the whole block (74
-  minutes for the partition's two rounds at 8 threads). A route in a scratch
-  session that holds every other net took 11 minutes for 85 nets in a
-  trial, with 6 markers left against held neighbours; it is not in the chain.
+R17's fixes (runs/r17-closure.rst, design review rows 5.1 to 5.7), in the
+ECO stage (`flow/common/eco.tcl`, `flow/common/eco_edits.tcl`), a new stage
+of the top (`flow/ldb_core/eco_wire.tcl`) and the Makefile:
+- Supply stubs: where two heavily loaded clock buffers share a rail, M3
+  stubs and VIA23 join it to the same net's rails up to four rows away, on
+  tracks clear of the cells' M2. The partition's VDD drop went from 0.544%
+  to 0.339% in sign-off.
+- Output ports are held to 90 ps, under the views' 100 ps, and each ECO
+  round resizes the driver of a port that misses it, since repair judges a
+  slew only at the driver's own pin: 78 ports, up to 219 ps, came to 85 ps
+  or less, and the top no longer finds a slew violation at a partition pin
+  (R16: 54).
+- ECO rounds repeat up to three, until one changes nothing or the routed
+  wires meet every limit; the partition met after two (setup -13.2 ps
+  routed, +7.3 ps after the stage).
+- A delay cell on the clock pin of a setup endpoint that repair leaves
+  short; in the chain, but not exercised in R17 (see the open items).
+- The top's wire stage puts a buffer on a long wire whose load pin the ECO
+  stage leaves over its limit: one pin, 326.6 ps at SS, in R17.
+- The top's stages up to routing follow the partition's LEF by content and
+  its ECO stage the partition's timing views, so a partition ECO that keeps
+  the pins reruns the top from its ECO stage only.
+
+Open:
+- The release run: one unattended `make signoff` from a clean checkout. R17
+  ran the same stages target by target on a fresh checkout, with the
+  partition's ECO stage run twice (the second time with the output-port
+  fix) and the top's wire stage added after its ECO stage had run.
+- Our clock report on the final top: `u_nibble_0`'s registers +27.6 ps
+  from the top's mean at SS against 25 ps (+21.5 ps before the wire stage;
+  `signoff/pending`, design review row 5.8). The wire stage's route ran
+  six passes beside the column's clock tree; which nets it rerouted was not
+  read.
+- `make handoff` was not run on R17's databases, and doc/integration.rst
+  still quotes R13's and R14's views.
+- The delay cell on a late capture clock pin acts on the endpoints that
+  repair leaves short on its own estimate, and repair cleared every
+  endpoint on that estimate in each R17 round, so the step did nothing
+  (round 2 of the first R17 ECO: -5.3 ps on routed wires, +7.1 ps on
+  repair's estimate). Setup closed through the routed rounds instead.
+- Flat timing against the top's run on the boundary paths (R17): for setup,
+  flat timing reads up to 33.4 ps more slack than the top against the
+  partition's views (most on the `ctl_` paths into the partitions); for
+  hold from the partitions to the top's ports, 30.5 to 32.9 ps less at SS
+  and about 19 ps less at FF. Both levels and flat timing pass, but the
+  views are not within a few picoseconds of flat timing on those paths,
+  and the cause was not read.
+- The ECO stage routes each round with a detailed-route pass over the whole
+  block (about 16 minutes a round, repair included, on the partition at 12
+  threads).
+- The top's worst slew at FF is 316.2 ps against 320 ps (at
+  `u_cmd_pipe/_5255_/A`), 3.8 ps from its limit.
 - Mutants that no test can kill, since none changes a port for any legal
   stimulus: at the top a stored-code mux input bit that reaches only unread
   output bits, a run-merge term whose parent sees the same run through its
