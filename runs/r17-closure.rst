@@ -350,3 +350,12 @@ from the final views' by at most 0.17 ps at SS and FF, and the partition's
 sign-off ran on the database that a clean make gives, since the partition's
 ECO stage ran last with the committed scripts. A clean checkout reads the
 final views at the tree stage, so its top may differ.
+
+``make NUM_CORES=3 b0`` built the B0 top from the A0 top's final database
+with the B0 partition's views and layout. Its sign-off run (``signoff run
+signoff/ldb_core_b0.toml --record``, 12 threads) fails ``slack``: setup
+-0.31 ps at SS at one endpoint, ``u_cw_file`` to
+``u_nibble_5/ctl_cw_data[0]``, the path that the A0 top meets by +5.3 ps.
+The top's database is A0's, so the B0 partition's views take 5.6 ps more
+on that input; which B0 wire does it was not read, and the B0 top may not
+resize. The run says SIGNOFF FAIL with 29 checks passed and ``slack`` failed; the row now stands in ``signoff/pending``.

@@ -531,6 +531,24 @@ placement is with ideal clocks. Area is standard-cell area without the SRAMs.
      -
      - 0
      - 1,181.3
+   * - R17
+     - ``ldb_nibble`` B0
+     - B0 ECO on R17's A0 with ten routing passes (commit f143898), 7 threads; sign-off SIGNOFF PASS, 30 checks passed
+     - +5.1
+     - 0
+     - +3.8 (FF)
+     -
+     - 0
+     -
+   * - R17
+     - ``ldb_core`` B0
+     - B0 top on the B0 partition's views; sign-off fails slack (one endpoint into ``u_nibble_5``)
+     - -0.3
+     - -0.3
+     -
+     -
+     -
+     -
 
 Each run has a short record beside this table, under its run number. R5
 records the bench and mutant runs that changed the design or the tests, and

@@ -18,19 +18,19 @@ ldb_core,wire_length_um,154482
 ldb_core_b0,bench_cycles,3014
 ldb_core_b0,bench_read_bits_per_cycle,48
 ldb_core_b0,bench_write_bits_per_cycle,48
-ldb_core_b0,cell_area_um2,1038.17
+ldb_core_b0,cell_area_um2,1181.37
 ldb_core_b0,core_area_um2,66387.8
 ldb_core_b0,die_area_um2,67757.3
 ldb_core_b0,excepted_endpoints,30
 ldb_core_b0,exceptions,7
-ldb_core_b0,hold_slack_ns,-0.017396
+ldb_core_b0,hold_slack_ns,0.005972
 ldb_core_b0,max_delays_ns,0.833
 ldb_core_b0,period_ns,0.833
-ldb_core_b0,power_mw,4.94715
-ldb_core_b0,setup_slack_ns,-0.030776
+ldb_core_b0,power_mw,102.02
+ldb_core_b0,setup_slack_ns,-0.00031
 ldb_core_b0,synth_cells,4751
 ldb_core_b0,timed_endpoints,7026
-ldb_core_b0,wire_length_um,157613
+ldb_core_b0,wire_length_um,154482
 ldb_nibble,bench_cycles,3014
 ldb_nibble,bench_read_bits_per_cycle,48
 ldb_nibble,bench_write_bits_per_cycle,48

@@ -12,7 +12,8 @@ and design review).
 ![ldb_nibble floorplan (R17): cells by unit beside the two eye maps, with the gap between the maps](runs/ldb_nibble_floorplan.png)
 
 **Status: both levels sign off (A0), and so does the B0 partition; one of
-our own checks misses, and the B0 top's sign-off had not finished when this was written.** The
+our own checks misses, and the B0 top misses setup by 0.31 ps at one
+endpoint.** The
 figures below come from R17 (runs/r17-closure.rst): both levels were built
 from synthesis on a fresh checkout with the make targets at 12 threads;
 the A0 databases come from the scripts of commit 04e808e (the partition's
@@ -43,7 +44,12 @@ ones. Each level had a whole `signoff run`.
   with 30 checks passed (frozen, rebuilt, equivalence to the patched RTL,
   routing, LVS, DRC; setup +5.1 ps, hold +3.8 ps); our B0 checks pass at
   both levels (nothing below M1 differs, no instance moved, cluster spares
-  only); the B0 top's sign-off was started on the built B0 top and had not finished when this was written.
+  only). The B0 top's sign-off run fails `slack`: setup -0.31 ps at SS
+  at one endpoint, `u_cw_file` to `u_nibble_5/ctl_cw_data[0]`, which the
+  A0 top meets by 5.3 ps, so the B0 partition's views take 5.6 ps more on
+  that input (cause not read; `signoff/pending`). The run says SIGNOFF FAIL
+  with 29 checks passed (frozen, equivalence, LVS, DRC, IR and levels
+  among them) and `slack` failed.
 
 **RTL freeze.** The RTL was frozen at commit bdb2358. R14 changed it twice,
 each for a reason named in the commit: the partition's `sts_train_busy` and
@@ -66,7 +72,7 @@ a failing test, named in its commit message.
 | top outline | at most 67,800 um2 | 500.904 x 135.27 um, 67,757 um2 | R17 |
 | partition utilization | 56% including spares | 2,999.1 um2 of cells in sign-off's count (R16's 56.6% at the final stage by our measure, on the same floorplan) | R17, R16 |
 | SLVT share | at most 25% of cells | partition 3.40%, top 3.10% | R17 |
-| cells | 20,000 per partition, 12,000 top, 132,000 in all (estimates; the specification records the corrected sizes) | partition 20,425 placed cells (17,031 logic cells in sign-off's count, buffers and ties aside); top 6,903 of its own; 106,114 logic cells in all levels in sign-off's count | R17 |
+| cells | 20,000 per partition, 12,000 top, 132,000 in all (estimates; the specification records the corrected sizes) | partition 20,425 placed cells (17,031 logic cells in sign-off's count, buffers and ties aside); top 6,904 placed cells of its own; 106,114 logic cells in all levels in sign-off's count | R17 |
 | spare cells | at most 3% of the whole core's cell area, a group within 20 um of every logic cell | partition 1.16% of its own area, farthest cell 13.0 um; whole core 1.61%, farthest 15.4 um at the top | R17 |
 | static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.339% VDD, 0.373% VSS; top 1.95% VDD, 2.35% VSS; the chip's worst rail 2.73% (VSS) against 3% | R17 |
 | power (workload, TT) | | partition 16.14 mW (11.72 mW of it the SRAMs' Liberty estimate); top 102.0 mW in all | R17 |
