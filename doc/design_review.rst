@@ -532,10 +532,48 @@ runs/r17-closure.rst has the figures of the run that carries them.
    * - 5.8
      - After the top's wire stage, our clock report reads ``u_nibble_0``'s
        registers +27.6 ps from the top's mean at SS against 25 ps (+21.5 ps
-       on the ECO stage's database): the top's mean moved 8.1 ps earlier and
-       the partition's registers 1.9 ps. The stage's route ran six passes
-       beside the column's clock tree; which nets it rerouted was not read.
+       on the ECO stage's database). Traced on R17's databases at SS: the
+       trunk wire from ``clock_early_u_nibble_0`` to ``clock_early_u_nibble_1``
+       came out of the stage's route 6.3 ps faster (33.3 to 27.1 ps), and
+       ``clock_early_u_nibble_1`` 1.7 ps faster with it. Every branch behind
+       that segment, the column's and ``u_nibble_1`` to ``u_nibble_5``'s,
+       moved about 8.1 ps earlier, while ``u_nibble_0``'s branch, which leaves
+       the trunk ahead of it, kept its arrival within 2 ps. The wire is not
+       one of the nets that the stage touches: the router's repair passes
+       (26 markers after the first pass) reworked it. The ECO stage had
+       padded the branches against the longer route.
      - low
-     - Open: the wire stage's route kept off the clock nets, or the branch
-       padding of the ECO stage run again after it.
+     - Open: pad the branches after the last route (the ECO stage's clock
+       step run again after the wire stage), or put the wire stage's buffers
+       into the ECO stage's rounds, ahead of its clock step.
      - our clock report (R17, pending)
+   * - 5.9
+     - The B0 top's sign-off misses setup by 0.31 ps at SS at
+       ``u_nibble_5/ctl_cw_data[0]``, which A0 meets by 5.3 ps. Traced on
+       R17's partition databases at SS: the net from the input buffer
+       ``input10`` to ``cw_data[0]``'s D pin has 5.44 fF in A0's extraction
+       and 6.12 fF in B0's, so the buffer's edge goes from 118 to 131 ps and
+       the path from 165.4 to 171.2 ps. The net is not one of the 51 that the
+       B0 script routes again: the router's repair passes reworked it beside
+       the changed nets. The view's setup arc for the pin moves from -60.7
+       to -55.1 ps with it.
+     - low
+     - Open: more setup margin on the ``ctl_`` inputs in A0, or a B0 route
+       that leaves untouched nets alone. The B0 top may not resize.
+     - the B0 top's sign-off (R17, pending)
+   * - 5.10
+     - Flat timing reads hold from the partitions' registers to the top's
+       ports about 31 ps lower at SS (19 ps at FF) than the top does against
+       the views. Read on one path at SS, ``u_nibble_0`` to ``hphy_vref[1]``:
+       the view has one clock-to-output arc a pin and edge, 441 ps at that
+       load, which is the late (setup) path without derates, and the top
+       applies its 0.95 early derate to it (419 ps). The partition alone
+       gives 397 ps for the early path with derates, and flat timing 388 ps
+       from the partition's ``clk`` pin. So the view carries no early arc,
+       and the top's hold at these ports rests on the late one.
+     - low
+     - Open: write the views' early arcs separately (a second model from
+       the early path, merged as ``min_delay`` arcs), as the check arcs are
+       measured again with derates. Until then, hold at the partitions'
+       outputs is judged by flat timing, which passes (+6.0 ps at FF, R17).
+     - flat timing (R17)
