@@ -543,10 +543,15 @@ runs/r17-closure.rst has the figures of the run that carries them.
        (26 markers after the first pass) reworked it. The ECO stage had
        padded the branches against the longer route.
      - low
-     - Open: pad the branches after the last route (the ECO stage's clock
-       step run again after the wire stage), or put the wire stage's buffers
-       into the ECO stage's rounds, ahead of its clock step.
-     - our clock report (R17, pending)
+     - The wire stage measures the partitions' offsets after its route and,
+       where one stands more than 20 ps from the mean, runs the ECO stage's
+       branch padding at 20 ps and routes the changed nets. Trial on R17's
+       top: ``u_nibble_0`` +14.1 / -13.1 ps at SS / FF, setup +5.3 ps as
+       before. At the ECO stage's 10 ps it also took ``u_nibble_5``'s pad
+       out and cost 12.7 ps of setup on a ``ctl_`` input (-7.4 ps).
+     - our clock report: R18's wire stage routed nothing and every
+       partition stood within 19.7 ps (passes); the padding is tried on
+       R17's top only and has not been through a whole ``make signoff``
    * - 5.9
      - The B0 top's sign-off misses setup by 0.31 ps at SS at
        ``u_nibble_5/ctl_cw_data[0]``, which A0 meets by 5.3 ps. Traced on

@@ -163,5 +163,73 @@ exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(OBJEC
 file delete $copy
 read_wires $spef
 timing_summary "after the stage"
+
+# Partition clocks on the final wires
+# The route above reworks wires that the stage did not touch, the clock
+# trunk among them. On R17's top the trunk between u_nibble_0's and
+# u_nibble_1's taps came out 6.3 ps faster, every branch behind it moved
+# 8 ps earlier, and u_nibble_0's registers stood 27.6 ps late against the
+# top's mean at SS. A branch outside 20 ps is padded again as in the ECO
+# stage, and the changed nets routed. The ECO stage centres the branches to
+# 10 ps ahead of its repair, and here that tolerance costs setup: a trial on
+# R17's top took u_nibble_5's pad out at +6.9 / +12.3 ps, and the ctl_ path
+# into it lost 12.7 ps (+5.3 to -7.4 ps). 20 ps leaves 5 ps of our clock
+# report's window for the second route.
+source $::env(LDB_ROOT)/flow/common/eco_edits.tcl
+source $::env(LDB_ROOT)/flow/common/clock_means.tcl
+set ::ldb_insertion [list [view_insertion $::env(LDB_PARTITION_VIEW_SLOW)] \
+  [view_insertion $::env(LDB_PARTITION_VIEW_FAST)]]
+set ::ldb_mean [register_mean]
+set worst 0.0
+foreach inst [$block getInsts] {
+  if {[string match u_nibble_* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    lassign [partition_offsets [$inst getName]] slow fast
+    set worst [expr {max($worst, abs($slow), abs($fast))}]
+  }
+}
+note [format "partition clocks: at most %.1f ps from the top's mean" $worst]
+
+if {$worst > 20.0} {
+  remove_fillers
+  global_route -start_incremental
+  set places_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set places_before [$inst getName] [$inst getLocation]
+  }
+  eco_balance_partition_clocks 20.0
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $places_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_wire_clocks.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_wire_clocks_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_wire.log \
+    -droute_end_iter 10 -verbose 1
+  note "partition clocks: [detailed_route_num_drvs] routing violations"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  if {![design_is_routed]} {
+    error "the stage left nets unrouted"
+  }
+
+  write_db $copy
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(OBJECTS_DIR)/5_5_wire_extract.tcl \
+    >& $::env(LOG_DIR)/5_5_wire_extract_clocks.log
+  file delete $copy
+  read_wires $spef
+  timing_summary "after the partition clocks"
+
+  # offsets on the new wires, reported only
+  eco_balance_partition_clocks 1000.0
+}
 close $summary
 orfs_write_db $::env(RESULTS_DIR)/5_5_wire.odb
