@@ -587,3 +587,10 @@ handoff: abstract-core $(B0_STAMPS)/core.views
 	$(call handoff_level,b0,ldb_nibble,$(call b0_results,ldb_nibble),$(B0_NIBBLE_VIEWS),$(SIGNOFF_NIBBLE_B0))
 	$(call handoff_level,b0,ldb_core,$(call b0_results,ldb_core),$(B0_CORE_VIEWS),$(SIGNOFF_CORE_B0))
 	cp runs/runs.rst runs/signoff.csv $(HANDOFF)/
+
+# Tables of doc/integration.rst from the hand-off and the sign-off reports,
+# after make signoff, with the run's name in RUN
+.PHONY: integration-figures
+integration-figures:
+	python3 scripts/integration_figures.py $(HANDOFF) $(SIGNOFF_NIBBLE) $(SIGNOFF_CORE) $(SIGNOFF_NIBBLE_B0) \
+	  $(SIGNOFF_CORE_B0) '$(RUN)' $$(git rev-parse --short HEAD)

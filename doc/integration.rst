@@ -11,8 +11,10 @@ block, M8 and M9 carry only power, and the supply comes in through flip-chip
 bumps on the M9 straps.
 
 What the block does at its ports, cycle by cycle, is given in *Laufwerk-DB
-core interface*, and this note does not repeat it. Neither level is signed off
-yet, as the README states. Each figure below names the run that gave it.
+core interface*, and this note does not repeat it. The tables of figures are
+generated from the hand-off views and the sign-off reports of one run, which
+each table names. After a release run, ``make integration-figures`` writes
+them again, with the run's name in ``RUN``.
 
 Views
 -----
@@ -59,126 +61,39 @@ insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``. The LEF
 obstructs M1 to M9 over the block (up to x = 499.824 µm, the east edge of the
 core area), so chip wiring goes around it.
 
+The views come from the run below, whose sign-off of both levels and both
+steppings stood as follows. Slack is sign-off's worst setup and hold slack
+over all its modes and corners.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures: signoff
+   :end-before: .. figures: pins
+
 Pins
 ----
 
-The table is read from the top's LEF of R13. The ports have not changed since,
-and neither has the top's floorplan script, so counts, edges, layers and
-pitches hold. Exact coordinates are to be taken from the final top's LEF,
-since the pin placer sets them again in each run.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 9 37 8 8 38
-
-   * - edge
-     - ports
-     - count
-     - layer
-     - arrangement
-   * - south
-     - ``hphy_`` outputs: ``rdata``, ``dq_code``, ``deskew``, ``vref``
-       (8 bits a nibble), ``dqs_en``, ``dqs_toggle``, ``odt`` (1 bit)
-     - 210
-     - M5
-     - six clusters, one under each partition
-   * - south
-     - ``hstb_wdata`` (8 bits a nibble), ``hstb_valid``
-     - 54
-     - M5
-     - in the same clusters
-   * - south
-     - ``dqs_clk_0`` .. ``dqs_clk_5``
-     - 6
-     - M5
-     - east end of each cluster
-   * - north
-     - ``dphy_`` outputs: ``wdata``, ``mdqs_code``, ``mdq_code``,
-       ``deskew``, ``vref`` (8 bits a nibble), ``mdqs_en``,
-       ``mdqs_toggle``, ``rcv_en`` (1 bit)
-     - 258
-     - M5
-     - six clusters, one above each partition
-   * - north
-     - ``dstb_rdata`` (8 bits a nibble), ``dstb_valid``
-     - 54
-     - M5
-     - in the same clusters
-   * - north
-     - ``mdqs_clk_0`` .. ``mdqs_clk_5``
-     - 6
-     - M5
-     - west end of each cluster
-   * - west
-     - ``bcom_cmd[3:0]``, ``bcom_odt``, ``bcom_cke``
-     - 6
-     - M4
-     - one band at mid-height
-   * - west
-     - ``clk``, ``rst_n``
-     - 2
-     - M4
-     - in the same band
-   * - west
-     - ``scan_en``, ``scan_in[2:0]``, ``scan_out[2:0]``
-     - 7
-     - M4
-     - in the same band
-   * - east
-     - none
-     - 0
-     -
-     -
-
-That makes 603 signal pins, with ``VDD`` and ``VSS`` besides (see `Power`_).
-The M5 pins are 0.024 x 0.192 µm at the edge and the M4 pins 0.084 x 0.024 µm.
+Every signal pin is on M4 or M5, and the east edge has no pins. The host
+side's ports leave at the south edge, the DRAM side's at the north edge, and
+BCOM, clock, reset and scan at the west edge. The pin placer sets the exact
+coordinates again in each run, so the tables below are read from the top's
+A0 LEF in the hand-off. B0's LEF is compared with it in `A0 and B0`_.
 
 Each PHY and strobe pin stands straight below or above the partition pin that
 it feeds, so its port buffer sits in the thin row between the partition and
-the edge. Inside a cluster the pins are 0.096 µm apart (every second M5 track),
-with wider gaps of up to 0.864 µm between some buses, and the bits of a bus
-rise from west to east. Nibble *n* takes bits ``8n+7`` to ``8n`` of each bus
-and bit *n* of each single-bit signal. In the R13 view its south cluster spans
-x = 62.316 + 79.488\ *n* to 68.364 + 79.488\ *n* µm and its north cluster
-x = 62.028 + 79.488\ *n* to 69.804 + 79.488\ *n* µm, which follows the
-partitions' pitch in the row.
-
-.. list-table:: Order of one nibble's pins, west to east (R13 view)
-   :header-rows: 1
-   :widths: 10 90
-
-   * - edge
-     - order
-   * - south
-     - ``hphy_odt``, ``hphy_dqs_en``, ``hphy_dqs_toggle``, ``hphy_vref``,
-       ``hphy_deskew``, ``hstb_valid``, ``hstb_wdata``, ``hphy_dq_code``,
-       ``hphy_rdata``, ``dqs_clk_n``
-   * - north
-     - ``mdqs_clk_n``, ``dphy_rcv_en``, ``dphy_mdqs_code``, ``dphy_vref``,
-       ``dstb_rdata``, ``dstb_valid``, ``dphy_mdq_code``, ``dphy_deskew``,
-       ``dphy_wdata``, ``dphy_mdqs_toggle``, ``dphy_mdqs_en``
+the edge. The pins of one nibble form a cluster on each edge, and the clusters
+repeat at the partitions' pitch in the row. Inside a cluster the pins stand on
+every second M5 track, with wider gaps between some buses, and the bits of a
+bus rise from west to east. Nibble *n* takes bits ``8n+7`` to ``8n`` of each
+bus and bit *n* of each single-bit signal, and its strobes are ``dqs_clk_n``
+and ``mdqs_clk_n``.
 
 The west pins are placed in a band of 20 µm around the core's middle (y = 57.6
-to 77.6 µm). Within it the pin placer chose these places in R13, at the
-clusters' pitch where pins stand together:
+to 77.6 µm). Within it the pin placer chooses their places, at the clusters'
+pitch where pins stand together.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - y (µm)
-     - pin
-   * - 64.908, 65.292
-     - ``scan_out[1]``, ``scan_out[0]``
-   * - 67.212 to 67.884
-     - ``scan_en``, ``bcom_cke``, ``bcom_cmd[3]``, ``bcom_odt``,
-       ``bcom_cmd[0]``, ``bcom_cmd[1]``, ``bcom_cmd[2]``, ``rst_n``
-   * - 68.172
-     - ``scan_out[2]``
-   * - 76.236 to 76.428
-     - ``scan_in[2]``, ``scan_in[1]``, ``scan_in[0]``
-   * - 76.620
-     - ``clk``
+.. include:: integration_figures.rst
+   :start-after: .. figures: pins
+   :end-before: .. figures: clocks
 
 Clocks
 ------
@@ -199,32 +114,18 @@ count from the strobe at the block's pin, so the chip only has to keep each
 nibble's data and strobe together at the pins and needs no balancing against
 ``clk``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 17 15 30 38
+Every clock has a period of 833 ps. The strobes are asynchronous to ``clk``
+and to each other, and a strobe may stop between bursts and through any
+reset.
 
-   * - clock pin
-     - period
-     - insertion to the registers, SS / FF
-     - spread
-   * - ``clk``
-     - 833 ps
-     - 675.6 / 456.6 ps, the mean of the top's registers after routing
-       (R14)
-     - 130.8 ps among the top's registers at SS; the partitions' registers
-       -0.4 to +21.6 ps from the top's mean at SS, -6.4 to -35.6 ps at FF
-       (R14)
-   * - ``dqs_clk_0`` .. ``dqs_clk_5``, ``mdqs_clk_0`` .. ``mdqs_clk_5``
-     - the same, asynchronous to ``clk`` and to each other
-     - 98.3 / 55.9 ps (host strobes) and 89.9 / 51.6 ps (DRAM strobes) inside
-       each partition (R14); the top's own wire from the pin is not measured
-     - 2.3 and 3.3 ps at SS inside a partition (R14)
+The top's Liberty views carry each clock pin's insertion as
+``min_clock_tree_path`` and ``max_clock_tree_path``. The table gives both for
+the rising edge, and their difference as the spread. A row of strobe pins
+covers all six of them.
 
-The ``clk`` figures come from our clock report on the routed top with its
-extracted wires. The tree was tuned at the clock-tree stage, where it held the
-partitions within -12.8 to +21.1 ps; after routing ``u_nibble_0`` came out
-35.6 ps early at FF, over the 25 ps allowed. A strobe may stop between
-bursts and through any reset.
+.. include:: integration_figures.rst
+   :start-after: .. figures: clocks
+   :end-before: .. figures: scan
 
 Port budgets
 ------------
@@ -334,24 +235,28 @@ own in front of ``scan_out[0]``. The spare flops are on the chains from A0 on.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 24 44 24
+   :widths: 10 50 40
 
    * - chain
      - clock
-     - order from ``scan_in[k]`` to ``scan_out[k]``
-     - scan flops
+     - ports
    * - 0
      - ``clk``
-     - ``u_nibble_0`` to ``u_nibble_5``, then the top's flops in the column
-     - 21,029 (3,279 in each partition, 1,355 at the top)
+     - ``scan_in[0]``, ``scan_out[0]``
    * - 1
      - host strobes, ``dqs_clk_0`` to ``dqs_clk_5``
-     - ``u_nibble_0`` to ``u_nibble_5``
-     - 408 (68 in each partition)
+     - ``scan_in[1]``, ``scan_out[1]``
    * - 2
      - DRAM strobes, ``mdqs_clk_0`` to ``mdqs_clk_5``
-     - ``u_nibble_0`` to ``u_nibble_5``
-     - 408 (68 in each partition)
+     - ``scan_in[2]``, ``scan_out[2]``
+
+The order and length of each chain below are traced in the hand-off netlists,
+from each ``scan_out`` back through the scan inputs of the flops, the lockup
+latches and the buffers to its ``scan_in``.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures: scan
+   :end-before: .. figures: power
 
 Shift runs at 100 MHz. In shift mode ``scan_en`` is 1, every clock runs from
 its own pin and in phase with the others, and every port has 3 ns against its
@@ -366,28 +271,17 @@ Power
 
 The core may drop at most 3% of the supply on each rail, counted from the
 bumps down, with 2.5 mW taken for every SRAM. The drops of the two levels add,
-so the limit is shared out between them.
+so the limit is shared out between them, 0.5% to the partition and 2.5% to
+the top. The table gives each level's drop with its share, and the sum of both
+levels against the whole 3%.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 10 18 18 40
+.. include:: integration_figures.rst
+   :start-after: .. figures: power
+   :end-before: .. figures: stepping
 
-   * - level
-     - share
-     - VDD
-     - VSS
-     - run
-   * - partition
-     - 0.5%
-     - 0.31%
-     - 0.40%
-     - R14
-   * - top
-     - 2.5%
-     - 1.96%
-     - 2.36%
-     - R14, on the final database with the ``ctl_`` repeaters' supply pins
-       connected
+The top's power includes its six partitions, each counted with the
+partition's own figure. Power and IR drop are estimates, because sign-off
+takes every SRAM at the 2.5 mW above and not from a model of its own.
 
 The supply straps of both levels are listed below. The top's M6 straps land on
 the partitions' M5 straps, which are the partition's supply pins.
@@ -447,38 +341,13 @@ spread over its pad on each strap beneath it. The top's share of the drop was
 found with bumps at exactly these places, so a chip bump map that differs
 needs the top's IR analysis to be run again.
 
-The block drew 103.2 mW at the workload run in R13. This is an estimate,
-because the SRAMs' part of it comes from their typical-only Liberty model.
-The routed top's figure comes from the final top run.
-
 Threshold voltage and spare cells
 ---------------------------------
 
 SLVT cells may be at most 25% of the cells. Spare cells may take at most 3% of
 the cell area, counted over the whole core, and every logic cell must have a
-complete spare group within 20 µm. Each level's share is reported beside the
-whole core's.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 18 30 30
-
-   * - level
-     - SLVT share of cells
-     - spare area
-     - farthest logic cell from a complete group
-   * - partition (R14)
-     - 1.46%
-     - 1.10% of its own cell area
-     - 12.9 µm
-   * - top (R14)
-     - 2.65%
-     - 9.65% of its own cell area
-     - 16.1 µm
-   * - whole core (R14)
-     -
-     - 1.55% of 19,872.6 µm²
-     - 16.1 µm
+complete spare group within 20 µm. Our checks report each level's share beside
+the whole core's, and each run's record keeps them.
 
 The spare cells are named by their group and role, for example
 ``spare_grid_03_nand2``. Groups on the grid over the standard-cell areas are
@@ -514,32 +383,23 @@ The ports, frames, control words and latencies stay as in A0. So do the top's
 netlist, placement, clock tree, wiring and pins, which the top's B0 sign-off
 configuration holds frozen against A0. Both changes run from registers to
 registers inside the partition, so the top's LEF, port budgets, constraints
-and Liberty views are meant to stay those of A0, which the B0 sign-off runs
-are to confirm. The chip takes the new GDS, and the partition's netlist and
-views change for timing across the hierarchy. The grid groups stay complete
-after B0, because it draws from its two clusters alone.
+and Liberty views are meant to stay those of A0. The chip takes the new GDS,
+and the partition's netlist and views change for timing across the hierarchy.
+The grid groups stay complete after B0, because it draws from its two
+clusters alone.
+
+The tables below compare the two steppings' views. The top's arcs can only
+move where they pass through a partition arc that B0 moved, so a port of the
+top that moves should have its partition port in the table as well.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures: stepping
+   :end-before: .. figures: end
 
 The reference model and the testbench take the stepping as a setting. A run
 started with ``+stepping=b0`` checks B0, and make adds it to every run of the
 B0 design files. A chip-level bench that reuses the model selects the stepping
 the same way.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 44 44
-
-   * - revision
-     - run records
-     - what they hold
-   * - A0
-     - R13 (*make signoff from an empty build folder, and a timing ECO on
-       the routed partition*), R14 (*closure of the first full pass, class
-       by class*)
-     - R13 has the build and the whole sign-off runs of both levels and the
-       first hand-off views, and R14 the partition's closure and the top
-       rebuilt against it
-   * - B0
-     - R14 (*closure of the first full pass, class by class*, section on
-       B0)
-     - the B0 build from R14's A0 databases at both levels, its sign-off
-       runs and our checks of the layers below M1 and of the spares
+The record of the run that the tables name describes how both steppings were
+built and signed off. The run table in the hand-off lists the runs before it.
