@@ -565,7 +565,9 @@ runs/r17-closure.rst has the figures of the run that carries them.
      - low
      - Open: more setup margin on the ``ctl_`` inputs in A0, or a B0 route
        that leaves untouched nets alone. The B0 top may not resize.
-     - the B0 top's sign-off (R17, pending)
+     - the B0 top's sign-off: R17 -0.31 ps; R18, with the same B0 views on
+       R18's A0 top, met (+4.7 ps, worst at ``u_nibble_4/ctl_mpr_rd``), so
+       the row left the pending list; the rework itself stays
    * - 5.10
      - Flat timing reads hold from the partitions' registers to the top's
        ports about 31 ps lower at SS (19 ps at FF) than the top does against
@@ -581,4 +583,5 @@ runs/r17-closure.rst has the figures of the run that carries them.
        the early path, merged as ``min_delay`` arcs), as the check arcs are
        measured again with derates. Until then, hold at the partitions'
        outputs is judged by flat timing, which passes (+6.0 ps at FF, R17).
-     - flat timing (R17)
+     - flat timing (R17; R18 +4.8 ps at FF, the views 31.7 to 32.5 ps
+       better than flat on hold to the ports at SS)

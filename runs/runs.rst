@@ -549,6 +549,69 @@ placement is with ideal clocks. Area is standard-cell area without the SRAMs.
      -
      -
      -
+   * - R18
+     - ``ldb_nibble``
+     - release run: ``make NUM_CORES=12 signoff`` on a fresh clone of commit e974fe5, unattended; routed, ECO (two rounds) and final stages; views R17's to the byte
+     - +7.3 (stage extraction)
+     - 0
+     - +4.1
+     -
+     - 0
+     -
+   * - R18
+     - ``ldb_nibble``
+     - whole sign-off in the release run, 12 threads: SIGNOFF PASS, 28 checks passed
+     - +5.0
+     - 0
+     - +3.6 (FF)
+     -
+     - 0
+     - 2,999.1
+   * - R18
+     - ``ldb_core``
+     - release run: ECO stage (one round) and wire stage (no pin over its limit, no route)
+     - +4.9 (stage extraction)
+     - 0
+     - +4.8
+     -
+     - 0
+     -
+   * - R18
+     - ``ldb_core``
+     - whole sign-off in the release run, 12 threads: SIGNOFF PASS, 29 checks passed; own checks and flat timing pass
+     - +4.9
+     - 0
+     - +4.8 (FF)
+     -
+     - 0
+     - 1,186.4
+   * - R18
+     - ``ldb_nibble`` B0
+     - B0 ECO and sign-off in the release run: SIGNOFF PASS, 30 checks passed; B0 checks pass
+     - +5.1
+     - 0
+     - +3.8 (FF)
+     -
+     - 0
+     -
+   * - R18
+     - ``ldb_core`` B0
+     - B0 top in the release run: timing met, sign-off FAIL on a pending row with nothing under it; sign-off alone again with the row removed (commit aff4c86): SIGNOFF PASS, 30 checks passed
+     - +4.7
+     - 0
+     - +4.8 (FF)
+     -
+     - 0
+     -
+   * - R18
+     - ``ldb_core``
+     - wire stage of commit 295c8d3 on copies of R17's and R18's ECO-stage tops, 3 threads: R17's ``u_nibble_0`` +27.6 to +14.1 ps at SS, setup +5.3 ps; R18's unchanged (19.7 ps)
+     - +5.3 (R17 copy)
+     - 0
+     - +13.2
+     -
+     - 0
+     -
 
 Each run has a short record beside this table, under its run number. R5
 records the bench and mutant runs that changed the design or the tests, and

@@ -9,47 +9,43 @@ pattern compare and sweep control, two 64x256 eye-map SRAMs and four
 eye-analysis lanes. The design is described in doc/ (specification, interface
 and design review).
 
-![ldb_nibble floorplan (R17): cells by unit beside the two eye maps, with the gap between the maps](runs/ldb_nibble_floorplan.png)
+![ldb_nibble floorplan (R18): cells by unit beside the two eye maps, with the gap between the maps](runs/ldb_nibble_floorplan.png)
 
-**Status: both levels sign off (A0), and so does the B0 partition; one of
-our own checks misses, and the B0 top misses setup by 0.31 ps at one
-endpoint.** The
-figures below come from R17 (runs/r17-closure.rst): both levels were built
-from synthesis on a fresh checkout with the make targets at 12 threads;
-the A0 databases come from the scripts of commit 04e808e (the partition's
-ECO stage as of commit d4e95f1, the top's wire stage added in 04e808e) and
-the B0 partition from those of commit f143898. The top's tree stage read
-the views of the partition's first R17 ECO, whose clock insertion differs
-from the final views' by at most 0.2 ps; a clean make reads the final
-ones. Each level had a whole `signoff run`.
-- `ldb_nibble`: **SIGNOFF PASS**, 28 checks passed (setup +5.0 ps at SS,
+**Status: release 1.0. Both levels of A0 are signed off (SIGNOFF PASS)
+from one unattended `make signoff` on a clean checkout, every one of our
+own checks and flat timing pass, and both levels of B0 are signed off.**
+The figures below come from R18 (runs/r18-release.rst), the release run:
+`make NUM_CORES=12 signoff` on a fresh clone of commit e974fe5 with an
+empty build folder, started once and left alone for its 3 h 40 min. Later
+commits change documents, `signoff/pending` and the wire stage's clock
+step (see Open), not the scripts that made these databases.
+- `ldb_nibble` A0: **SIGNOFF PASS**, 28 checks passed (setup +5.0 ps at SS,
   hold +3.6 ps at FF, VDD drop 0.339%, VSS 0.373%, DRC, LVS and routing
-  clean).
-- `ldb_core`: **SIGNOFF PASS**, 29 checks passed (setup +5.3 ps at SS, hold
-  +6.0 ps at FF, VDD drop 1.95%, VSS 2.35%, slew at most 313.5 ps at SS
-  against 320 ps, DRC, LVS and routing clean, and the level check on the
+  clean). The database and its views are R17's to the byte.
+- `ldb_core` A0: **SIGNOFF PASS**, 29 checks passed (setup +4.9 ps at SS,
+  hold +4.8 ps at FF, VDD drop 1.95%, VSS 2.35%, slew at most 317.9 ps at
+  SS against 320 ps, DRC, LVS and routing clean, and the level check on the
   partition's PASS).
-- Our own checks on both final databases pass (floorplan, reset, scan
-  shift, SLVT share, cell counts, spares, B0 registers, the partition's
-  clock tree) except the top's clock report: `u_nibble_0`'s registers
-  stand +27.6 ps from the top's mean at SS against our 25 ps (+21.5 ps
-  before the top's wire stage). Flat timing across the hierarchy passes
-  in both modes at SS and FF: setup +10.4 ps at SS, hold
-  +6.0 ps at FF, every loaded net annotated (2,043 drivers without a load:
-  711 clock-tree dummy loads and 1,332 spare-cell outputs).
-- Not done: one unattended `make signoff` from a clean checkout (R17 ran
-  the same stages target by target, and ran the partition's ECO stage
-  twice, the second time with the output-port fix).
-- B0 (R17, on R17's A0): the partition's B0 sign-off says **SIGNOFF PASS**
-  with 30 checks passed (frozen, rebuilt, equivalence to the patched RTL,
-  routing, LVS, DRC; setup +5.1 ps, hold +3.8 ps); our B0 checks pass at
-  both levels (nothing below M1 differs, no instance moved, cluster spares
-  only). The B0 top's sign-off run fails `slack`: setup -0.31 ps at SS
-  at one endpoint, `u_cw_file` to `u_nibble_5/ctl_cw_data[0]`, which the
-  A0 top meets by 5.3 ps, so the B0 partition's views take 5.6 ps more on
-  that input (cause not read; `signoff/pending`). The run says SIGNOFF FAIL
-  with 29 checks passed (frozen, equivalence, LVS, DRC, IR and levels
-  among them) and `slack` failed.
+- Our own checks on both final databases pass: floorplan, reset, scan
+  shift, SLVT share, cell counts, spares, B0 registers and the clock trees
+  (every partition's registers within 19.7 ps of the top's mean at SS, the
+  SRAMs 50.5 and 45.0 ps ahead of their registers). Flat timing across the
+  hierarchy passes in both modes at SS and FF: setup +10.4 ps at SS, hold
+  +4.8 ps at FF, every loaded net annotated (2,045 drivers without a load:
+  713 clock-tree dummy loads and 1,332 spare-cell outputs). Each check's
+  bad inputs were rejected in the same run.
+- B0, built in the same run on R18's A0: the partition's B0 sign-off says
+  **SIGNOFF PASS** with 30 checks passed (frozen, rebuilt, equivalence to
+  the patched RTL, routing, LVS, DRC; setup +5.1 ps, hold +3.8 ps), and our
+  B0 checks pass at both levels (nothing below M1 differs, no instance
+  moved, cluster spares only). The B0 top's timing passed (setup +4.7 ps,
+  hold +4.8 ps), but its sign-off said SIGNOFF FAIL with 29 checks passed,
+  because `signoff/pending` still held R17's row `ldb_core_b0:slack` with
+  nothing failing under it. With the row removed (commit aff4c86), the B0
+  top's sign-off alone, run again on the same databases, says **SIGNOFF
+  PASS** with 30 checks passed.
+- The hand-off views of both revisions were built by the same run;
+  doc/integration.rst takes its tables from them.
 
 **RTL freeze.** The RTL was frozen at commit bdb2358. R14 changed it twice,
 each for a reason named in the commit: the partition's `sts_train_busy` and
@@ -63,24 +59,24 @@ a failing test, named in its commit message.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 833 ps | partition +5.0 ps; top +5.3 ps; flat +10.4 ps | R17 |
-| hold at TT and FF | met | partition +3.6 ps at FF; top +6.0 ps at FF, +10.2 ps at TT; flat +6.0 ps at FF | R17 |
+| core clock at SS, 0.63 V, 100 C | 833 ps | partition +5.0 ps; top +4.9 ps; flat +10.4 ps; B0 partition +5.1 ps, B0 top +4.7 ps | R18 |
+| hold at TT and FF | met | partition +3.6 ps at FF, +14.2 ps at TT; top +4.8 ps at FF, +11.2 ps at TT; flat +4.8 ps at FF | R18 |
 | setup / hold uncertainty | 25 ps / 10 ps | in the constraints of both modes | |
-| throughput, writes and reads | at least 48 bits per cycle | 48 and 48 (workload run, sign-off of both levels) | R17 |
-| strobe capture to output | at most 8 cycles plus rank delay | asserted on every beat of every run | R17 |
-| partition outline | at most 8,900 um2 | 69.066 x 128.79 um, 8,895 um2 | R17 |
-| top outline | at most 67,800 um2 | 500.904 x 135.27 um, 67,757 um2 | R17 |
-| partition utilization | 56% including spares | 2,999.1 um2 of cells in sign-off's count (R16's 56.6% at the final stage by our measure, on the same floorplan) | R17, R16 |
-| SLVT share | at most 25% of cells | partition 3.40%, top 3.10% | R17 |
-| cells | 20,000 per partition, 12,000 top, 132,000 in all (estimates; the specification records the corrected sizes) | partition 20,425 placed cells (17,031 logic cells in sign-off's count, buffers and ties aside); top 6,904 placed cells of its own; 106,114 logic cells in all levels in sign-off's count | R17 |
-| spare cells | at most 3% of the whole core's cell area, a group within 20 um of every logic cell | partition 1.16% of its own area, farthest cell 13.0 um; whole core 1.61%, farthest 15.4 um at the top | R17 |
-| static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.339% VDD, 0.373% VSS; top 1.95% VDD, 2.35% VSS; the chip's worst rail 2.73% (VSS) against 3% | R17 |
-| power (workload, TT) | | partition 16.14 mW (11.72 mW of it the SRAMs' Liberty estimate); top 102.0 mW in all | R17 |
-| SRAM clock ahead of its flops | 50 +- 15 ps | 50.5 ps (DRAM map) and 45.0 ps (host map) at SS on the final database (our clock report) | R17 |
-| partition clocks at the top | registers within 25 ps of the top's mean | our clock report on the final top: -10.4 to +6.9 ps at SS and -10.8 to +12.3 ps at FF, but `u_nibble_0` +27.6 ps at SS (open); sign-off's clock checks pass | R17 |
-| DRC after routing | 0 | 0 at both levels: sign-off's routing, LVS and deck pass | R17 |
-| mutants | 26 of 30 and 14 of 20 | partition 96.7% and 95.0%; top 93.3% and 85.0% | R17 |
-| coverage | 90% of lines and branches | partition 99.7% and 99.6%; top 99.2% and 99.1% | R17 |
+| throughput, writes and reads | at least 48 bits per cycle | 48 and 48 (workload run, sign-off of both levels) | R18 |
+| strobe capture to output | at most 8 cycles plus rank delay | asserted on every beat of every run | R18 |
+| partition outline | at most 8,900 um2 | 69.066 x 128.79 um, 8,895 um2 | R18 |
+| top outline | at most 67,800 um2 | 500.904 x 135.27 um, 67,757 um2 | R18 |
+| partition utilization | 56% including spares | 56.6% by our floorplan check on the final database (2,999.1 um2 of cells in sign-off's count) | R18 |
+| SLVT share | at most 25% of cells | partition 3.40%, top 2.84% | R18 |
+| cells | 20,000 per partition, 12,000 top, 132,000 in all (estimates; the specification records the corrected sizes) | partition 20,425 placed cells (17,031 logic cells in sign-off's count, buffers and ties aside); top 6,941 placed cells of its own; 106,114 logic cells in all levels in sign-off's count | R18 |
+| spare cells | at most 3% of the whole core's cell area, a group within 20 um of every logic cell | partition 1.16% of its own area, farthest cell 13.0 um; whole core 1.61% of 19,180.9 um2, farthest 15.4 um at the top; unchanged after B0 | R18 |
+| static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.339% VDD, 0.373% VSS; top 1.95% VDD, 2.35% VSS; the chip's worst rail 2.73% (VSS) against 3% | R18 |
+| power (workload, TT) | | partition 16.14 mW (11.72 mW of it the SRAMs' Liberty estimate); top 102.1 mW in all | R18 |
+| SRAM clock ahead of its flops | 50 +- 15 ps | 50.5 ps (DRAM map) and 45.0 ps (host map) at SS on the final database (our clock report) | R18 |
+| partition clocks at the top | registers within 25 ps of the top's mean | our clock report on the final top: -7.4 to +19.7 ps at SS (`u_nibble_0` the farthest) and -9.6 to +4.8 ps at FF; sign-off's clock checks pass | R18 |
+| DRC after routing | 0 | 0 at both levels and both revisions: sign-off's routing, LVS and deck pass | R18 |
+| mutants | 26 of 30 and 14 of 20 | partition 96.7% and 95.0%; top 93.3% and 85.0% | R18 |
+| coverage | 90% of lines and branches | partition 99.7% and 99.6%; top 99.2% and 99.1% | R18 |
 
 ## Closed and open
 
@@ -89,12 +85,15 @@ both levels; the reference model and the testbench (sign-off's twelve runs
 plus three directed runs and a Gray-count check), which pass at both levels;
 the constraints of both modes; synthesis, scan swap and stitching, the
 floorplans, placement, clock trees, global and detailed routing, the ECO
-stages and GDS of both levels; the partition's whole sign-off (SIGNOFF
-PASS, R17); the top's whole sign-off (SIGNOFF PASS, R17); our own checks on both final databases and flat
-timing (R17), each of which rejects its bad input (`make check-cases`, and
-`make check-cases-flat` for flat timing); the B0 RTL patch, bench patch,
-ECO script, sign-off configurations and own checks (GDS below M1, spares
-after B0).
+and wire stages and GDS of both levels; one unattended `make signoff` from
+a clean checkout (R18) with the whole sign-off of both A0 levels (SIGNOFF
+PASS), our own checks on both final databases and flat timing, each of which
+rejects its bad input in the same run (`make check-cases`, and
+`make check-cases-flat` for flat timing); the B0 RTL patch, bench patch, ECO
+script, sign-off configurations and own checks (GDS below M1, spares after
+B0), with the B0 partition signed off in the same run; the hand-off views of
+both revisions and doc/integration.rst, whose tables a script writes from
+them (`make integration-figures`).
 
 R14's fixes, class by class, with the run that covers each (doc/design
 review, rows 3.1 to 3.12, and runs/r14-closure.rst):
@@ -179,35 +178,47 @@ of the top (`flow/ldb_core/eco_wire.tcl`) and the Makefile:
   its ECO stage the partition's timing views, so a partition ECO that keeps
   the pins reruns the top from its ECO stage only.
 
+R18, the release run (runs/r18-release.rst, design review rows 5.8 to
+5.10), read the causes of R17's two misses on R17's databases:
+- R17's top clock miss came from its wire stage's route, which reworked the
+  trunk wire between `u_nibble_0`'s and `u_nibble_1`'s taps (6.3 ps faster)
+  and moved every branch behind it 8 ps earlier. In R18 the wire stage had
+  no pin to mend and routed nothing. Commit 295c8d3 makes the stage measure
+  the partitions after its route and pad the branches again where one stands
+  more than 20 ps off: on a copy of R17's top, `u_nibble_0` went from +27.6
+  to +14.1 ps with setup unchanged. On R18's top it measures 19.7 ps and
+  changes nothing, and it has not been through a whole `make signoff`.
+- R17's B0 top miss (-0.31 ps) came from the B0 route's repair passes, which
+  reworked a partition net that B0 does not change (`input10` to
+  `cw_data[0]`, 5.44 to 6.12 fF). B0's routes are the same in R18; the A0
+  top of R18 has more margin on that input, and B0's worst path is elsewhere
+  (+4.7 ps).
+
 Open:
-- The release run: one unattended `make signoff` from a clean checkout. R17
-  ran the same stages target by target on a fresh checkout, with the
-  partition's ECO stage run twice (the second time with the output-port
-  fix) and the top's wire stage added after its ECO stage had run.
-- Our clock report on the final top: `u_nibble_0`'s registers +27.6 ps
-  from the top's mean at SS against 25 ps (+21.5 ps before the wire stage;
-  `signoff/pending`, design review row 5.8). The wire stage's route ran
-  six passes beside the column's clock tree; which nets it rerouted was not
-  read.
-- `make handoff` was not run on R17's databases, and doc/integration.rst
-  still quotes R13's and R14's views.
+- The B0 route still reworks untouched partition nets beside the changed
+  ones (design review row 5.9); the router has no way to hold them, so a
+  tight `ctl_` input can lose a few picoseconds at B0.
+- The partitions' views have one clock-to-output arc a pin and edge, the
+  late path. The top applies its early derate to it, so its hold to the
+  ports behind a partition output reads 31.7 to 32.5 ps better at SS (18.7
+  to 20.1 ps at FF) than flat timing in R18 (design review row 5.10). Flat
+  timing, which passes, is the judge of those paths until the views carry
+  early arcs. On setup the views are the pessimistic side: into the
+  partitions' `ctl_` inputs they read 16.9 to 28.2 ps less slack than flat
+  timing at SS, since they take setup at a 100 ps edge and the repeaters
+  drive 10 to 30 ps; that cause is reasoned from the views' construction
+  and was not measured path by path.
+- The wire stage's new clock step does not repair timing after it pads a
+  branch. A pad moved on a partition with a tight `ctl_` input costs its
+  setup, as the 10 ps trial showed (-7.4 ps).
 - The delay cell on a late capture clock pin acts on the endpoints that
   repair leaves short on its own estimate, and repair cleared every
   endpoint on that estimate in each R17 round, so the step did nothing
   (round 2 of the first R17 ECO: -5.3 ps on routed wires, +7.1 ps on
   repair's estimate). Setup closed through the routed rounds instead.
-- Flat timing against the top's run on the boundary paths (R17): for setup,
-  flat timing reads up to 33.4 ps more slack than the top against the
-  partition's views (most on the `ctl_` paths into the partitions); for
-  hold from the partitions to the top's ports, 30.5 to 32.9 ps less at SS
-  and about 19 ps less at FF. Both levels and flat timing pass, but the
-  views are not within a few picoseconds of flat timing on those paths,
-  and the cause was not read.
 - The ECO stage routes each round with a detailed-route pass over the whole
   block (about 16 minutes a round, repair included, on the partition at 12
   threads).
-- The top's worst slew at FF is 316.2 ps against 320 ps (at
-  `u_cmd_pipe/_5255_/A`), 3.8 ps from its limit.
 - Mutants that no test can kill, since none changes a port for any legal
   stimulus: at the top a stored-code mux input bit that reaches only unread
   output bits, a run-merge term whose parent sees the same run through its
@@ -239,6 +250,7 @@ Verilator, Icarus Verilog 13 and KLayout's Python module.
 | `signoff-b0` | both B0 sign-off runs and the B0 checks (GDS below M1, instances, spares after B0) |
 | `eco-nibble`, `eco-core` | the timing ECO on a level's routed database: repair on extracted wires, route of the changed nets |
 | `handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and constraints of both levels, A0 and B0 |
+| `integration-figures` | the tables of doc/integration.rst from the hand-off and the four sign-off runs (`RUN=` names the run) |
 | `checks` | our own floorplan, reset, scan-shift, SLVT, cell-count, spare, B0-register and clock checks (`CHECK_STAGE=6_final` for the final databases) |
 | `check-cases` | each of those checks on a bad input of its own, which it must reject |
 | `check-cases-flat`, `check-cases-b0` | the same for flat timing (on the sign-off runs) and for the B0 checks (on the A0 final partition) |
