@@ -131,7 +131,10 @@ routed nothing, and the pending row ``clocks`` goes.
 hold +4.8 ps at FF, every loaded net annotated, and 2,045 drivers without a
 load (713 clock-tree dummy loads, 1,332 spare-cell outputs).
 ``make check-cases-flat`` rejected both bad inputs, a cut net and a
-tightened clock.
+tightened clock. ``make signoff`` does not run ``make check-cases``; we ran
+it after the run on the same final databases (``CHECK_STAGE=6_final``), and
+it rejected every bad input: floorplan, spares (a missing group, over the
+cap, at the partition), B0 registers, clocks, SLVT share and cell counts.
 
 B0
 --

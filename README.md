@@ -32,8 +32,11 @@ step (see Open), not the scripts that made these databases.
   SRAMs 50.5 and 45.0 ps ahead of their registers). Flat timing across the
   hierarchy passes in both modes at SS and FF: setup +10.4 ps at SS, hold
   +4.8 ps at FF, every loaded net annotated (2,045 drivers without a load:
-  713 clock-tree dummy loads and 1,332 spare-cell outputs). Each check's
-  bad inputs were rejected in the same run.
+  713 clock-tree dummy loads and 1,332 spare-cell outputs). Flat timing's
+  and the B0 checks' bad inputs were rejected in the same run, and
+  `make check-cases` on its final databases afterwards rejected the others'
+  (floorplan, spares three ways, B0 registers, clocks, SLVT share, cell
+  counts).
 - B0, built in the same run on R18's A0: the partition's B0 sign-off says
   **SIGNOFF PASS** with 30 checks passed (frozen, rebuilt, equivalence to
   the patched RTL, routing, LVS, DRC; setup +5.1 ps, hold +3.8 ps), and our
