@@ -363,6 +363,34 @@ check-cases:
 	@$(call expect_fail,CELLS_NIBBLE_DB=$(call results,ldb_nibble)/$(CHECK_STAGE).odb \
 	  CELLS_CORE_DB=$(call results,ldb_nibble)/$(CHECK_STAGE).odb openroad -exit -no_init scripts/check_cell_counts.tcl,cell-counts)
 
+# Timing views against the final netlists and parasitics, at every corner
+# and each in a session of its own. The top reads the partition's view of
+# the same corner.
+check_views = VIEWS_LEVEL=$(1) VIEWS_CORNER=$(2) VIEWS_DB=$(call results,$(1))/6_final.odb \
+  VIEWS_SPEF=$(call results,$(1))/6_final.spef VIEWS_LIB=$(BUILD)/views/$(1)/$(1)_$(2).lib $(3) \
+  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(NUM_CORES) scripts/check_views.tcl
+.PHONY: check-views check-cases-views
+check-views:
+	status=0; \
+	for corner in slow typical fast; do \
+	  $(call check_views,ldb_nibble,$$corner) || status=1; \
+	done; \
+	for corner in slow typical fast; do \
+	  $(call check_views,ldb_core,$$corner,VIEWS_PARTITION=$(NIBBLE_VIEWS)/ldb_nibble_$$corner.lib) || status=1; \
+	done; \
+	exit $$status
+
+# The partition's slow view with one early clock-to-output arc removed
+check-cases-views:
+	@mkdir -p $(CASES)
+	python3 tests/cases/views_early_removed.py $(NIBBLE_VIEWS)/ldb_nibble_slow.lib $(CASES)/views_early_removed.lib \
+	  > $(CASES)/views_early_removed.pin
+	@$(call expect_fail,VIEWS_LEVEL=ldb_nibble VIEWS_CORNER=slow VIEWS_DB=$(call results,ldb_nibble)/6_final.odb \
+	  VIEWS_SPEF=$(call results,ldb_nibble)/6_final.spef VIEWS_LIB=$(CASES)/views_early_removed.lib \
+	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(NUM_CORES) scripts/check_views.tcl,views-early)
+	@grep "^FAIL .*) early:" $(CASES)/views-early.log | grep -qF ": $$(cat $(CASES)/views_early_removed.pin) from" \
+	  || { echo "views-early: rejected for another reason"; exit 1; }
+
 check-cells:
 	CELLS_NIBBLE_DB=$(call results,ldb_nibble)/$(CHECK_STAGE).odb CELLS_CORE_DB=$(call results,ldb_core)/$(CHECK_STAGE).odb \
 	  openroad -exit -no_init scripts/check_cell_counts.tcl
@@ -375,18 +403,24 @@ check-cells:
 SIGNOFF_NIBBLE := build/signoff-nibble-full
 SIGNOFF_CORE := build/signoff-core-full
 SIGNOFF_FAILED := build/signoff-failed
+# The release bars judge all four configurations: nothing may be open, and
+# extra benches do not count. SIGNOFF_BARS= leaves them out while working.
+SIGNOFF_BARS ?= --release
 .PHONY: signoff signoff-nibble signoff-core flat-timing handoff
 signoff-nibble: final-nibble
 	@mkdir -p $(SIGNOFF_FAILED) && rm -f $(SIGNOFF_FAILED)/ldb_nibble
-	signoff run signoff/ldb_nibble.toml --out $(SIGNOFF_NIBBLE) -j $(NUM_CORES) --record \
+	signoff run signoff/ldb_nibble.toml --out $(SIGNOFF_NIBBLE) -j $(NUM_CORES) --record $(SIGNOFF_BARS) \
 	  || echo ldb_nibble > $(SIGNOFF_FAILED)/ldb_nibble
 signoff-core: signoff-nibble final-core
 	@mkdir -p $(SIGNOFF_FAILED) && rm -f $(SIGNOFF_FAILED)/ldb_core
-	signoff run signoff/ldb_core.toml --out $(SIGNOFF_CORE) -j $(NUM_CORES) --record \
+	signoff run signoff/ldb_core.toml --out $(SIGNOFF_CORE) -j $(NUM_CORES) --record $(SIGNOFF_BARS) \
 	  || echo ldb_core > $(SIGNOFF_FAILED)/ldb_core
 signoff: signoff-core
-	@rm -f $(SIGNOFF_FAILED)/checks $(SIGNOFF_FAILED)/flat-timing $(SIGNOFF_FAILED)/check-cases-flat
+	@rm -f $(SIGNOFF_FAILED)/checks $(SIGNOFF_FAILED)/check-views $(SIGNOFF_FAILED)/check-cases \
+	  $(SIGNOFF_FAILED)/flat-timing $(SIGNOFF_FAILED)/check-cases-flat
 	$(MAKE) -k checks CHECK_STAGE=6_final || echo checks > $(SIGNOFF_FAILED)/checks
+	$(MAKE) check-views || echo check-views > $(SIGNOFF_FAILED)/check-views
+	$(MAKE) -k check-cases check-cases-views CHECK_STAGE=6_final || echo check-cases > $(SIGNOFF_FAILED)/check-cases
 	$(MAKE) flat-timing || echo flat-timing > $(SIGNOFF_FAILED)/flat-timing
 	$(MAKE) check-cases-flat || echo check-cases-flat > $(SIGNOFF_FAILED)/check-cases-flat
 	$(MAKE) signoff-b0 || true
@@ -522,9 +556,9 @@ SIGNOFF_CORE_B0 := build/signoff-core-b0
 signoff-b0: b0 $(B0)/frozen/ldb_nibble.toml
 	@mkdir -p $(SIGNOFF_FAILED) && rm -f $(SIGNOFF_FAILED)/ldb_nibble_b0 $(SIGNOFF_FAILED)/ldb_core_b0 \
 	  $(SIGNOFF_FAILED)/checks-b0
-	signoff run signoff/ldb_nibble_b0.toml --out $(SIGNOFF_NIBBLE_B0) -j $(NUM_CORES) --record \
+	signoff run signoff/ldb_nibble_b0.toml --out $(SIGNOFF_NIBBLE_B0) -j $(NUM_CORES) --record $(SIGNOFF_BARS) \
 	  || echo ldb_nibble_b0 > $(SIGNOFF_FAILED)/ldb_nibble_b0
-	signoff run signoff/ldb_core_b0.toml --out $(SIGNOFF_CORE_B0) -j $(NUM_CORES) --record \
+	signoff run signoff/ldb_core_b0.toml --out $(SIGNOFF_CORE_B0) -j $(NUM_CORES) --record $(SIGNOFF_BARS) \
 	  || echo ldb_core_b0 > $(SIGNOFF_FAILED)/ldb_core_b0
 	$(MAKE) -k check-b0-xor check-b0-spares check-cases-b0 || echo checks-b0 > $(SIGNOFF_FAILED)/checks-b0
 	@cd $(SIGNOFF_FAILED) && if ls ldb_nibble_b0 ldb_core_b0 checks-b0 2>/dev/null; then echo "B0 signoff failed"; exit 1; fi

@@ -94,6 +94,72 @@ foreach port $data_inputs {
   }
 }
 
+# early clock to output
+# write_timing_model writes only the late arc from a clock or an input to
+# an output, so the level above would time hold from these pins on the late
+# path. Each such arc gets an early twin, a second timing group whose delays
+# are the late group's moved so that, at the pin's load in the constraints,
+# they give the early arrival at the pin. The early arrival is taken without
+# derates, as the model's is, because the level above applies its own.
+# OpenSTA takes the larger of two parallel arcs for max paths and the
+# smaller for min paths.
+#
+# The twin is anchored to the early arrival rather than moved by the gap
+# between early and late arrival. The model's late arc stands above the
+# late arrival of this session (17.7 ps at ldb_nibble's dphy_vref[1] at SS
+# in R18), and the gap would carry that difference into hold.
+unset_timing_derate
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+set arrivals [dict create]
+foreach port [all_outputs] {
+  set pin_name [get_full_name $port]
+  set vertex [lindex [[sta::get_port_pin_error port $port] vertices] 0]
+  foreach edge {rise fall} {
+    set paths [$vertex path_iterator $edge min]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ [\^v]min (\S+) ([\^v])} [$path tag] -> clock mark]} {
+        continue
+      }
+      set arrival [expr {[sta::time_sta_ui [$path arrival]]
+        - [sta::time_sta_ui [[get_clocks $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]]}]
+      set type [expr {$mark eq "^" ? "rising_edge" : "falling_edge"}]
+      foreach source [get_property [get_clocks $clock] sources] {
+        set key [list $pin_name [get_full_name $source] $type $edge]
+        if {[dict exists $arrivals $key]} {
+          set arrival [expr {min($arrival, [dict get $arrivals $key])}]
+        }
+        dict set arrivals $key $arrival
+      }
+    }
+    $paths finish
+  }
+}
+
+proc table_value {index values load} {
+  set last [expr {[llength $index] - 1}]
+  set i 0
+  while {$i < $last - 1 && $load > [lindex $index [expr {$i + 1}]]} {
+    incr i
+  }
+  lassign [lrange $index $i [expr {$i + 1}]] x0 x1
+  lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+  expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}
+}
+
+# The delay of a combinational arc counts from the input pin's own arrival.
+proc combinational_delay {from to edge} {
+  set ends [find_timing_paths -from $from -${edge}_to $to -path_delay min -unconstrained \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    error "no min path from [get_full_name $from] to [get_full_name $to] for an early arc"
+  }
+  set end [lindex $ends 0]
+  set start [get_property [lindex [get_property $end points] 0] arrival]
+  expr {[sta::time_sta_ui [$end data_arrival_time]] - $start}
+}
+
 # derated figures into the model
 set file [open $model.raw]
 set lines [split [read $file] "\n"]
@@ -137,8 +203,100 @@ dict for {key margin} $margins {
     error "the model has no arc for $key, measured at [format %.1f $margin] ps"
   }
 }
+
+# early twins into the model
+# A timing group of an output pin is held back until it closes. A clocked
+# or combinational one is written again below itself with its cell_rise and
+# cell_fall values moved by the early gap of that output edge. The twin
+# carries an sdf_cond of its own, because OpenSTA takes two timing groups
+# that differ in neither when nor sdf_cond for the same arc and times both
+# edges with the first group's tables.
+set lines $written
+set written {}
+set group {}
+set depth 0
+set output 0
+set twins 0
+foreach line $lines {
+  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin_name]} {
+    set output 0
+  }
+  if {[regexp {^\s*direction : output;} $line]} {
+    set output 1
+  }
+  if {!$output || ($depth == 0 && ![regexp {^\s*timing\(\)} $line])} {
+    lappend written $line
+    continue
+  }
+  lappend group $line
+  incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+  if {$depth > 0} {
+    continue
+  }
+  lappend written {*}$group
+
+  set related ""
+  set type combinational
+  foreach entry $group {
+    regexp {related_pin : "([^"]+)"} $entry -> related
+    regexp {timing_type : (\S+);} $entry -> type
+  }
+  if {$type ni {rising_edge falling_edge combinational}} {
+    set group {}
+    continue
+  }
+  set tables [dict create]
+  set table ""
+  foreach entry $group {
+    regexp {^\s*(cell_rise|cell_fall|\S+_transition)\(} $entry -> table
+    if {$table in {cell_rise cell_fall} && [regexp {^\s*(index_1|index_2|values)\("([^"]+)"\)} $entry -> field numbers]} {
+      dict set tables $table $field [split [string map {" " ""} $numbers] ,]
+    }
+  }
+  set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $pin_name] max]]
+  foreach edge {rise fall} {
+    if {[dict exists $tables cell_$edge index_2] || ![dict exists $tables cell_$edge index_1]} {
+      error "cannot read the cell_$edge table of $pin_name from $related as one load axis"
+    }
+    set late [table_value [dict get $tables cell_$edge index_1] [dict get $tables cell_$edge values] $load]
+    if {$type eq "combinational"} {
+      set early [combinational_delay [get_ports $related] [get_ports $pin_name] $edge]
+    } else {
+      set key [list $pin_name $related $type $edge]
+      if {![dict exists $arrivals $key]} {
+        error "no early arrival at $pin_name from $related ($type, $edge) for its early arc"
+      }
+      set early [dict get $arrivals $key]
+    }
+    dict set gaps $edge [expr {min(0.0, $early - $late)}]
+  }
+  set table ""
+  foreach entry $group {
+    regexp {^\s*(cell_rise|cell_fall|\S+_transition)\(} $entry -> table
+    if {$table in {cell_rise cell_fall} && [regexp {^(\s*(?:values\()?")([^"]+)(".*)$} $entry -> head numbers tail]
+        && ![regexp {index_} $entry]} {
+      set gap [dict get $gaps [string range $table 5 end]]
+      set moved {}
+      foreach value [split $numbers ,] {
+        lappend moved [format %.5f [expr {[string trim $value] + $gap}]]
+      }
+      set entry $head[join $moved ,]$tail
+    }
+    lappend written $entry
+    if {[regexp {^(\s*)related_pin :} $entry -> indent]} {
+      lappend written "${indent}sdf_cond : \"early\";"
+    }
+  }
+  incr twins
+  set group {}
+}
+if {$depth != 0} {
+  error "unbalanced timing group at the end of $model.raw"
+}
+
 set file [open $model w]
 puts -nonewline $file [join $written "\n"]
 close $file
 file delete $model.raw
 puts "[dict size $replaced] check arcs of $model written with derates"
+puts "$twins early arcs of $model written"
