@@ -57,7 +57,13 @@ The timing views take every setup arc at a 100 ps input edge, with the 5%
 derates measured back in, and every hold arc at an ideal edge. Each pin of
 the view carries that edge as its ``max_transition``, so the chip must keep
 every edge into the block within it. The views also carry each clock pin's
-insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``. The LEF
+insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``. Every
+clock-to-output arc comes twice: the late arc as ``write_timing_model`` gives
+it, and an early twin that carries ``sdf_cond : "early"`` and gives the early
+arrival without derates. A timer takes the larger of the two for setup and
+the smaller for hold, and the chip applies its own derates to both.
+``make check-views`` compares every arc of every view with the same figure
+timed on the netlist and parasitics, and allows 5 ps on the unsafe side. The LEF
 obstructs M1 to M9 over the block (up to x = 499.824 µm, the east edge of the
 core area), so chip wiring goes around it.
 
@@ -126,6 +132,53 @@ covers all six of them.
 .. include:: integration_figures.rst
    :start-after: .. figures: clocks
    :end-before: .. figures: scan
+
+The insertion is long because of where the clock enters. ``clk`` comes in at
+the west end, and the trunk runs east past all six partitions and back west
+to the column, so the column's registers sit behind 13 ``BUFx12f``. The
+branches to the partitions are padded so that each partition's registers,
+with their own tree of 325.3 ps at SS behind the pin, meet the column's
+mean. The chip has to deliver the PHYs' clocks with this insertion, and each
+side of a path into or out of the block carries 5% of it as derate (about
+36 ps at SS). The table breaks the mean down at both corners. It was read
+from R18's final top by ``scripts/clock_insertion.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - part of the insertion to the column's registers (R18)
+     - SS (ps)
+     - FF (ps)
+   * - ``clk`` port to the trunk's root
+     - 17.4
+     - 8.7
+   * - trunk wire (1,346 µm routed)
+     - 158.0
+     - 154.9
+   * - trunk buffers (13 ``BUFx12f``)
+     - 348.8
+     - 191.6
+   * - branch wire and buffers
+     - 29.9
+     - 16.3
+   * - padding
+     - 54.7
+     - 30.6
+   * - leaf tree
+     - 102.2
+     - 66.7
+   * - mean at the registers
+     - 711.1
+     - 468.7
+
+The partitions' ``clk`` pins see 378.3 to 405.4 ps at SS (228.8 to 243.3 ps at
+FF), of which 77 to 319 ps is padding. Without the padding the farthest
+partition's registers would be clocked at 632.7 ps at SS. A plain repeated
+``BUFx12f`` line over the same 429 µm is estimated at about 549 ps to those
+registers on M5 and 512 ps on M6, and a clock port at the middle of the row
+at about 430 to 450 ps. These are placement estimates, and a shorter trunk is
+left to a later revision.
 
 Port budgets
 ------------
