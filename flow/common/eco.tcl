@@ -316,16 +316,12 @@ if {[info exists ::env(DONT_USE_CELLS)] && [lsearch -exact $::env(DONT_USE_CELLS
 }
 # Drivers of output ports, weakest first (eco_output_port_slew)
 set ::eco_port_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
-# Delay cells for a capturing register's clock pin, shortest first
-set ::eco_clock_delay_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
-  HB4xp67_ASAP7_75t_L}
 proc repair {wires} {
   estimate_parasitics -placement
   read_wires $wires
   repair_design -verbose
   eco_output_port_slew 90.0 $::eco_hold_margin $::eco_setup_margin $::eco_port_cells
   repair_timing -setup -setup_margin $::eco_setup_margin -skip_buffer_removal -verbose
-  eco_late_capture_clocks $::eco_setup_margin $::eco_hold_margin $::eco_clock_delay_cells
   repair_timing -hold -hold_margin $::eco_hold_margin -verbose
   eco_hold_at_pins $::eco_hold_margin $::eco_setup_margin $::eco_hold_cells
 }

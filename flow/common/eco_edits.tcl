@@ -329,10 +329,38 @@ proc eco_rename_nets_named_as_cells {} {
 # partition's branch head gets delay buffers (or loses its own pads) one at
 # a time while that brings the worse of SS and FF nearer the mean, until
 # both are within tolerance_ps. Only a level that places
-# partitions (LDB_PARTITION_VIEW_SLOW set) has this step.
-proc eco_balance_partition_clocks {tolerance_ps} {
+# partitions (LDB_PARTITION_VIEW_SLOW set) has this step. It returns the
+# number of branches changed.
+#
+# A stage that does not repair timing afterwards passes its setup and hold
+# margins. A branch whose clk pin moves by D ps is then changed only where
+# the paths that the move makes worse had more than D plus the margin
+# before it, else it is put back as it was. A later clock costs setup on the
+# paths launched in the partition and hold on those captured there, an
+# earlier clock the reverse. In a trial on R17's top the pad taken out of
+# u_nibble_5 at a tolerance of 10 ps cost its ctl_ input 12.7 ps of setup.
+proc eco_partition_slack {name side direction} {
+  if {$direction eq "launched"} {
+    set ends [find_timing_paths -from [get_pins $name/clk] -path_delay $side -group_path_count 1]
+  } else {
+    set ends [find_timing_paths -to [get_pins -of_objects [get_cells $name] -filter "direction == input"] \
+      -path_delay $side -group_path_count 1]
+  }
+  set slacks {}
+  foreach end $ends {
+    if {$direction eq "launched" || [get_name [get_property $end endpoint_clock]] eq "clk"} {
+      lappend slacks [get_property $end slack]
+    }
+  }
+  if {$slacks eq ""} {
+    error "no $side path of clk $direction in $name"
+  }
+  tcl::mathfunc::min {*}$slacks
+}
+
+proc eco_balance_partition_clocks {tolerance_ps {margins {}}} {
   if {![info exists ::env(LDB_PARTITION_VIEW_SLOW)]} {
-    return
+    return 0
   }
   source [file join $::eco_edits_dir clock_means.tcl]
   set block [ord::get_db_block]
@@ -341,6 +369,7 @@ proc eco_balance_partition_clocks {tolerance_ps} {
   set ::ldb_mean [register_mean]
   note [format "top registers' mean %.1f ps at SS, %.1f ps at FF" {*}$::ldb_mean]
   set pad_cell BUFx4f_ASAP7_75t_SL
+  set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match u_nibble_* $name] || ![[$inst getMaster] isBlock]} {
@@ -352,22 +381,41 @@ proc eco_balance_partition_clocks {tolerance_ps} {
     }
     lassign [partition_offsets $name] slow fast
     set before [list $slow $fast]
-    set added 0
-    set removed 0
+
+    # slack on the extracted wires, before any change
+    if {$margins ne ""} {
+      set slack [dict create]
+      foreach direction {launched captured} {
+        foreach side {max min} {
+          dict set slack $direction $side [eco_partition_slack $name $side $direction]
+        }
+      }
+    }
+
+    # Pads taken out keep their instance and net until the branch is
+    # accepted, so that a refused branch can be put back.
+    set head [$feed findITerm A]
+    set first_input [$head getNet]
+    set added {}
+    set removed {}
     for {set step 0} {$step < 16} {incr step} {
       if {max(abs($slow), abs($fast)) <= $tolerance_ps} {
         break
       }
-      set head [$feed findITerm A]
       set input [$head getNet]
       # The corners can fall on both sides of the mean (R16's top: +0.0 ps
       # at SS and -32.0 ps at FF after four buffers). The side with the
       # larger offset decides; a step stays only if the worst corner gains.
       if {$slow + $fast < 0} {
-        # early: one more buffer at the head of the branch
+        # early: one more buffer at the head of the branch, named past the
+        # pads that an earlier stage left on it
+        set index $step
+        while {[$block findInst clock_delay_eco_${name}_$index] ne "NULL"} {
+          incr index
+        }
         set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] \
-          clock_delay_eco_${name}_$step]
-        set net [odb::dbNet_create $block clock_delay_eco_${name}_${step}_net]
+          clock_delay_eco_${name}_$index]
+        set net [odb::dbNet_create $block clock_delay_eco_${name}_${index}_net]
         $net setSigType CLOCK
         lassign [$feed getLocation] x y
         $pad setLocation $x [expr {$y + [ord::microns_to_dbu 1.08]}]
@@ -384,7 +432,7 @@ proc eco_balance_partition_clocks {tolerance_ps} {
           odb::dbNet_destroy $net
           break
         }
-        incr added
+        lappend added $pad $net
       } elseif {$slow + $fast > 0} {
         # late: the branch's own first pad goes, if it has one
         set driver [$input getFirstOutput]
@@ -395,24 +443,72 @@ proc eco_balance_partition_clocks {tolerance_ps} {
         set upper [[$pad findITerm A] getNet]
         $head disconnect
         $head connect $upper
+        [$pad findITerm A] disconnect
         lassign [partition_offsets $name] new_slow new_fast
         if {max(abs($new_slow), abs($new_fast)) >= max(abs($slow), abs($fast))} {
+          [$pad findITerm A] connect $upper
           $head disconnect
           $head connect $input
           break
         }
-        odb::dbInst_destroy $pad
-        odb::dbNet_destroy $input
-        incr removed
+        lappend removed $pad $input $upper
       } else {
         break
       }
       set slow $new_slow
       set fast $new_fast
     }
+    set shift [expr {max(abs($slow - [lindex $before 0]), abs($fast - [lindex $before 1]))}]
+
+    # Refusal
+    set short ""
+    if {$margins ne "" && $shift > 0.0} {
+      lassign $margins setup_margin hold_margin
+      if {$slow + $fast > [lindex $before 0] + [lindex $before 1]} {
+        set checks [list launched max $setup_margin captured min $hold_margin]
+      } else {
+        set checks [list captured max $setup_margin launched min $hold_margin]
+      }
+      foreach {direction side margin} $checks {
+        set have [dict get $slack $direction $side]
+        if {$have <= $shift + $margin} {
+          lappend short [format "%s of paths %s in it %.1f ps, %.1f ps needed" \
+            [expr {$side eq "max" ? "setup" : "hold"}] $direction $have [expr {$shift + $margin}]]
+        }
+      }
+    }
+    if {$short ne ""} {
+      $head disconnect
+      $head connect $first_input
+      foreach {pad input upper} $removed {
+        if {[lsearch -exact $added $pad] < 0} {
+          [$pad findITerm A] connect $upper
+        }
+      }
+      foreach {pad net} $added {
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $net
+      }
+      note [format "%s: registers %+.1f / %+.1f ps from the mean at SS / FF on routed wires, a move of %.1f ps refused: %s" \
+        $name {*}$before $shift [join $short "; "]]
+      continue
+    }
+    foreach {pad input upper} $removed {
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $input
+    }
+    if {$shift > 0.0} {
+      incr changed
+    }
     note [format "%s: registers %+.1f / %+.1f ps from the mean at SS / FF on routed wires, %+.1f / %+.1f ps after %d delay buffers added and %d removed" \
-      $name {*}$before $slow $fast $added $removed]
+      $name {*}$before $slow $fast [expr {[llength $added] / 2}] [expr {[llength $removed] / 3}]]
+    if {$margins ne "" && $shift > 0.0} {
+      note [format "%s: a move of %.1f ps accepted, slack before it %.1f / %.1f ps setup and %.1f / %.1f ps hold (launched / captured)" \
+        $name $shift [dict get $slack launched max] [dict get $slack captured max] \
+        [dict get $slack launched min] [dict get $slack captured min]]
+    }
   }
+  return $changed
 }
 
 # true if a master has a pin or an obstruction on the layer
@@ -619,104 +715,6 @@ proc eco_supply_stubs {reach_rails} {
     }
   }
   note "$stubs supply stubs added"
-}
-
-# Late clock at setup endpoints that repair leaves short
-# Where repair cannot mend a setup path, the capturing register's own clock
-# can come later, by a delay cell between its leaf and its clock pin. In
-# R16 the partition's two endpoints left at -9.0 ps captured from a leaf of
-# the eye-analysis lane tree 68 ps ahead of the register tree's mean, since
-# the tree builder balances a gated branch only coarsely. The cell is the
-# first of cells that clears setup_margin_ps at the endpoint, keeps every
-# path launched from the register at setup_margin_ps or its slack before,
-# and keeps hold at hold_margin_ps on both sides.
-proc eco_launch_slack {names side} {
-  set worst 1e9
-  foreach name $names {
-    set slack [get_property [get_pins $name] slack_$side]
-    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
-proc eco_late_capture_clocks {setup_margin_ps hold_margin_ps cells} {
-  set block [ord::get_db_block]
-  set names {}
-  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-    lappend names [get_full_name [get_property $path_end endpoint]]
-  }
-  set fixed 0
-  set left 0
-  foreach pin_name [lsort -unique $names] {
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq "" || [get_property $pin slack_max] >= 0} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {![eco_is_sequential $inst] || [string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set clock_pin ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        set clock_pin $iterm
-      }
-    }
-    if {$clock_pin eq ""} {
-      continue
-    }
-    set outputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend outputs [$inst getName]/[[$iterm getMTerm] getName]
-      }
-    }
-    set launch_before [eco_launch_slack $outputs max]
-    set launch_floor [expr {min($setup_margin_ps, $launch_before)}]
-    set launch_hold_floor [expr {min($hold_margin_ps, [eco_launch_slack $outputs min])}]
-    set leaf [$clock_pin getNet]
-    set index 0
-    while {[$block findInst eco_late_clock_[incr index]] ne "NULL"} {}
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cells 0]] eco_late_clock_$index]
-    set net [odb::dbNet_create $block eco_late_clock_${index}_net]
-    $net setSigType CLOCK
-    lassign [$inst getLocation] x y
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
-    $clock_pin disconnect
-    [$delay findITerm A] connect $leaf
-    [$delay findITerm Y] connect $net
-    $clock_pin connect $net
-    set chosen ""
-    foreach cell $cells {
-      $delay swapMaster [[ord::get_db] findMaster $cell]
-      set setup [get_property $pin slack_max]
-      set hold [get_property $pin slack_min]
-      set launch [eco_launch_slack $outputs max]
-      set launch_hold [eco_launch_slack $outputs min]
-      if {$setup >= $setup_margin_ps && $launch >= $launch_floor && $hold >= $hold_margin_ps
-          && $launch_hold >= $launch_hold_floor} {
-        set chosen $cell
-        break
-      }
-    }
-    if {$chosen eq ""} {
-      $clock_pin disconnect
-      $clock_pin connect $leaf
-      odb::dbInst_destroy $delay
-      odb::dbNet_destroy $net
-      incr left
-      note [format "late clock at %s: no delay cell clears %.1f ps and keeps the register's launched paths" \
-        $pin_name $setup_margin_ps]
-    } else {
-      incr fixed
-      note [format "late clock at %s: %s, setup slack %.1f ps, launched paths %.1f ps (%.1f before)" \
-        $pin_name $chosen $setup $launch $launch_before]
-    }
-  }
-  note "late clocks: $fixed endpoints given a delay cell on their clock pin, $left left"
 }
 
 # Output port slew

@@ -174,7 +174,8 @@ timing_summary "after the stage"
 # 10 ps ahead of its repair, and here that tolerance costs setup: a trial on
 # R17's top took u_nibble_5's pad out at +6.9 / +12.3 ps, and the ctl_ path
 # into it lost 12.7 ps (+5.3 to -7.4 ps). 20 ps leaves 5 ps of our clock
-# report's window for the second route.
+# report's window for the second route. No repair follows, so a branch is
+# changed only where its paths keep the ECO stage's margins.
 source $::env(LDB_ROOT)/flow/common/eco_edits.tcl
 source $::env(LDB_ROOT)/flow/common/clock_means.tcl
 set ::ldb_insertion [list [view_insertion $::env(LDB_PARTITION_VIEW_SLOW)] \
@@ -196,7 +197,10 @@ if {$worst > 20.0} {
   foreach inst [$block getInsts] {
     dict set places_before [$inst getName] [$inst getLocation]
   }
-  eco_balance_partition_clocks 20.0
+  set setup_margin [expr {[info exists ::env(LDB_ECO_SETUP_MARGIN)] ? $::env(LDB_ECO_SETUP_MARGIN) : 5}]
+  set hold_margin [expr {[info exists ::env(LDB_ECO_HOLD_MARGIN)] ? $::env(LDB_ECO_HOLD_MARGIN) : 6}]
+  set changed [eco_balance_partition_clocks 20.0 [list $setup_margin $hold_margin]]
+  note "partition clocks: $changed branches changed"
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -211,9 +215,11 @@ if {$worst > 20.0} {
   }
   check_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_wire_clocks.rpt
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_wire_clocks_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_wire.log \
-    -droute_end_iter 10 -verbose 1
-  note "partition clocks: [detailed_route_num_drvs] routing violations"
+  if {$changed > 0} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_5_wire_clocks_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_wire.log \
+      -droute_end_iter 10 -verbose 1
+    note "partition clocks: [detailed_route_num_drvs] routing violations"
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
@@ -221,15 +227,17 @@ if {$worst > 20.0} {
     error "the stage left nets unrouted"
   }
 
-  write_db $copy
-  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(OBJECTS_DIR)/5_5_wire_extract.tcl \
-    >& $::env(LOG_DIR)/5_5_wire_extract_clocks.log
-  file delete $copy
-  read_wires $spef
-  timing_summary "after the partition clocks"
+  if {$changed > 0} {
+    write_db $copy
+    exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(OBJECTS_DIR)/5_5_wire_extract.tcl \
+      >& $::env(LOG_DIR)/5_5_wire_extract_clocks.log
+    file delete $copy
+    read_wires $spef
+    timing_summary "after the partition clocks"
 
-  # offsets on the new wires, reported only
-  eco_balance_partition_clocks 1000.0
+    # offsets on the new wires, reported only
+    eco_balance_partition_clocks 1000.0
+  }
 }
 close $summary
 orfs_write_db $::env(RESULTS_DIR)/5_5_wire.odb
