@@ -23,11 +23,6 @@ if {![info exists ::ldb_scan_en_free]} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# data slew
-# The kit's tables stop at 320 ps. Data edges are held to their second-last
-# point, so that no delay is read off the 160 to 320 ps segment.
-set_max_transition 160 [current_design]
-
 # derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -437,20 +437,6 @@ inputs arrive about 400 ps after the clock (estimate, from the longest leg),
 and its west-edge registers sit at the pins so that they need little of the
 rest.
 
-Data slew
-~~~~~~~~~
-
-Every data edge must stay within 160 ps at SS, at both levels and in both
-modes. The kit's delay and slew tables are characterized from 5 to 320 ps of
-input slew, and 320 ps is also the cells' own limit, so an edge close to that
-limit has its delay read off the tables' last segment, 160 to 320 ps wide.
-Holding data edges to the second-last point keeps every delay inside the
-closely sampled part of the tables. The constraints of both levels set the
-limit with ``set_max_transition``, so that repair in the flow and sign-off's
-electrical check both judge it. It is met easily at TT and FF. Clock pins keep
-their own limit of 60 ps, and the nibble's timing view holds the top's edges
-into its pins to 100 ps (see *Laufwerk-DB core integration*, Views).
-
 Resets
 ------
 

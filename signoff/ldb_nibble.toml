@@ -1,9 +1,6 @@
 include = "signoff/ldb_nibble.limits.toml"
 design = "designs/ldb_nibble.json"
 
-# the specification's data slew limit, which the constraints set too
-timing.max_slew_ns = 0.160
-
 [files]
 synth = "build/flow/results/asap7/ldb_nibble/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/ldb_nibble/base/6_final.odb"

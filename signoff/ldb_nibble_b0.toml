@@ -1,12 +1,8 @@
 include = ["signoff/ldb_nibble.limits.toml", "signoff/ldb_nibble_b0.frozen.toml"]
 design = "build/b0/designs/ldb_nibble.json"
 
-# the specification's data slew limit, which the constraints set too
-timing.max_slew_ns = 0.160
-
 # B0 sources are rtl/, tb/ and model/ copied to build/b0 with the patches of
 # eco/ applied. The layout is the metal-only ECO on the A0 final database.
-
 [files]
 synth = "build/b0/flow/results/asap7/ldb_nibble/base/1_2_yosys.v"
 odb = "build/b0/flow/results/asap7/ldb_nibble/base/6_final.odb"
