@@ -403,17 +403,19 @@ check-cells:
 SIGNOFF_NIBBLE := build/signoff-nibble-full
 SIGNOFF_CORE := build/signoff-core-full
 SIGNOFF_FAILED := build/signoff-failed
-# The release bars judge all four configurations: nothing may be open, and
-# extra benches do not count. SIGNOFF_BARS= leaves them out while working.
+# The release bars judge all four configurations: nothing may be open, extra
+# benches do not count, and the main figures must lie within 2% of
+# runs/signoff.csv. SIGNOFF_BARS= leaves them out while working. Sign-off
+# writes that record only in a run without the bars (signoff-record).
 SIGNOFF_BARS ?= --release
 .PHONY: signoff signoff-nibble signoff-core flat-timing handoff
 signoff-nibble: final-nibble
 	@mkdir -p $(SIGNOFF_FAILED) && rm -f $(SIGNOFF_FAILED)/ldb_nibble
-	signoff run signoff/ldb_nibble.toml --out $(SIGNOFF_NIBBLE) -j $(NUM_CORES) --record $(SIGNOFF_BARS) \
+	signoff run signoff/ldb_nibble.toml --out $(SIGNOFF_NIBBLE) -j $(NUM_CORES) $(SIGNOFF_BARS) \
 	  || echo ldb_nibble > $(SIGNOFF_FAILED)/ldb_nibble
 signoff-core: signoff-nibble final-core
 	@mkdir -p $(SIGNOFF_FAILED) && rm -f $(SIGNOFF_FAILED)/ldb_core
-	signoff run signoff/ldb_core.toml --out $(SIGNOFF_CORE) -j $(NUM_CORES) --record $(SIGNOFF_BARS) \
+	signoff run signoff/ldb_core.toml --out $(SIGNOFF_CORE) -j $(NUM_CORES) $(SIGNOFF_BARS) \
 	  || echo ldb_core > $(SIGNOFF_FAILED)/ldb_core
 signoff: signoff-core
 	@rm -f $(SIGNOFF_FAILED)/checks $(SIGNOFF_FAILED)/check-views $(SIGNOFF_FAILED)/check-cases \
@@ -556,9 +558,9 @@ SIGNOFF_CORE_B0 := build/signoff-core-b0
 signoff-b0: b0 $(B0)/frozen/ldb_nibble.toml
 	@mkdir -p $(SIGNOFF_FAILED) && rm -f $(SIGNOFF_FAILED)/ldb_nibble_b0 $(SIGNOFF_FAILED)/ldb_core_b0 \
 	  $(SIGNOFF_FAILED)/checks-b0
-	signoff run signoff/ldb_nibble_b0.toml --out $(SIGNOFF_NIBBLE_B0) -j $(NUM_CORES) --record $(SIGNOFF_BARS) \
+	signoff run signoff/ldb_nibble_b0.toml --out $(SIGNOFF_NIBBLE_B0) -j $(NUM_CORES) $(SIGNOFF_BARS) \
 	  || echo ldb_nibble_b0 > $(SIGNOFF_FAILED)/ldb_nibble_b0
-	signoff run signoff/ldb_core_b0.toml --out $(SIGNOFF_CORE_B0) -j $(NUM_CORES) --record $(SIGNOFF_BARS) \
+	signoff run signoff/ldb_core_b0.toml --out $(SIGNOFF_CORE_B0) -j $(NUM_CORES) $(SIGNOFF_BARS) \
 	  || echo ldb_core_b0 > $(SIGNOFF_FAILED)/ldb_core_b0
 	$(MAKE) -k check-b0-xor check-b0-spares check-cases-b0 || echo checks-b0 > $(SIGNOFF_FAILED)/checks-b0
 	@cd $(SIGNOFF_FAILED) && if ls ldb_nibble_b0 ldb_core_b0 checks-b0 2>/dev/null; then echo "B0 signoff failed"; exit 1; fi
