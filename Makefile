@@ -370,7 +370,7 @@ check_views = VIEWS_LEVEL=$(1) VIEWS_CORNER=$(2) VIEWS_DB=$(call results,$(1))/6
   VIEWS_SPEF=$(call results,$(1))/6_final.spef VIEWS_LIB=$(BUILD)/views/$(1)/$(1)_$(2).lib $(3) \
   FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(NUM_CORES) scripts/check_views.tcl
 .PHONY: check-views check-cases-views
-check-views:
+check-views: $(STAMPS)/nibble.lib $(STAMPS)/core.views
 	status=0; \
 	for corner in slow typical fast; do \
 	  $(call check_views,ldb_nibble,$$corner) || status=1; \
@@ -381,7 +381,7 @@ check-views:
 	exit $$status
 
 # The partition's slow view with one early clock-to-output arc removed
-check-cases-views:
+check-cases-views: $(STAMPS)/nibble.lib
 	@mkdir -p $(CASES)
 	python3 tests/cases/views_early_removed.py $(NIBBLE_VIEWS)/ldb_nibble_slow.lib $(CASES)/views_early_removed.lib \
 	  > $(CASES)/views_early_removed.pin
@@ -432,6 +432,16 @@ signoff: signoff-core
 
 flat-timing:
 	scripts/flat_timing.sh $(SIGNOFF_NIBBLE) $(SIGNOFF_CORE)
+
+# Record of the main figures (runs/signoff.csv), renewed after a release run
+# on the same databases, each configuration in a run and a folder of its own.
+# RECORD_ONLY names the checks whose figures moved, so that the rest of a run
+# can be left out.
+RECORD_CONFIGS := ldb_nibble ldb_core ldb_nibble_b0 ldb_core_b0
+.PHONY: signoff-record $(addprefix record-,$(RECORD_CONFIGS))
+signoff-record: $(addprefix record-,$(RECORD_CONFIGS))
+$(addprefix record-,$(RECORD_CONFIGS)): record-%:
+	signoff run signoff/$*.toml --out build/record-$* -j $(NUM_CORES) --record $(if $(RECORD_ONLY),--only $(RECORD_ONLY))
 
 # Flat timing's bad inputs, on the sign-off runs at one corner: a loaded net
 # whose parasitics are cut must fail as unannotated, and a constraint that

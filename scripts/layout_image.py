@@ -1,15 +1,20 @@
 """Picture of a placed or routed level for runs/: its DEF drawn with the kit's LEF in KLayout.
 
-Usage: python3 scripts/layout_image.py DEF PNG LEF [LEF ...]
+Usage: python3 scripts/layout_image.py [--width PIXELS] DEF PNG LEF [LEF ...]
 """
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
-if len(sys.argv) < 4:
-    sys.exit("usage: layout_image.py DEF PNG LEF [LEF ...]")
-def_path, png_path, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
+arguments = sys.argv[1:]
+width = None
+if arguments[:1] == ["--width"] and len(arguments) > 1:
+    width = int(arguments[1])
+    arguments = arguments[2:]
+if len(arguments) < 3:
+    sys.exit("usage: layout_image.py [--width PIXELS] DEF PNG LEF [LEF ...]")
+def_path, png_path, lefs = arguments[0], arguments[1], arguments[2:]
 
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
@@ -38,8 +43,11 @@ while not layer.at_end():
 
 view.zoom_fit()
 box = view.cellview(0).layout().top_cell().dbbox()
-scale = 900.0 / max(box.width(), box.height())
-width = max(200, int(box.width() * scale))
-height = max(200, int(box.height() * scale))
+if width is None:
+    scale = 900.0 / max(box.width(), box.height())
+    width = max(200, int(box.width() * scale))
+    height = max(200, int(box.height() * scale))
+else:
+    height = max(1, int(box.height() * width / box.width()))
 view.save_image(png_path, width, height)
 print(f"wrote {png_path}")
