@@ -583,5 +583,144 @@ runs/r17-closure.rst has the figures of the run that carries them.
        the early path, merged as ``min_delay`` arcs), as the check arcs are
        measured again with derates. Until then, hold at the partitions'
        outputs is judged by flat timing, which passes (+6.0 ps at FF, R17).
+       Done in release 1.1 (row 6.1).
      - flat timing (R17; R18 +4.8 ps at FF, the views 31.7 to 32.5 ps
        better than flat on hold to the ports at SS)
+
+Reading of release 1.0
+----------------------
+
+Release 1.0 (R18, main at 73b32d6) was rebuilt once from a clean checkout as
+an integrator would build it, and read again against the hand-off views, the
+constraints and the flow's logs. The rebuild gave every R18 figure to the
+femtosecond, and ``signoff run --release`` then said SIGNOFF PASS for all four
+configurations. The six findings below need no RTL change. R19 is the release
+run that carries their fixes (runs/r19-release.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 31 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 6.1
+     - The Liberty views carry only the late clock-to-output arc, so the
+       level above times hold from a partition's outputs on the late path.
+       At R18's top the hold slack to the ports behind the partitions read
+       31.7 to 32.5 ps better at SS and 18.7 to 20.1 ps better at FF than
+       flat timing. The top's own hand-off views are written by the same
+       script, so a chip would time hold at ``hphy_``, ``dphy_`` and
+       ``scan_out`` the same way. Row 5.10 rated this low because flat timing
+       covers the paths inside the core, which does not hold for the chip.
+     - high
+     - ``flow/common/abstract.tcl`` gives every clock-to-output arc an
+       early twin, a second timing group whose delay at the constraints'
+       load equals the early arrival without derates (the level above
+       applies its own). The twin carries ``sdf_cond : "early"``, because
+       OpenSTA otherwise takes two groups between the same pins for one arc
+       and times both with the first group's tables. A new own check,
+       ``make check-views``, compares every arc of every view with the same
+       figure timed on the netlist and SPEF at each corner, on both edges,
+       and fails beyond 5 ps on the unsafe side. It rejects a view with one
+       early arc removed (``make check-cases-views``). On R18's databases
+       the top's hold to the ports behind each partition then agreed with
+       flat timing within 2.8 ps at SS and FF, with setup unchanged.
+     - R19: the top's hold to the ports behind the partitions agrees with
+       flat timing within 1.8 ps at SS and 2.9 ps at FF, at most 2.9 ps on
+       the optimistic side. The views'
+       check passed on all six views, the top's after the run, since inside
+       ``make signoff`` it ran before the top's views were written (the
+       target now waits for them)
+   * - 6.2
+     - Data edges ran to the end of the kit's tables. The worst at SS were
+       317.9 ps into ``ctl_repeater_1_u_nibble_1_ctl_train_vref_3_/A`` at the
+       top and 301.2 ps into ``u_training/_2164_/A2`` in the partition,
+       against the cells' own limit of 320 ps, which is also the tables'
+       last point. Nothing in the constraints held data edges inside it.
+       Timed against 160 ps, the tables' second-last point, R18 had 5,931
+       pins over at SS in the partition and 2,595 at the top (836 at FF, on
+       the scan enable's tree).
+     - medium
+     - Open. A 160 ps limit was set with ``set_max_transition`` in both
+       levels' constraints and as ``max_slew_ns`` in the sign-off
+       configurations, and the partition was built with it to the end of
+       its ECO stage. Placement, the tree and global routing repaired every
+       pin on their estimates, and the routed partition read setup
+       -4.8 ps and 74 pins over. After three ECO rounds 19 pins stayed over
+       (up to 198 ps) and setup stood at -27.1 ps, on a lane of the eye
+       analysis whose inputs come across the SRAM stack. The ECO places its
+       buffers on those nets at Steiner points over the SRAMs, where the
+       estimate is 116 ps, and legalizing puts them beside the SRAMs, where
+       the routed wire gives 198 ps. A buffer halfway along each routed wire
+       (the top's wire stage, tried on the partition) landed 29 µm from its
+       spot for the same reason and left setup at -102 ps. Two leaf nets of
+       the row buffer's clock tree also came out at 165 to 180 ps. Closing
+       the limit needs repair that places buffers beside the SRAMs from the
+       start, so release 1.1 keeps the kit's 320 ps.
+     - partition trial to the ECO stage with the limit (R19 trial)
+   * - 6.3
+     - The top's registers see a mean insertion of 711.1 ps at SS and
+       468.7 ps at FF over an 833 ps cycle (R18). The clock port is at the
+       west end, and the trunk runs east past all six partitions and back
+       west to the column, so the top's registers pass 13 ``BUFx12f``
+       (348.8 ps at SS) and 158.0 ps of trunk wire before their branch
+       (29.9 ps), padding (54.7 ps) and leaf tree (102.2 ps). The partitions'
+       pins arrive at 378 to 405 ps, padded by 77 to 319 ps to meet the
+       top's mean, and their own trees add 325.3 ps. Every path across the
+       hierarchy pays the 5% derate on this insertion.
+     - medium
+     - Analysis only in this release. ``scripts/clock_insertion.tcl``
+       breaks the insertion down at one corner. Without the padding the
+       farthest partition's registers would be at 632.7 ps at SS. An ideal
+       repeated ``BUFx12f`` wire over the same 429 µm would bring them to
+       about 549 ps on M5 or 512 ps on M6 (placement estimates), and a clock
+       port at the row's centre to about 430 to 450 ps. A shorter trunk
+       changes the clock plan of both levels and belongs to a later job.
+       The breakdown is in *Laufwerk-DB core integration*, Clocks.
+     - ``scripts/clock_insertion.tcl`` on R18's final top at SS and FF
+   * - 6.4
+     - Two ECO steps never acted. The delay cell on a late capture clock
+       pin read repair's own estimate, which repair had already met, and
+       did nothing in R17 and R18. The wire stage's clock step pads the
+       partitions' branches without repairing afterwards, and at 10 ps on
+       R17's top it cost 12.7 ps of setup.
+     - low
+     - The delay-cell step is taken out, which changes no result, since it
+       gave no endpoint a cell in any round of R17 or R18. The wire stage's
+       clock step now reads, before it moves a branch, the setup and hold
+       slack of the paths launched in that partition and captured at its
+       inputs on the extracted wires, and refuses a move that would take
+       either below the ECO stage's margins (5 ps setup, 6 ps hold). A
+       refused branch is put back as it was. On R17's top at 20 ps it
+       accepted ``u_nibble_0`` (+27.6 to +14.1 ps, setup 5.3 ps as before).
+       In a 10 ps trial it refused ``u_nibble_5`` (5.3 ps of captured setup
+       against 18.8 ps needed) and kept setup at 5.2 ps, where the old step
+       fell to -7.4 ps.
+     - R19: the partition came out as R18's to the femtosecond without the
+       delay-cell step. The top's wire stage measured 19.2 ps and moved no
+       branch, so the branch check did not act in the run; its refusal is
+       seen only on R17's top
+   * - 6.5
+     - ``make signoff`` ran ``signoff run`` without ``--release``, so the
+       release's verdict (nothing open, extra benches not counted) was never
+       part of the release run. It did not run ``make check-cases`` either.
+     - low
+     - ``make signoff`` judges all four configurations with ``--release``
+       (``SIGNOFF_BARS``, empty while working) and runs ``check-views``,
+       ``check-cases`` and ``check-cases-views`` on the final databases.
+     - R19: the four configurations signed off under ``--release`` inside
+       ``make signoff``, and every own check rejected its bad input there.
+       Sign-off writes no record under the release bars, so
+       ``make signoff-record`` renews runs/signoff.csv afterwards
+   * - 6.6
+     - The README was 18,920 characters, most of it a closure diary of R14
+       to R18 that the run records already hold, and its picture was
+       1200 x 1592 pixels (269 KB).
+     - low
+     - A short README with the design, a picture 400 pixels wide, the
+       targets with the run and commit of each figure, the status, what is
+       open and how to build and test. The history is in runs/runs.rst.
+     - README at the release commit

@@ -612,6 +612,96 @@ placement is with ideal clocks. Area is standard-cell area without the SRAMs.
      -
      - 0
      -
+   * - R19
+     - ``ldb_core``
+     - views with early arcs written from R18's databases, 4 threads: the top's hold to the ports behind each partition within 2.8 ps of flat timing at SS and FF (before: 31.7 to 32.5 ps better at SS), setup unchanged; sign-off's slack and corners checks on R18's top with these views pass
+     - +4.9
+     - 0
+     - +4.8 (FF)
+     -
+     -
+     -
+   * - R19
+     - ``ldb_core``
+     - wire stage with the branch check on copies of R17's ECO-stage top, 4 threads: at 20 ps ``u_nibble_0`` moved (+27.6 to +14.1 ps), setup +5.3 ps; at 10 ps ``u_nibble_5`` refused, setup +5.2 ps
+     - +5.2 (R17 copy)
+     - 0
+     - +13.2
+     -
+     - 0
+     -
+   * - R19 trial
+     - ``ldb_nibble``
+     - data slew limit of 160 ps, 8 threads: routed, ECO (three rounds) and final stages; 19 pins over 160 ps after the ECO (worst 198 ps), on a lane of the eye analysis across the SRAM stack and two leaf nets of the row buffer's clock; the limit is taken out again
+     - -27.1 (stage extraction)
+     - -174.7
+     - +6.0
+     -
+     - 0
+     -
+   * - R19 trial
+     - ``ldb_nibble``
+     - halfway buffers on the trial's routed wires over 160 ps (the top's wire stage on the partition), 4 threads: the buffer on the lane's wire legalized 29 um away
+     - -102.1 (stage extraction)
+     -
+     - +5.3
+     -
+     - 0
+     -
+   * - R19
+     - ``ldb_nibble``
+     - release run of 1.1: ``make NUM_CORES=12 signoff`` on a fresh clone of commit 37d8038, continued at 6b95da4 from the top's route; routed, ECO (two rounds) and final stages as R18's
+     - +7.3 (stage extraction)
+     - 0
+     - +4.1
+     -
+     - 0
+     -
+   * - R19
+     - ``ldb_nibble``
+     - sign-off under ``--release`` in the release run, 12 threads: SIGNOFF PASS, 29 checks passed; views' check passes at SS, TT and FF
+     - +5.0
+     - 0
+     - +3.6 (FF)
+     -
+     - 0
+     - 2,999.1
+   * - R19
+     - ``ldb_core``
+     - release run: ECO stage on the views with early arcs (one round, 217 nets), wire stage (no pin over its limit, partitions within 19.2 ps, no route)
+     - +6.0 (stage extraction)
+     - 0
+     - +2.7
+     -
+     - 0
+     -
+   * - R19
+     - ``ldb_core``
+     - sign-off under ``--release`` in the release run: SIGNOFF PASS, 30 checks passed; own checks, bad inputs and flat timing pass; the views' check failed in the run (top views not yet written) and passed after it
+     - +6.0
+     - 0
+     - +2.7 (FF)
+     -
+     - 0
+     - 1,194.9
+   * - R19
+     - ``ldb_nibble`` B0
+     - B0 ECO and sign-off under ``--release`` in the release run: SIGNOFF PASS, 31 checks passed; B0 checks pass
+     - +5.1
+     - 0
+     - +3.8 (FF)
+     -
+     - 0
+     -
+   * - R19
+     - ``ldb_core`` B0
+     - B0 top under ``--release`` in the release run: SIGNOFF PASS, 31 checks passed
+     - +5.8
+     - 0
+     - +2.7 (FF)
+     -
+     - 0
+     -
 
 Each run has a short record beside this table, under its run number. R5
 records the bench and mutant runs that changed the design or the tests, and
