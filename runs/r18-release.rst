@@ -233,3 +233,15 @@ only when one stands more than 20 ps from the mean (commit 295c8d3; the
 figures on R17's top).
 On a copy of R18's ECO-stage top it measured 19.7 ps and changed nothing.
 That version has not been through a whole ``make signoff``.
+
+Rebuilt
+-------
+
+Commit 73b32d6, the release as it landed, was rebuilt once from a clean
+checkout into an empty build folder with ``make NUM_CORES=12 signoff``. It
+took 2 h 44 min and exited 0. All four configurations said SIGNOFF PASS, the
+B0 top included, since the pending row was gone, and every figure equalled
+R18's (setup +4.978 ps and +4.936 ps, hold +3.577 ps and +4.806 ps, VSS drop
+0.373% and 2.354%, power 16.136 mW and 102.09 mW). ``signoff run --release``
+on the same databases then said SIGNOFF PASS for all four (29, 30, 31 and 31
+checks).

@@ -47,7 +47,7 @@ at commit 6b95da4 (runs/r19-release.rst).
 - R19 ran in two pieces: its first sign-off refused `--release` with `--record`, and after that fix (commit 6b95da4) `make signoff` went on in the same folder from the top's route stage.
 - The timing views carry early clock-to-output arcs, and the top's hold to the ports behind the partitions agrees with flat timing within 2.9 ps.
 - Flat timing leaves 2,045 drivers without a load unannotated (clock-tree dummy loads and spare outputs).
-- Release 1.0 (commit 73b32d6) was rebuilt once from a clean checkout and gave R18's figures exactly, and `signoff run --release` said SIGNOFF PASS for all four configurations on it.
+- Release 1.0 (commit 73b32d6) was rebuilt once from a clean checkout in 2 h 44 min and gave R18's figures exactly (setup +4.978 and +4.936 ps, hold +3.577 and +4.806 ps), and `signoff run --release` then said SIGNOFF PASS for all four configurations (29, 30, 31 and 31 checks), the B0 top included.
 - The RTL is frozen at commit bdb2358, and a later change needs a reason from a report, a review or a failing test.
 
 ## Open
