@@ -380,7 +380,8 @@ check-views: $(STAMPS)/nibble.lib $(STAMPS)/core.views
 	done; \
 	exit $$status
 
-# The partition's slow view with one early clock-to-output arc removed
+# Two bad inputs: the partition's slow view with one early clock-to-output
+# arc removed, and the partition timed with a driving cell on its clock port
 check-cases-views: $(STAMPS)/nibble.lib
 	@mkdir -p $(CASES)
 	python3 tests/cases/views_early_removed.py $(NIBBLE_VIEWS)/ldb_nibble_slow.lib $(CASES)/views_early_removed.lib \
@@ -390,6 +391,14 @@ check-cases-views: $(STAMPS)/nibble.lib
 	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(NUM_CORES) scripts/check_views.tcl,views-early)
 	@grep "^FAIL .*) early:" $(CASES)/views-early.log | grep -qF ": $$(cat $(CASES)/views_early_removed.pin) from" \
 	  || { echo "views-early: rejected for another reason"; exit 1; }
+	sed '$$a set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]' constraints/ldb_nibble_func.sdc \
+	  > $(CASES)/views_driver.sdc
+	@$(call expect_fail,VIEWS_LEVEL=ldb_nibble VIEWS_CORNER=slow VIEWS_DB=$(call results,ldb_nibble)/6_final.odb \
+	  VIEWS_SPEF=$(call results,ldb_nibble)/6_final.spef VIEWS_LIB=$(NIBBLE_VIEWS)/ldb_nibble_slow.lib \
+	  VIEWS_SDC=$(CASES)/views_driver.sdc \
+	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(NUM_CORES) scripts/check_views.tcl,views-driver)
+	@grep -q "driving cell in the reference's constraints: .*get_ports {clk}" $(CASES)/views-driver.log \
+	  || { echo "views-driver: rejected for another reason"; exit 1; }
 
 check-cells:
 	CELLS_NIBBLE_DB=$(call results,ldb_nibble)/$(CHECK_STAGE).odb CELLS_CORE_DB=$(call results,ldb_core)/$(CHECK_STAGE).odb \

@@ -20,7 +20,11 @@ if {![info exists ::ldb_scan_en_free]} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written with ::ldb_ideal_drivers set, because
+# the level above times its own drivers into these pins.
+if {![info exists ::ldb_ideal_drivers]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # derates

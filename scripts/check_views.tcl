@@ -11,6 +11,9 @@ set view $::env(VIEWS_CORNER)
 set tag "$level $view"
 set platform $::env(FLOW_HOME)/platforms/asap7
 set sdc $root/constraints/${level}_func.sdc
+if {[info exists ::env(VIEWS_SDC)]} {
+  set sdc $::env(VIEWS_SDC)
+}
 set library $::env(VIEWS_LIB)
 set inputs [list $::env(VIEWS_DB) $::env(VIEWS_SPEF) $library $sdc]
 if {[info exists ::env(VIEWS_PARTITION)]} {
@@ -42,6 +45,24 @@ set ::ldb_ideal_drivers 1
 set ::clock_tree_built 1
 cd $root
 read_sdc $sdc
+
+# The level above times its own driver into every pin of the view, so the
+# view and this reference carry no driving cell. A driver on the clock port
+# adds its delay to every arc: R19's top views, written with one, read their
+# early clock-to-output arcs up to 24.4 ps (SS) and 10.5 ps (FF) late, so
+# the level above would have read hold at those ports that much better.
+close [file tempfile written .sdc]
+write_sdc -no_timestamp $written
+set file [open $written]
+set text [read $file]
+close $file
+file delete $written
+if {![regexp {create_clock} $text]} {
+  finish 0 "$tag: the constraints as read could not be written back"
+}
+if {[regexp -line {^set_driving_cell.*$} $text driver]} {
+  finish 0 "$tag: driving cell in the reference's constraints: $driver"
+}
 set data_inputs [all_inputs -no_clocks]
 set_input_transition -max 100 $data_inputs
 
