@@ -595,7 +595,9 @@ an integrator would build it, and read again against the hand-off views, the
 constraints and the flow's logs. The rebuild gave every R18 figure to the
 femtosecond, and ``signoff run --release`` then said SIGNOFF PASS for all four
 configurations. The six findings below need no RTL change. R19 is the release
-run that carries their fixes (runs/r19-release.rst).
+run that carries their fixes (runs/r19-release.rst). Row 6.7 was found in a
+reading of R19's hand-off views, and R20 is the run that carries its fix
+(runs/r20-release.rst).
 
 .. list-table::
    :header-rows: 1
@@ -724,3 +726,26 @@ run that carries their fixes (runs/r19-release.rst).
        targets with the run and commit of each figure, the status, what is
        open and how to build and test. The history is in runs/runs.rst.
      - README at the release commit
+   * - 6.7
+     - The top's hand-off views were written from its functional
+       constraints, which put a ``BUFx2`` driving cell on every input, the
+       clock port included, and ``write_timing_model`` counts that driver
+       into every arc. Against timing with ideal drivers, R19's top views
+       read early clock-to-output arcs up to 24.4 ps (SS) and 10.5 ps (FF)
+       late, late arcs up to 26.8 and 11.3 ps late, setup arcs 14 to 42 ps
+       (SS) and 11.5 to 25 ps (FF) short, and clock-tree arcs 18 to 27 ps
+       long at SS. A late early arc reads hold at the chip's ports
+       optimistic. The partition's views were already written without the
+       driver. The views' check timed its reference with the same
+       constraints, driver included, so it agreed with the views.
+     - high
+     - The top's functional constraints set the driving cell only when
+       ``::ldb_ideal_drivers`` is not set, as the partition's did, and the
+       view writer sets it. ``scripts/check_views.tcl`` writes its reference
+       constraints back after reading them and fails if a
+       ``set_driving_cell`` stands in them; ``make check-cases-views`` shows
+       it rejecting the partition's constraints with a driver added on
+       ``clk``. On R19's databases the check then failed R19's top fast view
+       on 1,176 of 2,354 figures, and passed the rewritten view with none.
+     - R20: the top's views of both revisions rebuilt in the run and the
+       views' check passing on all six views

@@ -702,6 +702,24 @@ placement is with ideal clocks. Area is standard-cell area without the SRAMs.
      -
      - 0
      -
+   * - R20
+     - both
+     - release run of 1.1: ``make -j2 NUM_CORES=12 signoff`` on a fresh clone of commit b06bb53 in one piece, 2 h 40 min; both levels' layouts as R19's to the femtosecond (top ECO one round, 217 nets; wire stage did not route)
+     - +5.0 / +6.0
+     - 0
+     - +3.6 / +2.7 (FF)
+     -
+     - 0
+     -
+   * - R20
+     - both, A0 and B0
+     - sign-off under ``--release`` in the release run: SIGNOFF PASS for ``ldb_nibble`` (29 checks), ``ldb_core`` (30), ``ldb_nibble_b0`` (31) and ``ldb_core_b0`` (31); own checks, every bad input, flat timing and the B0 checks pass; the views' check passes on all six views, the top's written without the port driving cell
+     - +5.0 / +6.0
+     - 0
+     - +3.6 / +2.7 (FF)
+     -
+     - 0
+     - 2,999.1 / 1,194.9
 
 Each run has a short record beside this table, under its run number. R5
 records the bench and mutant runs that changed the design or the tests, and

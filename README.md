@@ -16,35 +16,36 @@ floorplan with its units is in runs/ldb_core_floorplan.png.*
 
 ## Targets and results
 
-This is release 1.1. Every measured figure comes from R19, its release run,
-at commit 6b95da4 (runs/r19-release.rst).
+This is release 1.1. Every measured figure comes from R20, its release run,
+at commit b06bb53 (runs/r20-release.rst). R20 gave R19's layouts and
+sign-off figures to the femtosecond; only the top's hand-off views changed.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS | 833 ps | partition +5.0 ps, top +6.0, flat +10.4, B0 partition +5.1, B0 top +5.8 | R19 |
-| hold at TT and FF | met | partition +3.6 ps (FF) and +14.2 ps (TT), top +2.7 and +11.4 ps, flat +2.7 ps (FF) | R19 |
+| setup at SS | 833 ps | partition +5.0 ps, top +6.0, flat +10.4, B0 partition +5.1, B0 top +5.8 | R20 |
+| hold at TT and FF | met | partition +3.6 ps (FF) and +14.2 ps (TT), top +2.7 and +11.4 ps, flat +2.7 ps (FF) | R20 |
 | setup / hold uncertainty | 25 ps / 10 ps | in the constraints of both modes | |
-| throughput, writes and reads | 48 bits per cycle | 48 and 48 | R19 |
-| strobe capture to output | 8 cycles plus rank delay | asserted on every beat of every run | R19 |
-| partition outline | 8,900 um2 | 69.066 x 128.79 um, 8,895 um2 | R19 |
-| top outline | 67,800 um2 | 500.904 x 135.27 um, 67,757 um2 | R19 |
-| partition utilization | 56% with spares | 56.6% by our floorplan check (2,999.1 um2 of cells in sign-off's count) | R19 |
-| SLVT share | 25% of cells | partition 3.40%, top 2.79% | R19 |
-| cells (estimates) | 20,000 a partition, 12,000 top, 132,000 in all | partition 20,425 placed, top 7,061 of its own, 129,611 in all | R19 |
-| spare cells | 3% of cell area, a group within 20 um | partition 1.16% of its cell area, farthest 13.0 um; whole core 1.61% of 19,189.3 um2, farthest 15.4 um | R19 |
-| static IR drop | 3% a rail (0.5% partition, 2.5% top) | partition 0.339% VDD and 0.373% VSS, top 1.95% and 2.35%, worst rail of the chip 2.73% (VSS) | R19 |
-| power (workload, TT) | | partition 16.14 mW, top 102.1 mW | R19 |
-| SRAM clock ahead of its flops | 50 +- 15 ps | 50.5 ps (DRAM map) and 45.0 ps (host map) at SS | R19 |
-| partition clocks at the top | 25 ps from the top's mean | -7.8 to +19.2 ps at SS (`u_nibble_0`), -10.0 to +4.5 ps at FF | R19 |
-| DRC after routing | 0 | 0 at both levels and revisions | R19 |
-| mutants killed | 26 of 30, 14 of 20 | partition 96.7% and 95.0%, top 93.3% and 85.0% | R19 |
-| coverage, lines and branches | 90% | partition 98.97% and 98.78%, top 99.23% and 99.06% (release bars, no extra bench) | R19 |
+| throughput, writes and reads | 48 bits per cycle | 48 and 48 | R20 |
+| strobe capture to output | 8 cycles plus rank delay | asserted on every beat of every run | R20 |
+| partition outline | 8,900 um2 | 69.066 x 128.79 um, 8,895 um2 | R20 |
+| top outline | 67,800 um2 | 500.904 x 135.27 um, 67,757 um2 | R20 |
+| partition utilization | 56% with spares | 56.6% by our floorplan check (2,999.1 um2 of cells in sign-off's count) | R20 |
+| SLVT share | 25% of cells | partition 3.40%, top 2.79% | R20 |
+| cells (estimates) | 20,000 a partition, 12,000 top, 132,000 in all | partition 20,425 placed, top 7,061 of its own, 129,611 in all | R20 |
+| spare cells | 3% of cell area, a group within 20 um | partition 1.16% of its cell area, farthest 13.0 um; whole core 1.61% of 19,189.3 um2, farthest 15.4 um | R20 |
+| static IR drop | 3% a rail (0.5% partition, 2.5% top) | partition 0.339% VDD and 0.373% VSS, top 1.95% and 2.35%, worst rail of the chip 2.73% (VSS) | R20 |
+| power (workload, TT) | | partition 16.14 mW, top 102.1 mW | R20 |
+| SRAM clock ahead of its flops | 50 +- 15 ps | 50.5 ps (DRAM map) and 45.0 ps (host map) at SS | R20 |
+| partition clocks at the top | 25 ps from the top's mean | -7.8 to +19.2 ps at SS (`u_nibble_0`), -10.0 to +4.5 ps at FF | R20 |
+| DRC after routing | 0 | 0 at both levels and revisions | R20 |
+| mutants killed | 26 of 30, 14 of 20 | partition 96.7% and 95.0%, top 93.3% and 85.0% | R20 |
+| coverage, lines and branches | 90% | partition 98.97% and 98.78%, top 99.23% and 99.06% (release bars, no extra bench) | R20 |
 
 ## Status
 
-- Release 1.1 signs off: under `signoff run --release`, `ldb_nibble` says SIGNOFF PASS with 29 checks and `ldb_core` with 30, the B0 partition with 31 and the B0 top with 31.
-- Our own checks, their bad inputs, flat timing and the B0 checks pass. The views' check failed on the top inside the run, because it ran before the top's views were written; run again after the run, it passes (runs/r19-release.rst).
-- R19 ran in two pieces: its first sign-off refused `--release` with `--record`, and after that fix (commit 6b95da4) `make signoff` went on in the same folder from the top's route stage.
+- Release 1.1 signs off: one `make -j2 NUM_CORES=12 signoff` from a clean checkout of b06bb53 (R20, 2 h 40 min, exit 0) gave SIGNOFF PASS under `signoff run --release` for `ldb_nibble` (29 checks), `ldb_core` (30), the B0 partition (31) and the B0 top (31).
+- In that run our own checks, every bad input, flat timing, the B0 checks and the views' check on all six views passed, and the hand-off views of both revisions were rebuilt.
+- The top's hand-off views are now written without the port driving cell, which R19's counted into every arc (early clock-to-output arcs up to 24.4 ps late at SS; design review row 6.7).
 - The timing views carry early clock-to-output arcs, and the top's hold to the ports behind the partitions agrees with flat timing within 2.9 ps.
 - Flat timing leaves 2,045 drivers without a load unannotated (clock-tree dummy loads and spare outputs).
 - Release 1.0 (commit 73b32d6) was rebuilt once from a clean checkout in 2 h 44 min and gave R18's figures exactly (setup +4.978 and +4.936 ps, hold +3.577 and +4.806 ps), and `signoff run --release` then said SIGNOFF PASS for all four configurations (29, 30, 31 and 31 checks), the B0 top included.
@@ -52,7 +53,7 @@ at commit 6b95da4 (runs/r19-release.rst).
 
 ## Open
 
-- Data edges may still reach the kit's 320 ps. A 160 ps limit left 19 pins over and setup at -27.1 ps in the partition, on wires across the SRAM stack (design review row 6.2).
+- Data edges may still reach the kit's 320 ps (design review row 6.2). A trial after R20 with a 160 ps limit and no rows above or below the SRAM stack read, in the partition's second ECO round, setup +11.0 ps, hold +5.7 ps and 5 pins over the limit; it did not reach sign-off, and the top with the limit did not either. The limit is not in this release.
 - The top's registers are clocked 711 ps after the clock pin at SS, set by a trunk that runs to the far end and back (row 6.3). A shorter trunk is left to a later revision.
 - The B0 route reworks untouched partition nets, so a tight `ctl_` input can lose a few picoseconds (row 5.9).
 - Into the `ctl_` inputs the views read 16.9 to 28.2 ps less setup slack than flat timing (R18), a cause reasoned, not measured path by path. Their late clock-to-output arcs also stand up to about 18 ps above the level's own late arrival, on the safe side, for a reason not found.
