@@ -661,8 +661,16 @@ reading of R19's hand-off views, and R20 is the run that carries its fix
        spot for the same reason and left setup at -102 ps. Two leaf nets of
        the row buffer's clock tree also came out at 165 to 180 ps. Closing
        the limit needs repair that places buffers beside the SRAMs from the
-       start, so release 1.1 keeps the kit's 320 ps.
-     - partition trial to the ECO stage with the limit (R19 trial)
+       start, so release 1.1 keeps the kit's 320 ps. A second trial after
+       R20, at 3 threads, kept every row out of the strips above and below
+       the SRAM stack (rows cut at the pocket's left edge), so that the
+       lane's logic sits on one side of the SRAMs. Its second ECO round read
+       setup +11.0 ps, hold +5.7 ps and 5 pins over 160 ps; a third round
+       changed 2 nets and did not finish inside the session, and the trial
+       did not reach sign-off. The top with the limit (R20's partition
+       views) also stopped at its ECO stage. Both stay trials.
+     - partition trial to the ECO stage with the limit (R19 trial); rows
+       cut beside the SRAM stack (trial after R20, ECO round 2)
    * - 6.3
      - The top's registers see a mean insertion of 711.1 ps at SS and
        468.7 ps at FF over an 833 ps cycle (R18). The clock port is at the
