@@ -27,6 +27,13 @@ if {![info exists ::ldb_ideal_drivers]} {
 }
 set_load 5 [all_outputs]
 
+# data slew
+# The kit's tables stop at 320 ps, which is also the cells' own limit. The
+# design holds every edge to 160 ps, the tables' second-last point, so that
+# no delay is read off the 160 to 320 ps segment. Clock pins are held to
+# 60 ps by the clock-tree limits.
+set_max_transition 160 [current_design]
+
 # derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -29,6 +29,12 @@ sdc = ["constraints/ldb_nibble_func.sdc"]
 name = "shift"
 sdc = ["constraints/ldb_nibble_shift.sdc"]
 
+# Data slew: a design limit of 160 ps at SS, the second-last point of the
+# kit's tables (5 to 320 ps), so that no delay is read off the last segment.
+# The constraints set it with set_max_transition.
+[timing]
+max_slew_ns = 0.160
+
 # Port budgets, derived from the top's in the functional constraints
 [[timing.port]]
 name = "*"
