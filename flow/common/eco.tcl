@@ -314,6 +314,8 @@ if {[info exists ::env(DONT_USE_CELLS)] && [lsearch -exact $::env(DONT_USE_CELLS
 } else {
   set ::eco_hold_cells {BUFx2_ASAP7_75t_R}
 }
+# The design's data-slew limit, as the constraints set it (eco_slew_resize)
+set ::eco_slew_limit 160.0
 # Drivers of output ports, weakest first (eco_output_port_slew)
 set ::eco_port_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 proc repair {wires} {
@@ -321,6 +323,7 @@ proc repair {wires} {
   read_wires $wires
   repair_design -verbose
   eco_output_port_slew 90.0 $::eco_hold_margin $::eco_setup_margin $::eco_port_cells
+  eco_slew_resize $::eco_slew_limit 5.0 $::eco_hold_margin $::eco_setup_margin
   repair_timing -setup -setup_margin $::eco_setup_margin -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $::eco_hold_margin -verbose
   eco_hold_at_pins $::eco_hold_margin $::eco_setup_margin $::eco_hold_cells

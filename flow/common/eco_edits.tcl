@@ -778,3 +778,124 @@ proc eco_output_port_slew {limit_ps hold_margin_ps setup_margin_ps cells} {
   }
   note "output ports: $fixed drivers resized for slew, $left left"
 }
+
+# Data slew at the design limit
+# Repair reads a driver's slew against the kit's limit at its own pin, and
+# left nets over the design's 160 ps (set_max_transition in the constraints)
+# in the partition's three rounds of the first trial with that limit: an
+# INVx1 and a NAND2x1 near the north edge drove 10 fF of routed wire at 164
+# and 165 ps, with 167 ps at the far pin. The driver of each net with a pin
+# within margin_ps of the limit takes the next drive of its own family and
+# threshold voltage that brings every pin of the net under limit - margin,
+# while the driver's pins keep the hold margin and the setup margin (or the
+# slack that they had, if less). Clock nets are left to the tree.
+proc eco_slew_family {master} {
+  if {![regexp {^(.*?)x(p?[0-9]+(?:p[0-9]+)?)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> family drive fast suffix]} {
+    return ""
+  }
+  return [list $family [expr {[string map {p .} [regsub {^p} $drive 0p]]}] $suffix]
+}
+proc eco_slew_allowed {master} {
+  if {![info exists ::env(DONT_USE_CELLS)]} {
+    return 1
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $master]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc eco_pin_slew {pin} {
+  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+proc eco_pins_slew {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins {eco_pin_slew $pin}]
+}
+proc eco_slew_resize {limit_ps margin_ps hold_margin_ps setup_margin_ps} {
+  set target [expr {$limit_ps - $margin_ps}]
+  # the driving instance of each signal net with a pin over the target
+  set drivers [dict create]
+  set others [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[eco_pin_slew $pin] <= $target} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      dict set others [get_full_name $pin] [eco_pin_slew $pin]
+      continue
+    }
+    set driven 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] && ![[[$term getInst] getMaster] isBlock]} {
+        dict set drivers [[$term getInst] getName] [list $term [get_nets -of_objects $pin]]
+        set driven 1
+      }
+    }
+    if {!$driven} {
+      dict set others [get_full_name $pin] [eco_pin_slew $pin]
+    }
+  }
+  # pins on clock nets and on nets driven by a port or a partition
+  dict for {name slew} $others {
+    note [format "slew at %s: %.1f ps, on a clock net or without a cell driving it" $name $slew]
+  }
+  # the allowed masters of each family and threshold voltage, with their drive
+  set families [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      set key [eco_slew_family $name]
+      if {$key ne "" && [eco_slew_allowed $name]} {
+        lassign $key family drive suffix
+        dict lappend families $family$suffix [list $drive $name]
+      }
+    }
+  }
+  set fixed 0
+  set left 0
+  dict for {name entry} $drivers {
+    lassign $entry term net
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    set pins [get_pins -of_objects $net]
+    set out [get_pins -of_objects $net -filter "direction == output"]
+    set before [eco_pins_slew $pins]
+    set setup_floor [expr {min($setup_margin_ps, [get_property $out slack_max])}]
+    set hold_floor [expr {min($hold_margin_ps, [get_property $out slack_min])}]
+    set chosen ""
+    set key [eco_slew_family $master]
+    if {$key ne "" && [dict exists $families [lindex $key 0][lindex $key 2]]} {
+      lassign $key family drive suffix
+      foreach candidate [lsort -real -index 0 [dict get $families $family$suffix]] {
+        lassign $candidate size cell
+        if {$size <= $drive} {
+          continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        set after [eco_pins_slew $pins]
+        if {$after <= $target && [get_property $out slack_max] >= $setup_floor
+            && [get_property $out slack_min] >= $hold_floor} {
+          set chosen $cell
+          break
+        }
+      }
+    }
+    if {$chosen eq ""} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr left
+      note [format "slew on %s: %.1f ps, no larger cell than %s %s meets %.0f ps" \
+        [get_full_name $net] $before $name $master $target]
+    } else {
+      incr fixed
+      note [format "slew on %s: %s from %s to %s, %.1f to %.1f ps" [get_full_name $net] $name $master \
+        $chosen $before $after]
+    }
+  }
+  note "data slew: $fixed drivers resized, $left left, [dict size $others] pins on other nets"
+}
