@@ -51,7 +51,7 @@ synth-nibble: $(STAMPS)/nibble.synth
 
 $(STAMPS)/nibble.floorplan.hash: $(STAMPS)/nibble.synth.hash FORCE
 	$(call hash,$(STAMPS)/nibble.synth.hash flow/ldb_nibble/pins.tcl flow/ldb_nibble/macros.tcl \
-	  flow/ldb_nibble/pdn.tcl flow/ldb_nibble/floorplan_pre.tcl flow/ldb_nibble/floorplan_post.tcl \
+	  flow/ldb_nibble/pdn.tcl flow/ldb_nibble/pdn_post.tcl flow/ldb_nibble/floorplan_pre.tcl flow/ldb_nibble/floorplan_post.tcl \
 	  flow/common/parasitics.tcl)
 $(STAMPS)/nibble.floorplan: $(STAMPS)/nibble.floorplan.hash $(STAMPS)/nibble.synth
 	$(call orfs,ldb_nibble) DONT_USE_CELLS="$(LDB_DONT_USE)" do-floorplan

@@ -22,6 +22,8 @@ export MACRO_PLACEMENT_TCL = $(LDB_ROOT)/flow/ldb_nibble/macros.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(LDB_ROOT)/flow/ldb_nibble/pdn.tcl
+# rows east of the maps' halo come out after the grid (pdn_post.tcl)
+export POST_PDN_TCL = $(LDB_ROOT)/flow/ldb_nibble/pdn_post.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export LDB_SCAN_CLOCKS = clk dqs_clk mdqs_clk

@@ -31,25 +31,19 @@ place_macro -macro_name [get_full_name $host_map] -location [list $left $bottom]
 set host_top [ord::dbu_to_microns [[[$block findInst [get_full_name $host_map]] getBBox] yMax]]
 place_macro -macro_name [get_full_name $dram_map] -location [list $left [expr {$host_top + $gap}]] -orientation R0
 
-# No row reaches past the maps' west halo, in the gap or in the strips above
-# and below the stack. Cells that repair put in the gap lay beyond the
-# detailed placer's reach (DPL-0036, R14's first try), and a blockage alone
-# did not keep them out. With rows in the strips, the eye-analysis lanes
-# whose inputs come across the stack put logic on both sides of the maps,
-# and their nets ran 150 to 200 ps against the 160 ps data-slew limit on
-# the routed wires (design review row 6.2).
+# The gap's rows end west of the maps' halo, since cells that repair put in
+# the pocket lay beyond the detailed placer's reach (DPL-0036, R14's first
+# try), and a blockage alone did not keep them out.
 set pocket_left [ord::microns_to_dbu [expr {$left - 2.16}]]
+set host_top_dbu [[[$block findInst [get_full_name $host_map]] getBBox] yMax]
+set dram_bottom_dbu [[[$block findInst [get_full_name $dram_map]] getBBox] yMin]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMax] <= $pocket_left} {
-    continue
-  }
-  set name [$row getName]
-  if {[$box xMin] >= $pocket_left} {
-    odb::dbRow_destroy $row
+  if {[$box yMax] <= $host_top_dbu || [$box yMin] >= $dram_bottom_dbu || [$box xMax] <= $pocket_left} {
     continue
   }
   set site [$row getSite]
+  set name [$row getName]
   lassign [$row getOrigin] x y
   set orient [$row getOrient]
   set spacing [$row getSpacing]
