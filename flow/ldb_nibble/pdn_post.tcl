@@ -13,7 +13,7 @@
 # west end, so each cell stays within 25 um of a tap.
 set block [ord::get_db_block]
 set core_right [[$block getCoreArea] xMax]
-set width [[[[$block findInst [get_full_name [get_cells -hierarchical *u_host_eye_map*u_ram]]] getMaster]] getWidth]
+set width [[[$block findInst [get_full_name [get_cells -hierarchical *u_host_eye_map*u_ram]]] getMaster] getWidth]
 set pocket_left [expr {$core_right - $width - [ord::microns_to_dbu 2.16]}]
 
 set taps 0
