@@ -119,7 +119,10 @@ foreach iterm $column_sinks {
 # spare clusters
 # Spare flops stand in pairs in the channels and port rows, too far apart for
 # one net. Sinks within 12 um of a cluster's first sink share a leaf buffer,
-# and the leaves nearest a channel share that channel's spare node.
+# and the leaves nearest a channel share that channel's spare node. A node
+# drives its leaves over the channel and along the port rows: as BUFx4f it
+# left 164 to 186 ps at 40 leaf inputs after global routing, against the
+# 160 ps data-slew limit, so it is a BUFx12f like the trunk's buffers.
 set spare_sinks [lsort -real -index 1 $spare_sinks]
 set clusters {}
 while {[llength $spare_sinks]} {
@@ -157,7 +160,7 @@ foreach cluster $clusters {
   }
   if {![dict exists $nodes $nearest]} {
     set node [clock_net clock_spare_[llength $nodes]]
-    clock_buffer clock_spare_[llength $nodes] BUFx4f_ASAP7_75t_L $nearest [expr {$late_y + 3.0}] \
+    clock_buffer clock_spare_[llength $nodes] $trunk_cell $nearest [expr {$late_y + 3.0}] \
       [dict get $late $nearest] $node
     dict set nodes $nearest $node
   }
