@@ -321,7 +321,9 @@ set ::eco_port_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx
 proc repair {wires} {
   estimate_parasitics -placement
   read_wires $wires
-  repair_design -verbose
+  # 5% of slew margin: without it repair buffered the top's ctl_ segments
+  # to 160.0 ps on their estimates, with nothing left for the routed wire.
+  repair_design -slew_margin 5 -verbose
   eco_output_port_slew 90.0 $::eco_hold_margin $::eco_setup_margin $::eco_port_cells
   eco_slew_resize $::eco_slew_limit 5.0 $::eco_hold_margin $::eco_setup_margin
   repair_timing -setup -setup_margin $::eco_setup_margin -skip_buffer_removal -verbose
