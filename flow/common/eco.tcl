@@ -259,6 +259,20 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
+# Where a level sets LDB_ECO_PORT_REACH_UM (the top), a buffer counts as an
+# output port's only when it stands that close to the pin: in R21's top the
+# scan_out ports on the west edge were driven by BUFx16f that repair had
+# put 188 to 195 um away, at 270 to 280 ps, and no size of those buffers
+# brought the ports under the limit. Every other port of R21's top had its
+# buffer within 29 um.
+set ::eco_port_reach_um [expr {[info exists ::env(LDB_ECO_PORT_REACH_UM)] ? $::env(LDB_ECO_PORT_REACH_UM) : 1e9}]
+proc eco_port_distance {bterm inst} {
+  set box [$bterm getBBox]
+  set cell [$inst getBBox]
+  set dx [expr {abs(([$box xMin] + [$box xMax]) - ([$cell xMin] + [$cell xMax])) / 2}]
+  set dy [expr {abs(([$box yMin] + [$box yMax]) - ([$cell yMin] + [$cell yMax])) / 2}]
+  return [ord::dbu_to_microns [expr {$dx + $dy}]]
+}
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -266,11 +280,13 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set iterms [$net getITerms]
+  set box [$bterm getBBox]
   if {$iterms eq "" || ([llength $iterms] == 1
-      && [regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]])} {
+      && [regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]
+      && ([$bterm getIoType] ne "OUTPUT"
+          || [eco_port_distance $bterm [[lindex $iterms 0] getInst]] <= $::eco_port_reach_um))} {
     continue
   }
-  set box [$bterm getBBox]
   set name [string map {[ _ ] ""} [$bterm getName]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${name}_port_buffer]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -73,6 +73,10 @@ export HOLD_SLACK_MARGIN = 15
 # Repair keeps every buffer, so that the ctl_ repeaters stand.
 export SKIP_BUFFER_REMOVAL = 1
 
+# ECO: an output port's buffer stands within 50 um of its pin
+# (flow/common/eco.tcl, Port buffers)
+export LDB_ECO_PORT_REACH_UM = 50
+
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(LDB_ROOT)/flow/common/supply_connect.tcl
 
