@@ -646,31 +646,29 @@ reading of R19's hand-off views, and R20 is the run that carries its fix
        pins over at SS in the partition and 2,595 at the top (836 at FF, on
        the scan enable's tree).
      - medium
-     - Open. A 160 ps limit was set with ``set_max_transition`` in both
-       levels' constraints and as ``max_slew_ns`` in the sign-off
-       configurations, and the partition was built with it to the end of
-       its ECO stage. Placement, the tree and global routing repaired every
-       pin on their estimates, and the routed partition read setup
-       -4.8 ps and 74 pins over. After three ECO rounds 19 pins stayed over
-       (up to 198 ps) and setup stood at -27.1 ps, on a lane of the eye
-       analysis whose inputs come across the SRAM stack. The ECO places its
-       buffers on those nets at Steiner points over the SRAMs, where the
-       estimate is 116 ps, and legalizing puts them beside the SRAMs, where
-       the routed wire gives 198 ps. A buffer halfway along each routed wire
-       (the top's wire stage, tried on the partition) landed 29 µm from its
-       spot for the same reason and left setup at -102 ps. Two leaf nets of
-       the row buffer's clock tree also came out at 165 to 180 ps. Closing
-       the limit needs repair that places buffers beside the SRAMs from the
-       start, so release 1.1 keeps the kit's 320 ps. A second trial after
-       R20, at 3 threads, kept every row out of the strips above and below
-       the SRAM stack (rows cut at the pocket's left edge), so that the
-       lane's logic sits on one side of the SRAMs. Its second ECO round read
-       setup +11.0 ps, hold +5.7 ps and 5 pins over 160 ps; a third round
-       changed 2 nets and did not finish inside the session, and the trial
-       did not reach sign-off. The top with the limit (R20's partition
-       views) also stopped at its ECO stage. Both stay trials.
-     - partition trial to the ECO stage with the limit (R19 trial); rows
-       cut beside the SRAM stack (trial after R20, ECO round 2)
+     - Open at the top, closed in the partition in a trial. The limit of
+       160 ps is set with ``set_max_transition`` in both modes' constraints
+       at both levels and as ``max_slew_ns`` in the four sign-off
+       configurations (commit 63b5e60). A first trial (R19's scripts) left
+       19 partition pins over after three ECO rounds, up to 198 ps, on an
+       eye-analysis lane whose inputs came across the SRAM stack, with
+       logic on both sides of the maps. The partition now keeps no row east
+       of the maps' west halo, above and below the stack as in the gap; the
+       rows go after the power grid is built
+       (``flow/ldb_nibble/pdn_post.tcl``), because cut before it they took
+       the rails that join the straps over the maps to the grid. The ECO
+       stage repairs with 5% of slew margin and resizes the driver of each
+       data net still within 5 ps of the limit (``eco_slew_resize``). The
+       top's spare clock nodes are ``BUFx12f``. In R21 the partition closed
+       in one ECO round with no pin over 160 ps (worst 152.9 ps) and passed
+       every sign-off check but the record, whose wire length moved and was
+       renewed. The top did not close: four ``ctl_`` segments stayed at 162
+       to 207 ps, wire-bound, on routes with 36 to 63 um of M3 in the
+       channels, and ``scan_out[0..2]`` were driven from 188 to 195 um away
+       (a port buffer at such a port is committed, not yet run). Release
+       1.1 (R20) keeps the kit's 320 ps.
+     - R21 (runs/r21-slew-trial.rst): partition sign-off with the limit,
+       28 checks passed and the record renewed; top open
    * - 6.3
      - The top's registers see a mean insertion of 711.1 ps at SS and
        468.7 ps at FF over an 833 ps cycle (R18). The clock port is at the

@@ -720,6 +720,24 @@ placement is with ideal clocks. Area is standard-cell area without the SRAMs.
      -
      - 0
      - 2,999.1 / 1,194.9
+   * - R21
+     - ``ldb_nibble``
+     - trial of the 160 ps data-slew limit (no rows east of the SRAMs' halo, ECO resizing for slew): ``make -j2 NUM_CORES=12 signoff`` from a clone of cb86681, brought to 88315c3 before the stages that read it; one ECO round, 0 pins over 160 ps; sign-off under ``--release``: 28 checks passed, ``record`` failed on the wire length (142,450 um against 169,059), then renewed
+     - +7.2
+     - 0
+     - +1.2 (FF)
+     - 0
+     - 0
+     - 3,016.0
+   * - R21
+     - ``ldb_core``
+     - same run, on R21's partition views: three ECO rounds left setup at -9.9 ps and 9 pins over 160 ps (four ``ctl_`` segments at 162 to 207 ps, ``scan_out[0..2]``, a repair buffer's net); see runs/r21-slew-trial.rst
+     - -9.9
+     - -27.9
+     - +6.0
+     -
+     -
+     -
 
 Each run has a short record beside this table, under its run number. R5
 records the bench and mutant runs that changed the design or the tests, and

@@ -1,0 +1,116 @@
+R21: the 160 ps data-slew limit
+===============================
+
+R21 is a trial of the data-slew limit of design review row 6.2: 160 ps at
+SS, the second-last point of the kit's tables, set with
+``set_max_transition`` in both modes' constraints at both levels and as
+``max_slew_ns`` in all four sign-off configurations. It is not a release
+run.
+
+We cloned commit cb86681 into an empty folder, linked an empty build folder
+to it and started ``make -j2 NUM_CORES=12 signoff`` at 16:52 UTC. Two
+commits were pulled into the same folder while it ran, each before the
+stage that reads it: 0b9c666 (the top's spare-flop clock nodes) at 17:33,
+before the top's synthesis, and 88315c3 (5% slew margin in the ECO's
+repair) before the partition's ECO stage. Every stage therefore ran with
+the scripts of 88315c3. Earlier the same day two shorter runs of the same
+trial stopped on faults that commits 2f5061a and cb86681 fix: with the rows
+beside the SRAM stack cut before the power grid, the partition's final
+report stopped on PSM-0069 (both SRAMs' supply pins cut off from the grid),
+and a bracket in the first version of ``flow/ldb_nibble/pdn_post.tcl``
+stopped the grid stage.
+
+What the trial changed
+----------------------
+
+- Constraints and sign-off configurations: the 160 ps limit.
+- Partition floorplan: no row east of the SRAMs' west halo, in the strips
+  above and below the stack as well as in the gap between the maps. The rows
+  go after the grid is built (``flow/ldb_nibble/pdn_post.tcl``: 102 rows cut,
+  156 tap cells removed), so the rails under them still join the straps
+  over the maps to the grid.
+- ECO stage, both levels: repair aims 5% under the limit, and a new step
+  (``eco_slew_resize`` in ``flow/common/eco_edits.tcl``) gives the driver of
+  every data net with a pin within 5 ps of the limit the next drive of its
+  family that clears it, while the driver keeps its hold and setup margins.
+- Top: the spare flops' clock nodes are ``BUFx12f`` instead of ``BUFx4f``.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - step
+     - result
+   * - global route
+     - no overflow; 2 pins over 160 ps on the estimate
+   * - routed, before the ECO
+     - setup +8.8 ps, hold -16.1 ps, 49 pins over 160 ps
+   * - ECO round 1, routed
+     - setup +7.2 ps, hold +1.2 ps, 0 pins over; round 2 not needed
+   * - sign-off under ``--release``
+     - 28 checks passed, ``record`` failed on the wire length alone
+       (142,450 um against 169,059 um recorded)
+
+The partition's sign-off figures: setup +7.193 ps at SS, hold +1.23 ps at
+FF, worst data slew 152.9 ps at SS (``u_training/u_host_eye_map/place3224/A``),
+power 15.997 mW, cell area 3,016.0 um2, utilization 72.7% of the core in
+sign-off's count, VSS drop 0.382%. ``signoff run --record`` on these
+databases (placement, routing, power, slack) then renewed the partition's
+rows of runs/signoff.csv.
+
+The partition's hold slack is 1.2 ps at FF. The top's flat timing reads
+hold inside a block a few picoseconds worse than the block alone (sign-off's
+closing notes), so flat hold is the figure to watch in the next run.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - step
+     - result
+   * - global route
+     - setup -36.7 ps on the estimate; 15 pins over their limits, among them
+       ``scan_out[0]`` (320.6 ps), ``scan_out[1]`` (258.4 ps), a ``ctl_``
+       repeater input (249.2 ps), the scan enable of two spare groups
+       (206 to 222 ps) and three partition ``scan_in`` pins (148.3 to
+       156.6 ps against the views' 100 ps) and one input of the late clock
+       trunk (``clock_late_u_nibble_1/A``, 166.7 ps); no spare-flop clock
+       leaf over
+   * - routed, before the ECO
+     - setup -9.9 ps, hold -5.0 ps, 20 pins over
+   * - ECO rounds 1 and 2, routed
+     - setup -9.9 ps, hold +4.6 and +5.4 ps, 9 and 8 pins over; round 3
+       changed 4 nets
+   * - sign-off
+     - see below
+
+After each round four ``ctl_`` segments stayed at 162 to 207 ps at the far
+end, and the ECO found no larger driver that mends them (on R20's
+partition views, in an earlier run of the same top, such a segment read
+about 30 ps at its driver and 166 to 181 ps at its far end, with 2.9 to
+3.4 kOhm and 30 fF of extracted wire). On the routed database each of the
+four takes 70 to 76 um of M6 over the partition, 36 to 63 um of M3, and
+three of them about 40 um of M7 as well: a detour of some 40 um up and
+back down, whose M3 legs in the channel carry much of the resistance. One
+net that a repair buffer drives (``net6214``, 95.6 um of M3) stayed at
+217 to 221 ps. Their repeaters stand within 6.8 um in height of the pins
+they serve (median 1.5 um over all 885), so the detour is the router's and
+not the placement's. ``scan_out[0]`` to ``scan_out[2]`` were driven by
+``BUFx16f`` that repair had put 188 to 195 um from the west edge, at 143 to
+280 ps, which no size of those buffers mends; commit 6729ecd makes the ECO
+add a buffer at such a port, and it has not yet run in a flow.
+
+Two ideas were read on the global route of R21's clock-tree database
+(``4_cts.odb``) in a session of our own, without the flow's repair, and
+neither is decided: global routing with ``-resistance_aware`` left 208
+``ctl_`` repeater inputs over 140 ps against 244 without it, and an M6 and
+M7 reserve of 5% instead of 25% left 240. A trial that gave the 1,239
+``ctl_`` segment nets a 0.16 um rule on M6 and M7 was stopped in global
+routing, which was still running extra iterations against overflow; it
+would not have touched the M3 legs.

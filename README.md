@@ -19,6 +19,8 @@ floorplan with its units is in runs/ldb_core_floorplan.png.*
 This is release 1.1. Every measured figure comes from R20, its release run,
 at commit b06bb53 (runs/r20-release.rst). R20 gave R19's layouts and
 sign-off figures to the femtosecond; only the top's hand-off views changed.
+The main branch has moved on since: it carries the 160 ps data-slew limit,
+which the partition meets and the top does not yet (R21, below).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -49,11 +51,12 @@ sign-off figures to the femtosecond; only the top's hand-off views changed.
 - The timing views carry early clock-to-output arcs, and the top's hold to the ports behind the partitions agrees with flat timing within 2.9 ps.
 - Flat timing leaves 2,045 drivers without a load unannotated (clock-tree dummy loads and spare outputs).
 - Release 1.0 (commit 73b32d6) was rebuilt once from a clean checkout in 2 h 44 min and gave R18's figures exactly (setup +4.978 and +4.936 ps, hold +3.577 and +4.806 ps), and `signoff run --release` then said SIGNOFF PASS for all four configurations (29, 30, 31 and 31 checks), the B0 top included.
+- After the release, main holds data edges to 160 ps at SS (design review row 6.2). In R21, a trial of that limit at commit 88315c3's scripts, the partition met it after one ECO round (worst 152.9 ps, setup +7.2 ps, hold +1.2 ps at FF) and passed every sign-off check but the record, which was then renewed from it; the top did not close (setup -9.9 ps, 9 pins over). `make signoff` on main does not pass at the top until it does.
 - The RTL is frozen at commit bdb2358, and a later change needs a reason from a report, a review or a failing test.
 
 ## Open
 
-- Data edges may still reach the kit's 320 ps (design review row 6.2). A trial after R20 with a 160 ps limit and no rows above or below the SRAM stack read, in the partition's second ECO round, setup +11.0 ps, hold +5.7 ps and 5 pins over the limit; it did not reach sign-off, and the top with the limit did not either. The limit is not in this release.
+- Data slew at the top under the 160 ps limit (row 6.2, runs/r21-slew-trial.rst): four `ctl_` segments stay at 162 to 207 ps, bound by routes that detour some 40 um through M3 in the channels, and the `scan_out` ports were driven from 188 to 195 um away (the port-buffer fix, commit 6729ecd, has not yet run). Release 1.1 itself keeps the kit's 320 ps.
 - The top's registers are clocked 711 ps after the clock pin at SS, set by a trunk that runs to the far end and back (row 6.3). A shorter trunk is left to a later revision.
 - The B0 route reworks untouched partition nets, so a tight `ctl_` input can lose a few picoseconds (row 5.9).
 - Into the `ctl_` inputs the views read 16.9 to 28.2 ps less setup slack than flat timing (R18), a cause reasoned, not measured path by path. Their late clock-to-output arcs also stand up to about 18 ps above the level's own late arrival, on the safe side, for a reason not found.
