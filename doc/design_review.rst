@@ -665,8 +665,11 @@ reading of R19's hand-off views, and R20 is the run that carries its fix
        renewed. The top did not close: four ``ctl_`` segments stayed at 162
        to 207 ps, wire-bound, on routes with 36 to 63 um of M3 in the
        channels, and ``scan_out[0..2]`` were driven from 188 to 195 um away
-       (a port buffer at such a port is committed, not yet run). Release
-       1.1 (R20) keeps the kit's 320 ps.
+       (a port buffer at such a port is committed, not yet run). The
+       partition's 18 um pin band leaves global routing about 184 M6 tracks
+       for the 236 segments that cross ``u_nibble_1``, so the rest detour
+       through the channels; a taller band is the next step, not yet tried.
+       Release 1.1 (R20) keeps the kit's 320 ps.
      - R21 (runs/r21-slew-trial.rst): partition sign-off with the limit,
        28 checks passed and the record renewed; top open
    * - 6.3

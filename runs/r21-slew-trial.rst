@@ -106,6 +106,21 @@ not the placement's. ``scan_out[0]`` to ``scan_out[2]`` were driven by
 280 ps, which no size of those buffers mends; commit 6729ecd makes the ECO
 add a buffer at such a port, and it has not yet run in a flow.
 
+The detours have a plain cause in the floorplan. The partition puts its
+``ctl_``, clock, reset and scan pins in one band 18 um tall at mid-height on
+its west edge (``flow/ldb_nibble/pins.tcl``), and every ``ctl_`` segment
+runs from the band of one partition to the band of the next. Over
+``u_nibble_1`` that is 236 segments (59 bits for each of the four
+partitions east of it), over ``u_nibble_2`` 177. An 18 um band holds 281 M6
+tracks, of which the top's M6 straps take about 13% and global routing's
+reserve of 25% a further quarter, which leaves about 184: the rest must
+leave the band and come back, and their legs in the channel fall on M3.
+The four segments that stayed over cross ``u_nibble_1`` (three) and
+``u_nibble_2`` (one).
+A taller band (the partition's pins spread over some 60 um) would give
+every segment a straight M6 track and spread the repeaters in the channels
+as well; it changes the partition's floorplan and has not been tried.
+
 Two ideas were read on the global route of R21's clock-tree database
 (``4_cts.odb``) in a session of our own, without the flow's repair, and
 neither is decided: global routing with ``-resistance_aware`` left 208

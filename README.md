@@ -56,7 +56,7 @@ which the partition meets and the top does not yet (R21, below).
 
 ## Open
 
-- Data slew at the top under the 160 ps limit (row 6.2, runs/r21-slew-trial.rst): four `ctl_` segments stay at 162 to 207 ps, bound by routes that detour some 40 um through M3 in the channels, and the `scan_out` ports were driven from 188 to 195 um away (the port-buffer fix, commit 6729ecd, has not yet run). Release 1.1 itself keeps the kit's 320 ps.
+- Data slew at the top under the 160 ps limit (row 6.2, runs/r21-slew-trial.rst): four `ctl_` segments stay at 162 to 207 ps, bound by routes that detour some 40 um through M3 in the channels, and the `scan_out` ports were driven from 188 to 195 um away (the port-buffer fix, commit 6729ecd, has not yet run). The segments detour because the partition's 18 um pin band leaves about 184 M6 tracks for up to 236 crossing segments; a taller band is the next step. Release 1.1 itself keeps the kit's 320 ps.
 - The top's registers are clocked 711 ps after the clock pin at SS, set by a trunk that runs to the far end and back (row 6.3). A shorter trunk is left to a later revision.
 - The B0 route reworks untouched partition nets, so a tight `ctl_` input can lose a few picoseconds (row 5.9).
 - Into the `ctl_` inputs the views read 16.9 to 28.2 ps less setup slack than flat timing (R18), a cause reasoned, not measured path by path. Their late clock-to-output arcs also stand up to about 18 ps above the level's own late arrival, on the safe side, for a reason not found.
