@@ -662,16 +662,21 @@ reading of R19's hand-off views, and R20 is the run that carries its fix
        top's spare clock nodes are ``BUFx12f``. In R21 the partition closed
        in one ECO round with no pin over 160 ps (worst 152.9 ps) and passed
        every sign-off check but the record, whose wire length moved and was
-       renewed. The top did not close: four ``ctl_`` segments stayed at 162
-       to 207 ps, wire-bound, on routes with 36 to 63 um of M3 in the
-       channels, and ``scan_out[0..2]`` were driven from 188 to 195 um away
-       (a port buffer at such a port is committed, not yet run). The
-       partition's 18 um pin band leaves global routing about 184 M6 tracks
-       for the 236 segments that cross ``u_nibble_1``, so the rest detour
-       through the channels; a taller band is the next step, not yet tried.
-       Release 1.1 (R20) keeps the kit's 320 ps.
+       renewed. The top did not close. Four ``ctl_`` segments stayed at 162
+       to 207 ps through the ECO rounds, wire-bound, on routes with 36 to
+       63 um of M3 in the channels; the wire stage's halfway buffers then
+       brought every ``ctl_`` pin under 160 ps. In sign-off
+       ``scan_out[0]`` and ``scan_out[1]`` stayed at 275 and 270 ps, driven
+       from 188 to 195 um away (a port buffer at such a port is committed,
+       not yet run), and setup missed by 9.9 ps from ``hstb_valid[4]``
+       into ``u_nibble_4``, a miss not yet traced. The partition's 18 um
+       pin band leaves global routing about 184 M6 tracks for the 236
+       segments that cross ``u_nibble_1``, so the rest detour through the
+       channels; a taller band is the next step. Release 1.1 (R20) keeps
+       the kit's 320 ps.
      - R21 (runs/r21-slew-trial.rst): partition sign-off with the limit,
-       28 checks passed and the record renewed; top open
+       28 checks passed and the record renewed; top sign-off failed on
+       slack, electrical (two ports), levels and record
    * - 6.3
      - The top's registers see a mean insertion of 711.1 ps at SS and
        468.7 ps at FF over an 833 ps cycle (R18). The clock port is at the

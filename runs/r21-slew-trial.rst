@@ -86,11 +86,20 @@ Top
      - setup -9.9 ps, hold -5.0 ps, 20 pins over
    * - ECO rounds 1 and 2, routed
      - setup -9.9 ps, hold +4.6 and +5.4 ps, 9 and 8 pins over; round 3
-       changed 4 nets
+       changed 4 nets and left setup -9.9 ps, hold +6.0 ps, 9 pins over
+   * - wire stage
+     - a buffer halfway along six wires into ``ctl_`` repeaters; then setup
+       -9.9 ps, hold +14.3 ps, 3 pins over (``scan_out[0..2]``) on the
+       routed wires
    * - sign-off
-     - see below
+     - SIGNOFF FAIL: 26 checks passed; ``slack`` failed (setup -9.9 ps at SS
+       from ``hstb_valid[4]`` into ``u_nibble_4``, 6 of 3,040 endpoints),
+       ``electrical`` (``scan_out[0]`` 275.4 ps, ``scan_out[1]`` 270.0 ps,
+       no other pin over 160 ps), ``levels`` (the partition's report failed
+       on its record) and ``record`` (cell area 1,430.6 against 1,194.9 um2,
+       wire length 164,954 against 154,420 um)
 
-After each round four ``ctl_`` segments stayed at 162 to 207 ps at the far
+In the ECO rounds four ``ctl_`` segments stayed at 162 to 207 ps at the far
 end, and the ECO found no larger driver that mends them (on R20's
 partition views, in an earlier run of the same top, such a segment read
 about 30 ps at its driver and 166 to 181 ps at its far end, with 2.9 to
@@ -106,6 +115,22 @@ not the placement's. ``scan_out[0]`` to ``scan_out[2]`` were driven by
 280 ps, which no size of those buffers mends; commit 6729ecd makes the ECO
 add a buffer at such a port, and it has not yet run in a flow.
 
+The wire stage (``flow/ldb_core/eco_wire.tcl``) then put a buffer halfway
+along each of the six wires into ``ctl_`` repeaters that were still over
+its limit, and after it no ``ctl_`` pin was over 160 ps in sign-off.
+
+The setup miss is new. The path runs from the port through the top's
+``BUFx6f`` input buffer (32.3 ps from the port's edge to the pin) into the
+partition view's setup arc at ``hstb_valid`` against ``dqs_clk``, 481.1 ps,
+and misses by 9.9 ps. In R21's partition the ``hstb_valid`` pin stands at
+x = 34.7 um, east of the last row (every row now ends at 32.6 um), and its
+input runs through a ``BUFx4`` and two hold buffers 20 and 32 um to the
+west. Whether the empty strip below the maps lengthened that arc is not yet
+traced: R20's arc was not kept.
+
+The top's sign-off figures: cell area 1,430.6 um2 (R20: 1,194.9), power
+101.4 mW, hold +5.9 ps, VSS drop 2.32%, wire length 164,954 um.
+
 The detours have a plain cause in the floorplan. The partition puts its
 ``ctl_``, clock, reset and scan pins in one band 18 um tall at mid-height on
 its west edge (``flow/ldb_nibble/pins.tcl``), and every ``ctl_`` segment
@@ -118,8 +143,10 @@ leave the band and come back, and their legs in the channel fall on M3.
 The four segments that stayed over cross ``u_nibble_1`` (three) and
 ``u_nibble_2`` (one).
 A taller band (the partition's pins spread over some 60 um) would give
-every segment a straight M6 track and spread the repeaters in the channels
-as well; it changes the partition's floorplan and has not been tried.
+every segment a straight M6 track, spread the repeaters in the channels
+and spare the wire stage's buffers; it changes the partition's floorplan.
+A partition with a 54 um band was started at the end of the session
+(commit 2a7be5e, branch ``band``) and did not reach the top.
 
 Two ideas were read on the global route of R21's clock-tree database
 (``4_cts.odb``) in a session of our own, without the flow's repair, and

@@ -51,12 +51,12 @@ which the partition meets and the top does not yet (R21, below).
 - The timing views carry early clock-to-output arcs, and the top's hold to the ports behind the partitions agrees with flat timing within 2.9 ps.
 - Flat timing leaves 2,045 drivers without a load unannotated (clock-tree dummy loads and spare outputs).
 - Release 1.0 (commit 73b32d6) was rebuilt once from a clean checkout in 2 h 44 min and gave R18's figures exactly (setup +4.978 and +4.936 ps, hold +3.577 and +4.806 ps), and `signoff run --release` then said SIGNOFF PASS for all four configurations (29, 30, 31 and 31 checks), the B0 top included.
-- After the release, main holds data edges to 160 ps at SS (design review row 6.2). In R21, a trial of that limit at commit 88315c3's scripts, the partition met it after one ECO round (worst 152.9 ps, setup +7.2 ps, hold +1.2 ps at FF) and passed every sign-off check but the record, which was then renewed from it; the top did not close (setup -9.9 ps, 9 pins over). `make signoff` on main does not pass at the top until it does.
+- After the release, main holds data edges to 160 ps at SS (design review row 6.2). In R21, a trial of that limit at commit 88315c3's scripts, the partition met it after one ECO round (worst 152.9 ps, setup +7.2 ps, hold +1.2 ps at FF) and passed every sign-off check but the record, which was then renewed from it; the top did not close (setup -9.9 ps, two ports over 160 ps). `make signoff` on main does not pass at the top until it does.
 - The RTL is frozen at commit bdb2358, and a later change needs a reason from a report, a review or a failing test.
 
 ## Open
 
-- Data slew at the top under the 160 ps limit (row 6.2, runs/r21-slew-trial.rst): four `ctl_` segments stay at 162 to 207 ps, bound by routes that detour some 40 um through M3 in the channels, and the `scan_out` ports were driven from 188 to 195 um away (the port-buffer fix, commit 6729ecd, has not yet run). The segments detour because the partition's 18 um pin band leaves about 184 M6 tracks for up to 236 crossing segments; a taller band is the next step. Release 1.1 itself keeps the kit's 320 ps.
+- The top under the 160 ps data-slew limit (row 6.2, runs/r21-slew-trial.rst). In R21 its sign-off failed on `scan_out[0]` and `scan_out[1]` (275 and 270 ps, driven from 188 to 195 um away; the port-buffer fix, commit 6729ecd, has not yet run) and on setup, -9.9 ps from `hstb_valid[4]` into `u_nibble_4`, not yet traced. The `ctl_` segments needed the wire stage's halfway buffers, because the partition's 18 um pin band leaves about 184 M6 tracks for up to 236 crossing segments and the rest detour through M3 in the channels; a taller band (branch `band`) is the next step. Release 1.1 itself keeps the kit's 320 ps.
 - The top's registers are clocked 711 ps after the clock pin at SS, set by a trunk that runs to the far end and back (row 6.3). A shorter trunk is left to a later revision.
 - The B0 route reworks untouched partition nets, so a tight `ctl_` input can lose a few picoseconds (row 5.9).
 - Into the `ctl_` inputs the views read 16.9 to 28.2 ps less setup slack than flat timing (R18), a cause reasoned, not measured path by path. Their late clock-to-output arcs also stand up to about 18 ps above the level's own late arrival, on the safe side, for a reason not found.
