@@ -156,3 +156,30 @@ M7 reserve of 5% instead of 25% left 240. A trial that gave the 1,239
 ``ctl_`` segment nets a 0.16 um rule on M6 and M7 was stopped in global
 routing, which was still running extra iterations against overflow; it
 would not have touched the M3 legs.
+
+Own checks
+----------
+
+``make checks`` ran on R21's final databases after the sign-offs. Two of
+its checks failed, both new with this trial:
+
+- The clock-tree check of the partition: the host map's SRAM clock arrives
+  279.1 ps after ``clk`` at SS, only 7.8 ps ahead of the registers' mean
+  (286.9 ps), against the 50 +- 15 ps that the SRAM's input hold is given
+  (``flow/ldb_nibble/cts_post.tcl``); the DRAM map's stands 46.9 ps ahead.
+  The partition's sign-off timing passed all the same, so the SRAM's own
+  hold arcs were met; the early clock is our design margin, and the cause
+  (the SRAM clock buffer's place, now that no row stands east of the
+  maps' halo) is not yet traced.
+- The top's spare check: four repair buffers (``wire6024``, ``wire6025``,
+  ``wire6054``, ``wire6055``) stand in the 2.2 um strip east of the last
+  partition, 23.9 to 58.2 um from the nearest complete spare group, against
+  20 um.
+
+The other own checks of that target passed: reset, floorplan, SLVT share
+(0.53% and 3.08%), cell counts, the partition's spares, the B0 registers,
+scan shift at both levels and the top's clock tree. The rest of ``make
+signoff`` (views' check, bad inputs, flat timing, B0) was still running at
+the end of the session, because the clone's partition ECO stage ran a
+second time: its stage hash had been taken before the pulls. It did not
+report.
