@@ -57,6 +57,7 @@ which the partition meets and the top does not yet (R21, below).
 ## Open
 
 - The top under the 160 ps data-slew limit (row 6.2, runs/r21-slew-trial.rst). In R21 its sign-off failed on `scan_out[0]` and `scan_out[1]` (275 and 270 ps, driven from 188 to 195 um away; the port-buffer fix, commit 6729ecd, has not yet run) and on setup, -9.9 ps from `hstb_valid[4]` into `u_nibble_4`, not yet traced. The `ctl_` segments needed the wire stage's halfway buffers, because the partition's 18 um pin band leaves about 184 M6 tracks for up to 236 crossing segments and the rest detour through M3 in the channels; a taller band (branch `band`) is the next step. Release 1.1 itself keeps the kit's 320 ps.
+- Two of our own checks failed on R21's databases: the host map's SRAM clock stood 7.8 ps ahead of the partition's registers instead of 50 +- 15 ps (sign-off timing passed), and four repair buffers in the top's east strip stood 23.9 to 58.2 um from a spare group, beyond 20 um. Neither cause is traced yet.
 - The top's registers are clocked 711 ps after the clock pin at SS, set by a trunk that runs to the far end and back (row 6.3). A shorter trunk is left to a later revision.
 - The B0 route reworks untouched partition nets, so a tight `ctl_` input can lose a few picoseconds (row 5.9).
 - Into the `ctl_` inputs the views read 16.9 to 28.2 ps less setup slack than flat timing (R18), a cause reasoned, not measured path by path. Their late clock-to-output arcs also stand up to about 18 ps above the level's own late arrival, on the safe side, for a reason not found.
