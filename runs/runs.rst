@@ -731,13 +731,13 @@ placement is with ideal clocks. Area is standard-cell area without the SRAMs.
      - 3,016.0
    * - R21
      - ``ldb_core``
-     - same run, on R21's partition views: three ECO rounds left setup at -9.9 ps and 9 pins over 160 ps (four ``ctl_`` segments at 162 to 207 ps, ``scan_out[0..2]``, a repair buffer's net); see runs/r21-slew-trial.rst
+     - same run, on R21's partition views: three ECO rounds left setup at -9.9 ps and 9 pins over 160 ps, the wire stage 3 (``scan_out[0..2]``); sign-off under ``--release``: 26 checks passed, failed on slack (``hstb_valid[4]`` into ``u_nibble_4``), electrical (``scan_out[0..1]`` at 275 and 270 ps), levels and record; see runs/r21-slew-trial.rst
      - -9.9
      - -27.9
-     - +6.0
+     - +5.9 (FF)
      -
-     -
-     -
+     - 0
+     - 1,430.6
 
 Each run has a short record beside this table, under its run number. R5
 records the bench and mutant runs that changed the design or the tests, and
