@@ -12,7 +12,11 @@ source $::env(LDB_ROOT)/flow/ldb_core/ctl_bus.tcl
 # 14.3 um from a group, and no point of a row more than 13.4 um, which leaves
 # room for legalization. The rows are only five or six cell rows high, so
 # their groups lie in one. The strip of 2.2 um east of the last partition is
-# too narrow for a group, and only its ends are in reach of the rows' groups.
+# too narrow for a group, and only its ends are in reach of the rows' groups,
+# so its rows come out here, with their tap cells, before any cell is
+# legalized: in R21 repair put four buffers into it, 23.9 to 58.2 um from
+# the nearest group. Its ends, in the rows south and north of the
+# partitions, stay.
 # The 72 groups take about 100 um2, which brings the whole core's spares to
 # about 1.6% of its cell area against the cap of 3%.
 set block [ord::get_db_block]
@@ -45,6 +49,41 @@ foreach inst [$block getInsts] {
     lappend partitions [box_microns [$inst getBBox]]
   }
 }
+# rows and tap cells of the east strip, beside the last partition
+set last_right 0
+set last_bottom 0
+set last_top 0
+foreach partition $partitions {
+  lassign $partition left bottom right top
+  if {$right > $last_right} {
+    lassign [list $right $bottom $top] last_right last_bottom last_top
+  }
+}
+set strip [list [ord::microns_to_dbu $last_right] [ord::microns_to_dbu $last_bottom] \
+  [$core xMax] [ord::microns_to_dbu $last_top]]
+proc in_strip {box strip} {
+  lassign $strip x0 y0 x1 y1
+  return [expr {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1}]
+}
+set strip_taps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [in_strip [$inst getBBox] $strip]} {
+    odb::dbInst_destroy $inst
+    incr strip_taps
+  }
+}
+set strip_rows 0
+foreach row [$block getRows] {
+  if {[in_strip [$row getBBox] $strip]} {
+    odb::dbRow_destroy $row
+    incr strip_rows
+  }
+}
+if {$strip_rows == 0} {
+  utl::error FLW 23 "No row found in the strip east of the last partition"
+}
+utl::report "east strip: $strip_rows rows and $strip_taps tap cells removed"
+
 set ::ldb_spare_regions {}
 set west [lindex $column 2]
 set south_row_top $core_top
