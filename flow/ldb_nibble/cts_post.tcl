@@ -71,9 +71,18 @@ foreach buffer [get_cells -hierarchical clkbuf*] {
   lappend taps [list [get_property $output arrival_max_rise] [[$inst findITerm Y] getNet]]
 }
 
-# Candidates are tried nearest the estimated arrival first, with 25 ps for
-# the new buffer and its wire, then again with the delay that the first four
-# tries measured. The best of the eight is kept.
+# Only nets of the free tree that drive no buffer are taken, since loading a
+# net above them would move every register beneath it. They are ranked by a
+# predicted arrival at the pin: the net's own arrival, 43 ps for the buffer
+# and the pin, and 0.25 ps for each um from the net's driver to the buffer
+# (a fit over the free tree of R21's partition, within 4 ps for drivers 31
+# to 122 um away). The twelve
+# best are measured. Of those that put the pin within 10 ps of the wanted
+# arrival, the one whose driver stands nearest the buffer is kept, and if
+# none does, the one nearest the wanted arrival. The earlier search ranked
+# by a flat 25 ps and measured eight: in R21 it gave the host map a leaf net
+# whose driver stood 122 um away, 26 ps ahead of the registers after the
+# tree and 7.8 ps ahead at sign-off, against the 50 +- 15 ps wanted.
 set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 foreach name $::ldb_sram_clocks {
   set ram [$block findInst $name]
@@ -85,32 +94,53 @@ foreach name $::ldb_sram_clocks {
   set net [odb::dbNet_create $block "${name}_clk"]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block $master "${name}_clkbuf"]
-  $buffer setLocation [expr {$pin_x - [ord::microns_to_dbu 3.5]}] $pin_y
+  set buffer_x [expr {$pin_x - [ord::microns_to_dbu 3.5]}]
+  $buffer setLocation $buffer_x $pin_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm Y] connect $net
   $clock_pin connect $net
 
-  set best ""
-  set best_error 1e9
-  set offset 25.0
-  for {set round 0} {$round < 2} {incr round} {
-    set ranked [lsort -real -index 0 [lmap tap $taps {
-      list [expr {abs([lindex $tap 0] + $offset - $wanted)}] {*}$tap
-    }]]
-    set measured {}
-    foreach entry [lrange $ranked 0 3] {
-      lassign $entry estimate tap_arrival tap
-      [$buffer findITerm A] connect $tap
-      set arrival [pin_arrival "$name/clk"]
-      [$buffer findITerm A] disconnect
-      lappend measured [expr {$arrival - $tap_arrival}]
-      if {abs($arrival - $wanted) < $best_error} {
-        set best_error [expr {abs($arrival - $wanted)}]
-        set best $tap
+  set ranked {}
+  foreach tap $taps {
+    lassign $tap tap_arrival tap_net
+    set distance 1e12
+    set inner 0
+    foreach iterm [$tap_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {abs($x - $buffer_x) + abs($y - $pin_y)}]
+      } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set inner 1
       }
     }
-    set offset [expr {[tcl::mathop::+ {*}$measured] / [llength $measured]}]
+    if {$inner} {
+      continue
+    }
+    set predicted [expr {$tap_arrival + 43.0 + 0.25 * [ord::dbu_to_microns $distance]}]
+    lappend ranked [list [expr {abs($predicted - $wanted)}] $distance $tap_net]
   }
+  set tried {}
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 11] {
+    lassign $entry predicted_error distance tap_net
+    [$buffer findITerm A] connect $tap_net
+    set arrival [pin_arrival "$name/clk"]
+    [$buffer findITerm A] disconnect
+    lappend tried [list [expr {abs($arrival - $wanted)}] [ord::dbu_to_microns $distance] $arrival $tap_net]
+  }
+  set within [lsort -real -index 1 [lmap entry $tried {
+    if {[lindex $entry 0] > 10.0} continue
+    set entry
+  }]]
+  if {[llength $within]} {
+    set chosen [lindex $within 0]
+  } else {
+    set chosen [lindex [lsort -real -index 0 $tried] 0]
+  }
+  foreach entry [lsort -real -index 2 $tried] {
+    lassign $entry error distance arrival tap_net
+    utl::report [format "  %s from %s: %.1f ps, driver %.1f um away" $name [$tap_net getName] $arrival $distance]
+  }
+  set best [lindex $chosen 3]
   [$buffer findITerm A] connect $best
   utl::report "SRAM $name clocked from [$best getName], [format %.1f [pin_arrival $name/clk]] ps against a mean of [format %.1f [expr {$wanted + 50.0}]] ps"
 }
