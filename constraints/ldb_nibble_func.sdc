@@ -20,8 +20,24 @@ if {![info exists ::ldb_scan_en_free]} {
 # drivers and loads
 # The timing views for the top are written with ::ldb_ideal_drivers set, because
 # the top times its own drivers into these pins.
+# The implementation flow sets ::ldb_view_strobe_data, so that repair times
+# the strobe data as the views give it to the top, with an edge of 100 ps
+# for setup and an ideal one for hold and no driver (sign-off keeps the
+# driver, which the top's port buffer stands for).
 if {![info exists ::ldb_ideal_drivers]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  if {[info exists ::ldb_view_strobe_data]} {
+    set driven {}
+    foreach port [all_inputs] {
+      if {![regexp {^(hstb_|dstb_)} [get_full_name $port]]} {
+        lappend driven $port
+      }
+    }
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven
+    set_input_transition -max 100 [get_ports {hstb_* dstb_*}]
+    set_input_transition -min 0 [get_ports {hstb_* dstb_*}]
+  } else {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  }
 }
 set_load 5 [all_outputs]
 

@@ -1,6 +1,20 @@
 # Constraints for the implementation flow: the functional mode with scan_en free
 set ::ldb_scan_en_free 1
+
+# Strobe data as the views give it to the top
+# The views take their check arcs at an edge of 100 ps, with no driver. With
+# the sign-off's driver on hstb_valid, repair read R21's path from that pin
+# 30.7 ps better than the view did (at the tree, estimated wires): the hold
+# cell that repair had put at the pin took 102.6 ps at the driver's 11 ps
+# edge and 133.3 ps at 100 ps. The top then missed setup by 9.9 ps at
+# hstb_valid[4] on the routed partition's view while the partition met it.
+# The strobes keep the driver, whose delay and edge bring the strobe to the
+# registers 11 ps later here than in the view, so the strobe data carry 12 ps
+# more input delay here than the budget of 360 ps.
+set ::ldb_view_strobe_data 1
 source $::env(LDB_ROOT)/constraints/ldb_nibble_func.sdc
+set_input_delay -clock dqs_clk -max 372 [get_ports hstb_*]
+set_input_delay -clock mdqs_clk -max 372 [get_ports dstb_*]
 
 # scan_en settles for several cycles before a capture, so its tree gets two
 # cycles here. Shift mode holds it to its own budget.
