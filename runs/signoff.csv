@@ -34,19 +34,19 @@ ldb_core_b0,wire_length_um,154418
 ldb_nibble,bench_cycles,3014
 ldb_nibble,bench_read_bits_per_cycle,48
 ldb_nibble,bench_write_bits_per_cycle,48
-ldb_nibble,cell_area_um2,3016
+ldb_nibble,cell_area_um2,3003.73
 ldb_nibble,core_area_um2,8472.31
 ldb_nibble,die_area_um2,8895.01
 ldb_nibble,excepted_endpoints,99
 ldb_nibble,exceptions,11
-ldb_nibble,hold_slack_ns,0.00123
+ldb_nibble,hold_slack_ns,0.004619
 ldb_nibble,max_delays_ns,0.833
 ldb_nibble,period_ns,0.833
-ldb_nibble,power_mw,15.997
-ldb_nibble,setup_slack_ns,0.007193
+ldb_nibble,power_mw,15.967
+ldb_nibble,setup_slack_ns,0.017321
 ldb_nibble,synth_cells,18122
 ldb_nibble,timed_endpoints,14873
-ldb_nibble,wire_length_um,142450
+ldb_nibble,wire_length_um,134396
 ldb_nibble_b0,bench_cycles,3014
 ldb_nibble_b0,bench_read_bits_per_cycle,48
 ldb_nibble_b0,bench_write_bits_per_cycle,48
