@@ -738,6 +738,15 @@ placement is with ideal clocks. Area is standard-cell area without the SRAMs.
      -
      - 0
      - 1,430.6
+   * - R22
+     - ``ldb_nibble``
+     - the 160 ps limit with the strobe data timed in the flow as the views give them and the SRAM clock feed chosen by measure and distance: ``make -j2 NUM_CORES=12 signoff`` from a clean clone of b614263; two ECO rounds, 0 pins over 160 ps; sign-off under ``--release``: 28 checks passed, ``record`` failed on the wire length (134,396 um against 142,450), then renewed; SRAM clocks 37.7 and 37.4 ps ahead; see runs/r22-slew-closure.rst
+     - +17.3
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 3,003.7
 
 Each run has a short record beside this table, under its run number. R5
 records the bench and mutant runs that changed the design or the tests, and
