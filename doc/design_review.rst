@@ -646,7 +646,7 @@ reading of R19's hand-off views, and R20 is the run that carries its fix
        pins over at SS in the partition and 2,595 at the top (836 at FF, on
        the scan enable's tree).
      - medium
-     - Open at the top, closed in the partition in a trial. The limit of
+     - Closed in the partition (R22); the top: TOP_STATE. The limit of
        160 ps is set with ``set_max_transition`` in both modes' constraints
        at both levels and as ``max_slew_ns`` in the four sign-off
        configurations (commit 63b5e60). A first trial (R19's scripts) left
@@ -660,23 +660,32 @@ reading of R19's hand-off views, and R20 is the run that carries its fix
        stage repairs with 5% of slew margin and resizes the driver of each
        data net still within 5 ps of the limit (``eco_slew_resize``). The
        top's spare clock nodes are ``BUFx12f``. In R21 the partition closed
-       in one ECO round with no pin over 160 ps (worst 152.9 ps) and passed
-       every sign-off check but the record, whose wire length moved and was
-       renewed. The top did not close. Four ``ctl_`` segments stayed at 162
-       to 207 ps through the ECO rounds, wire-bound, on routes with 36 to
-       63 um of M3 in the channels; the wire stage's halfway buffers then
-       brought every ``ctl_`` pin under 160 ps. In sign-off
-       ``scan_out[0]`` and ``scan_out[1]`` stayed at 275 and 270 ps, driven
-       from 188 to 195 um away (a port buffer at such a port is committed,
-       not yet run), and setup missed by 9.9 ps from ``hstb_valid[4]``
-       into ``u_nibble_4``, a miss not yet traced. The partition's 18 um
-       pin band leaves global routing about 184 M6 tracks for the 236
-       segments that cross ``u_nibble_1``, so the rest detour through the
-       channels; a taller band is the next step. Release 1.1 (R20) keeps
-       the kit's 320 ps.
-     - R21 (runs/r21-slew-trial.rst): partition sign-off with the limit,
-       28 checks passed and the record renewed; top sign-off failed on
-       slack, electrical (two ports), levels and record
+       and the top did not: four ``ctl_`` segments, wire-bound on detours
+       through M3 in the channels, needed the wire stage's halfway buffers;
+       ``scan_out[0..1]`` stayed at 275 and 270 ps, driven from 188 to
+       195 um away; setup missed by 9.9 ps from ``hstb_valid[4]``; and two
+       own checks failed (the host map's clock 7.8 ps ahead of the
+       registers, four repair buffers in the top's east strip beyond 20 um
+       of a spare group). R22 carries a fix for each. The ECO adds a buffer
+       at an output port whose buffer stands over 50 um away (top only).
+       The partition's flow times the strobe data as the views give them
+       to the top (no driver, 100 ps for setup, an ideal edge for hold, and
+       12 ps more input delay for the strobes' driver): a hold cell at the
+       ``hstb_valid`` pin took 102.6 ps behind the sign-off driver's 11 ps
+       edge and 133.3 ps at the views' 100 ps, so the flow read that path
+       40 ps better than the view. Each SRAM's clock feed is chosen by
+       measuring the twelve best-ranked leaf nets and keeping the nearest
+       within 10 ps of the wanted arrival (R21's host map hung on a net
+       119 um away). The top's strip east of the last partition, too
+       narrow for a spare group, keeps no row. The partition's 18 um pin
+       band, which leaves about 184 M6 tracks for the 236 segments that
+       cross ``u_nibble_1``, is unchanged. Release 1.1 (R20) keeps the
+       kit's 320 ps.
+     - R21 (runs/r21-slew-trial.rst): partition closed, top failed on
+       slack, electrical (two ports), levels and record. R22
+       (runs/r22-slew-closure.rst): partition sign-off under ``--release``
+       passed but the record's wire length, then renewed, setup +17.3 ps,
+       hold +4.6 ps, no pin over 160 ps; top: TOP_COVER
    * - 6.3
      - The top's registers see a mean insertion of 711.1 ps at SS and
        468.7 ps at FF over an 833 ps cycle (R18). The clock port is at the

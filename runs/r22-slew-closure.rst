@@ -77,3 +77,29 @@ stand 37.7 ps (DRAM map) and 37.4 ps (host map) ahead of the registers'
 mean of 286.5 ps at SS, inside 50 +- 15 ps. On the tree's database the
 choice read 42.1 and 58.3 ps ahead; the host map's lead shrank by 21 ps
 between the tree and sign-off, the DRAM map's by 4 ps.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - step
+     - result
+   * - placement
+     - the east strip's 476 row segments and 952 tap cells removed
+   * - global route, after repair
+     - setup +0.7 ps on the estimate (R21: -36.7 ps)
+   * - routed, before the ECO
+     - setup -21.1 ps at one endpoint (``u_nibble_4/ctl_mpr_addr[5]``,
+       mended by a Vt swap in round 1), hold -7.2 ps, 44 pins over 160 ps;
+       port buffers added at ``scan_out[0..2]``
+   * - ECO round 1
+     - 295 nets changed; setup +14.1 ps, hold +0.4 ps, 4 pins over
+   * - ECO round 2
+     - 60 nets changed; setup +22.2 ps, hold +5.7 ps, 2 pins over, both
+       inputs of ``ctl_`` repeaters at 160.0 ps whose driver has no larger
+       size
+   * - ECO round 3
+     - 4 nets changed

@@ -51,16 +51,16 @@ which the partition meets and the top does not yet (R21, below).
 - The timing views carry early clock-to-output arcs, and the top's hold to the ports behind the partitions agrees with flat timing within 2.9 ps.
 - Flat timing leaves 2,045 drivers without a load unannotated (clock-tree dummy loads and spare outputs).
 - Release 1.0 (commit 73b32d6) was rebuilt once from a clean checkout in 2 h 44 min and gave R18's figures exactly (setup +4.978 and +4.936 ps, hold +3.577 and +4.806 ps), and `signoff run --release` then said SIGNOFF PASS for all four configurations (29, 30, 31 and 31 checks), the B0 top included.
-- After the release, main holds data edges to 160 ps at SS (design review row 6.2). In R21, a trial of that limit at commit 88315c3's scripts, the partition met it after one ECO round (worst 152.9 ps, setup +7.2 ps, hold +1.2 ps at FF) and passed every sign-off check but the record, which was then renewed from it; the top did not close (setup -9.9 ps, two ports over 160 ps). `make signoff` on main does not pass at the top until it does.
+- After the release, main holds data edges to 160 ps at SS (design review row 6.2). R22, one `make -j2 NUM_CORES=12 signoff` from a clean clone of b614263 (runs/r22-slew-closure.rst), closed the partition under it: every sign-off check under `--release` passed but the record's wire length, which was renewed from it (setup +17.3 ps, hold +4.6 ps at FF, no pin over 160 ps, both SRAM clocks 37.4 to 37.7 ps ahead of the registers). The top's result is given under Open.
 - The RTL is frozen at commit bdb2358, and a later change needs a reason from a report, a review or a failing test.
 
 ## Open
 
-- The top under the 160 ps data-slew limit (row 6.2, runs/r21-slew-trial.rst). In R21 its sign-off failed on `scan_out[0]` and `scan_out[1]` (275 and 270 ps, driven from 188 to 195 um away; the port-buffer fix, commit 6729ecd, has not yet run) and on setup, -9.9 ps from `hstb_valid[4]` into `u_nibble_4`, not yet traced. The `ctl_` segments needed the wire stage's halfway buffers, because the partition's 18 um pin band leaves about 184 M6 tracks for up to 236 crossing segments and the rest detour through M3 in the channels; a taller band (branch `band`) is the next step. Release 1.1 itself keeps the kit's 320 ps.
-- Two of our own checks failed on R21's databases: the host map's SRAM clock stood 7.8 ps ahead of the partition's registers instead of 50 +- 15 ps (sign-off timing passed), and four repair buffers in the top's east strip stood 23.9 to 58.2 um from a spare group, beyond 20 um. Neither cause is traced yet.
+- The top under the 160 ps data-slew limit (row 6.2). R21's causes are traced and fixed in R22 (runs/r22-slew-closure.rst): the setup miss at `hstb_valid[4]` came from a hold cell at the partition's pin, 30.7 ps slower at the views' 100 ps edge than at the flow's driver, which the flow now times as the views do; `scan_out` gets a port buffer; the east strip has no rows. R22's top: TOP_RESULT
+- The `ctl_` segments need the wire stage's halfway buffers, because the partition's 18 um pin band leaves about 184 M6 tracks for up to 236 crossing segments and the rest detour through M3 in the channels (R21). A taller band (branch `band`) has not been carried to the top.
 - The top's registers are clocked 711 ps after the clock pin at SS, set by a trunk that runs to the far end and back (row 6.3). A shorter trunk is left to a later revision.
 - The B0 route reworks untouched partition nets, so a tight `ctl_` input can lose a few picoseconds (row 5.9).
-- Into the `ctl_` inputs the views read 16.9 to 28.2 ps less setup slack than flat timing (R18), a cause reasoned, not measured path by path. Their late clock-to-output arcs also stand up to about 18 ps above the level's own late arrival, on the safe side, for a reason not found.
+- Into the `ctl_` inputs the views read 16.9 to 28.2 ps less setup slack than flat timing (R18), a cause reasoned, not measured path by path. On R21's partition, at the tree with estimated wires, the constraints read the path from `ctl_train_vref[3]` 20 ps better than the views' conditions did (for `hstb_valid` the gap was 40 ps, row 6.2); the flow still times `ctl_` with the sign-off driver. Their late clock-to-output arcs also stand up to about 18 ps above the level's own late arrival, on the safe side, for a reason not found.
 - The views' check takes its setup and hold figures by the same method as the view writer, so it checks the writing and the early arcs, not that method. It does not read the B0 views.
 - The wire stage's clock step refuses a branch move that its paths cannot afford, and repairs nothing itself. It did not act in R19 (19.2 ps).
 - Each ECO round routes the whole block (about 16 minutes a round on the partition at 12 threads, R17).
