@@ -56,7 +56,7 @@ which the partition meets and the top does not yet (R21, below).
 
 ## Open
 
-- The top under the 160 ps data-slew limit (row 6.2). R21's causes are traced and fixed in R22 (runs/r22-slew-closure.rst): the setup miss at `hstb_valid[4]` came from a hold cell at the partition's pin, 30.7 ps slower at the views' 100 ps edge than at the flow's driver, which the flow now times as the views do; `scan_out` gets a port buffer; the east strip has no rows. R22's top: TOP_RESULT
+- The top under the 160 ps data-slew limit (row 6.2). R21's causes are traced and fixed in R22 (runs/r22-slew-closure.rst): the setup miss at `hstb_valid[4]` came from a hold cell at the partition's pin, 30.7 ps slower at the views' 100 ps edge than at the flow's driver, which the flow now times as the views do; `scan_out` gets a port buffer; the east strip has no rows. R22's top had not reached sign-off when this was written: its ECO rounds on the routed wires read setup +22.2 ps and hold +5.7 ps, with two `ctl_` repeater inputs at 160.0 ps. The top stays open until a run signs it off.
 - The `ctl_` segments need the wire stage's halfway buffers, because the partition's 18 um pin band leaves about 184 M6 tracks for up to 236 crossing segments and the rest detour through M3 in the channels (R21). A taller band (branch `band`) has not been carried to the top.
 - The top's registers are clocked 711 ps after the clock pin at SS, set by a trunk that runs to the far end and back (row 6.3). A shorter trunk is left to a later revision.
 - The B0 route reworks untouched partition nets, so a tight `ctl_` input can lose a few picoseconds (row 5.9).
