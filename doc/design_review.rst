@@ -646,7 +646,7 @@ reading of R19's hand-off views, and R20 is the run that carries its fix
        pins over at SS in the partition and 2,595 at the top (836 at FF, on
        the scan enable's tree).
      - medium
-     - Closed in the partition (R22); the top open (R22 had not reached its sign-off when this row was written). The limit of
+     - Closed in the partition (R22); the top open (R22 was stopped in its wire stage, before sign-off). The limit of
        160 ps is set with ``set_max_transition`` in both modes' constraints
        at both levels and as ``max_slew_ns`` in the four sign-off
        configurations (commit 63b5e60). A first trial (R19's scripts) left
@@ -685,8 +685,8 @@ reading of R19's hand-off views, and R20 is the run that carries its fix
        slack, electrical (two ports), levels and record. R22
        (runs/r22-slew-closure.rst): partition sign-off under ``--release``
        passed but the record's wire length, then renewed, setup +17.3 ps,
-       hold +4.6 ps, no pin over 160 ps; top: ECO rounds on the routed wires read setup +22.2 ps and hold
-       +5.7 ps, not signed off
+       hold +4.6 ps, no pin over 160 ps; top: ECO rounds on the extracted wires ended at setup +22.2 ps
+       and hold +5.7 ps, stopped before sign-off
    * - 6.3
      - The top's registers see a mean insertion of 711.1 ps at SS and
        468.7 ps at FF over an 833 ps cycle (R18). The clock port is at the

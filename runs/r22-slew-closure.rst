@@ -103,3 +103,21 @@ Top
        size
    * - ECO round 3
      - 4 nets changed
+   * - ECO round 3
+     - 4 nets changed, 27 routed with no violation; the stage took 77
+       minutes
+   * - wire stage
+     - on the ECO's wires setup +22.2 ps, hold +14.7 ps, the same two pins
+       at 160.0 ps; a ``BUFx2`` halfway along each of their wires (edges
+       22.4 and 22.5 ps at the repeater pins), then setup +35.9 ps and no
+       pin over on placement estimates for the new wires
+
+The run was stopped in the wire stage's routing, at 02:30 UTC, so that this
+session could land its work: the top's final stage, its sign-off, our own
+checks on the top (the east strip's spare reach among them), flat timing,
+B0 and the hand-off views did not run in R22. The top stays open until a run
+signs it off. R22's top figures above are the flow's own, on extracted
+wires for the ECO rounds, and are not sign-off figures.
+
+Beside R22, ``.ci/run`` passed on a clean clone of commit 66ac3aa with an
+empty HOME.

@@ -747,6 +747,15 @@ placement is with ideal clocks. Area is standard-cell area without the SRAMs.
      - 0
      - 0
      - 3,003.7
+   * - R22
+     - ``ldb_core``
+     - same run, on R22's partition views: global route +0.7 ps; routed -21.1 ps at one ``ctl_`` input, then three ECO rounds to +22.2 ps, hold +5.7 ps, two ``ctl_`` repeater inputs at 160.0 ps, which the wire stage's halfway buffers took to 22 ps; port buffers at ``scan_out[0..2]``; stopped in the wire stage's routing, not signed off
+     - +22.2
+     - 0
+     - +5.7 (FF)
+     -
+     - 0
+     -
 
 Each run has a short record beside this table, under its run number. R5
 records the bench and mutant runs that changed the design or the tests, and

@@ -57,9 +57,9 @@ under (below).
 
 ## Open
 
-- The top under the 160 ps data-slew limit (row 6.2). R21's causes are traced and fixed in R22 (runs/r22-slew-closure.rst): the setup miss at `hstb_valid[4]` came from a hold cell at the partition's pin, 30.7 ps slower at the views' 100 ps edge than at the flow's driver, which the flow now times as the views do; `scan_out` gets a port buffer; the east strip has no rows. R22's top had not reached sign-off when this was written: its ECO rounds on the routed wires read setup +22.2 ps and hold +5.7 ps, with two `ctl_` repeater inputs at 160.0 ps. The top stays open until a run signs it off.
+- The top under the 160 ps data-slew limit (row 6.2). R21's causes are traced and fixed in R22 (runs/r22-slew-closure.rst): the setup miss at `hstb_valid[4]` came from a hold cell at the partition's pin, 30.7 ps slower at the views' 100 ps edge than at the flow's driver, which the flow now times as the views do; `scan_out` gets a port buffer; the east strip has no rows. R22's top was stopped in the wire stage, before its final stage and sign-off: its three ECO rounds on the extracted wires ended at setup +22.2 ps and hold +5.7 ps with two `ctl_` repeater inputs at 160.0 ps, which the wire stage's halfway buffers took to 22 ps (flow figures, not sign-off). The top's sign-off, its own checks, flat timing and B0 under the limit have not run, and the top stays open until a run signs it off.
 - The `ctl_` segments need the wire stage's halfway buffers, because the partition's 18 um pin band leaves about 184 M6 tracks for up to 236 crossing segments and the rest detour through M3 in the channels (R21). A taller band (branch `band`) has not been carried to the top.
-- Two of our own checks failed on R21's databases. The SRAM clock check passes on R22's partition (37.7 and 37.4 ps ahead against 50 +- 15 ps, near its lower edge). The spare check at the top, which failed on four repair buffers in the east strip, has not yet run on R22's top.
+- Two of our own checks failed on R21's databases. The SRAM clock check passes on R22's partition (37.7 and 37.4 ps ahead against 50 +- 15 ps, near its lower edge). The spare check at the top, which failed on four repair buffers in the east strip, has not run on R22's top, whose strip now has no rows.
 - The top's registers are clocked 711 ps after the clock pin at SS, set by a trunk that runs to the far end and back (row 6.3). A shorter trunk is left to a later revision.
 - The B0 route reworks untouched partition nets, so a tight `ctl_` input can lose a few picoseconds (row 5.9).
 - Into the `ctl_` inputs the views read 16.9 to 28.2 ps less setup slack than flat timing (R18), a cause reasoned, not measured path by path. On R21's partition, at the tree with estimated wires, the constraints read the path from `ctl_train_vref[3]` 20 ps better than the views' conditions did (for `hstb_valid` the gap was 40 ps, row 6.2); the flow still times `ctl_` with the sign-off driver. Their late clock-to-output arcs also stand up to about 18 ps above the level's own late arrival, on the safe side, for a reason not found.
