@@ -102,8 +102,6 @@ Top
        inputs of ``ctl_`` repeaters at 160.0 ps whose driver has no larger
        size
    * - ECO round 3
-     - 4 nets changed
-   * - ECO round 3
      - 4 nets changed, 27 routed with no violation; the stage took 77
        minutes
    * - wire stage
