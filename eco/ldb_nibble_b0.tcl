@@ -285,7 +285,17 @@ if {$host_slip eq "NULL"} {
   utl::error FLW 6 "the host FIFO's slip bit has no inverter"
 }
 dict set signal host_slip $host_slip
-dict set signal dram_slip_n [pin_net [register u_dram_fifo.slip*] QN]
+# The DRAM FIFO's slip register stands about 85 um from the status cluster,
+# too far for its QN to drive within the data-slew limit of 160 ps (R22's B0
+# read 266.7 ps at the AOI22's input at SS). The bit is taken from the copy
+# of its inverter's output nearest the cluster, behind the buffer that A0's
+# repair put on the way to the training logic, and inverted again by a spare
+# of the cluster below.
+set dram_slip [inverted [pin_net [register u_dram_fifo.slip*] QN]]
+if {$dram_slip eq "NULL"} {
+  utl::error FLW 10 "the DRAM FIFO's slip bit has no inverter"
+}
+dict set signal dram_slip [nearest_copy $dram_slip [dict get $cluster_centre status]]
 set status_tie [register *u_mpr_readback.u_status_spare_tie]
 set status_spare [pin_net $status_tie L]
 
@@ -317,8 +327,13 @@ global_route -start_incremental
 # invariant. next_valid is the D input of align_valid[0], which the reset
 # clears as it clears toggle_d.
 set last_mpr [flop dqs last_mpr_n]
+# mpr_last comes from A0's inverter beside the status cluster, whose nine
+# loads leave no room for the 25 um to the dqs cluster (R22's B0: 162.7 ps),
+# so a spare buffer of the status cluster repeats it.
 if {[dict get $signal mpr_last] eq "NULL"} {
   gate dqs inv {A mpr_last_n} mpr_last
+} else {
+  gate status buf {A mpr_last} mpr_last
 }
 gate dqs nor2 {A next_rank_0 B last_rank_n_0} rank_0_nor
 gate dqs aoi22 {A1 next_rank_0 A2 last_rank_n_0 B1 rank_0_nor B2 rank_0_nor} rank_0_same
@@ -342,6 +357,7 @@ connect $last_mpr D [dict get $signal last_mpr_d]
 # status_read = read_stage[4] & (space_stage[4] == 0) & (index_stage[4] == 0)
 set slip [flop status slip_flag_n]
 gate status inv {A slip_flag_n} slip_flag
+gate status inv {A dram_slip} dram_slip_n
 gate status nand2 {A space_n_0 B space_n_1} space_not_zero
 gate status nand2 {A index_n_0 B index_n_1} index_low_not_zero
 gate status nand2 {A index_n_2 B index_n_3} index_high_not_zero
