@@ -5,7 +5,7 @@
 # Usage: scripts/core_netlist.sh OUTPUT.v
 set -eu
 out=$1
-lib=$FLOW_HOME/platforms/asap7/lib/NLDM
+lib=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 stub="$out.nibble_stub.sv"
 top_files="rtl/ldb_pkg.sv rtl/ldb_bcom_decoder.sv rtl/ldb_cw_file.sv rtl/ldb_cmd_pipe.sv rtl/ldb_train_seq.sv rtl/ldb_core.sv"
 
