@@ -646,7 +646,7 @@ reading of R19's hand-off views, and R20 is the run that carries its fix
        pins over at SS in the partition and 2,595 at the top (836 at FF, on
        the scan enable's tree).
      - medium
-     - Closed in the partition (R22); the top open (R22 was stopped in its wire stage, before sign-off). The limit of
+     - Closed at both levels and revisions in R22. The limit of
        160 ps is set with ``set_max_transition`` in both modes' constraints
        at both levels and as ``max_slew_ns`` in the four sign-off
        configurations (commit 63b5e60). A first trial (R19's scripts) left
@@ -679,14 +679,23 @@ reading of R19's hand-off views, and R20 is the run that carries its fix
        119 um away). The top's strip east of the last partition, too
        narrow for a spare group, keeps no row. The partition's 18 um pin
        band, which leaves about 184 M6 tracks for the 236 segments that
-       cross ``u_nibble_1``, is unchanged. Release 1.1 (R20) keeps the
-       kit's 320 ps.
+       cross ``u_nibble_1``, is unchanged. The B0 metal change
+       (``eco/ldb_nibble_b0.tcl``, commit 6e419e7) takes the DRAM FIFO's
+       slip bit from the copy behind A0's buffer toward the training logic
+       and inverts it with a spare of the status cluster, where the
+       register's QN drove 85 um (266.7 ps), and repeats ``mpr_last`` to
+       the dqs cluster with a spare buffer of the status cluster (162.7 ps
+       before). Release 1.1 (R20) keeps the kit's 320 ps.
      - R21 (runs/r21-slew-trial.rst): partition closed, top failed on
        slack, electrical (two ports), levels and record. R22
        (runs/r22-slew-closure.rst): partition sign-off under ``--release``
        passed but the record's wire length, then renewed, setup +17.3 ps,
-       hold +4.6 ps, no pin over 160 ps; top: ECO rounds on the extracted wires ended at setup +22.2 ps
-       and hold +5.7 ps, stopped before sign-off
+       hold +4.6 ps, no pin over 160 ps. The run was stopped in the top's
+       wire stage and taken on from it in the next session: SIGNOFF PASS
+       under ``--release`` for the partition (29 checks, after the record's
+       renewal) and the top (30 checks, setup +34.1 ps, hold +6.1 ps, worst
+       data edge 154.5 ps); B0 at 6e419e7 on R22's A0 partition: SIGNOFF PASS for the B0 partition
+       and the B0 top (31 checks each), no pin over 160 ps
    * - 6.3
      - The top's registers see a mean insertion of 711.1 ps at SS and
        468.7 ps at FF over an 833 ps cycle (R18). The clock port is at the
@@ -728,7 +737,11 @@ reading of R19's hand-off views, and R20 is the run that carries its fix
      - R19: the partition came out as R18's to the femtosecond without the
        delay-cell step. The top's wire stage measured 19.2 ps and moved no
        branch, so the branch check did not act in the run; its refusal is
-       seen only on R17's top
+       seen only on R17's top. R22: the step found ``u_nibble_0`` 22.1 ps
+       from the top's mean on routed wires, read 251.5 / 286.4 ps of setup
+       and 49.9 / 85.9 ps of hold on the partition's launched / captured
+       paths, took one delay buffer out of its branch (+8.1 ps at SS) and
+       routed again; setup stayed at +34.1 ps and hold at +14.7 ps
    * - 6.5
      - ``make signoff`` ran ``signoff run`` without ``--release``, so the
        release's verdict (nothing open, extra benches not counted) was never

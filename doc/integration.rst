@@ -69,7 +69,9 @@ core area), so chip wiring goes around it.
 
 The views come from the run below, whose sign-off of both levels and both
 steppings stood as follows. Slack is sign-off's worst setup and hold slack
-over all its modes and corners.
+over all its modes and corners. In R22 the A0 levels were built at commit
+b614263, which the generated tables name, and the B0 metal change at commit
+6e419e7, whose change script is the only stage input that differs.
 
 .. include:: integration_figures.rst
    :start-after: .. figures: signoff

@@ -110,12 +110,125 @@ Top
        22.4 and 22.5 ps at the repeater pins), then setup +35.9 ps and no
        pin over on placement estimates for the new wires
 
-The run was stopped in the wire stage's routing, at 02:30 UTC, so that this
-session could land its work: the top's final stage, its sign-off, our own
-checks on the top (the east strip's spare reach among them), flat timing,
-B0 and the hand-off views did not run in R22. The top stays open until a run
-signs it off. R22's top figures above are the flow's own, on extracted
-wires for the ECO rounds, and are not sign-off figures.
+The run was stopped in the wire stage's routing, at 02:30 UTC, at the end
+of a session.
+
+The top taken on from the wire stage
+------------------------------------
+
+In the next session the same clone, unchanged at commit b614263, went on
+from the stage that had been stopped: ``make NUM_CORES=12 final-core``
+redid the wire stage from its start (its input, the ECO database, and its
+script were unchanged) and the final stage, at the same 12 threads and
+under ``nice -n 19`` beside another run, which changes the run's speed and
+not its result. The rest was run target by target, not by ``make signoff``,
+as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - step
+     - result
+   * - wire stage, halfway buffers
+     - as before the stop: two ``BUFx2``, edges 22.4 and 22.5 ps at the
+       repeater pins; after its route setup +34.1 ps, hold +14.7 ps, no pin
+       over 160 ps
+   * - wire stage, partition clocks
+     - on routed wires ``u_nibble_0`` stood +22.1 ps (SS) and -11.9 ps (FF)
+       from the top's mean; one delay buffer on its branch was taken out
+       (+8.1 and -20.6 ps), the move's paths having 251.5 ps of setup and
+       49.9 ps of hold, and the branch was routed again; then setup
+       +34.1 ps, hold +14.7 ps, no pin over. The stage took 67 minutes
+   * - sign-off under ``--release``, first
+     - 28 checks passed; failed ``levels``, because the partition's report
+       in the clone was still that of its first sign-off (failed on the
+       record), and ``record`` (cell area 1,278.9 against 1,194.9 um2,
+       setup +34.1 against +6.0 ps, wire length 159,718 against
+       154,418 um)
+   * - our own checks on the final databases
+     - all passed: floorplan, reset, scan shift, SLVT share (partition
+       0.91%, top 2.03%), cell counts, spares (the top: 6,826 logic cells,
+       none beyond 20 um of a complete group, farthest 15.3 um; no
+       failure in the east strip), the B0 registers, the clock trees
+   * - the views' check
+     - passed on all six views (partition 644 figures a corner, top 2,354)
+   * - flat timing
+     - setup +25.6 ps at SS, hold +4.6 ps at FF, nothing unannotated but
+       the 2,043 drivers without a load (711 clock-tree dummy loads,
+       1,332 spare outputs); at the ports behind the partitions the
+       top's hold agrees with flat timing within 0.7 ps; into the
+       ``ctl_`` inputs the views read hold at most 1.6 ps better and
+       setup 19.5 to 34.8 ps worse than flat timing
+
+Sign-off of the four configurations
+-----------------------------------
+
+On these databases, in the same clone, one step after another:
+
+- ``signoff run --record --only placement,routing,power,slack`` renewed the
+  top's rows of runs/signoff.csv. Its power check needs the partition's
+  sign-off report, so it erred while the partition's sign-off ran again and
+  was repeated after it.
+- The partition's sign-off under ``--release``, again, with its renewed
+  record: SIGNOFF PASS, 29 checks.
+- The top's sign-off under ``--release``: SIGNOFF PASS, 30 checks; setup
+  +34.125 ps at SS, hold +6.1 ps at FF (+13.0 ps at TT), power 101.08 mW,
+  cell area 1,278.9 um2, wire length 159,718 um, worst data edge 154.5 ps
+  at SS (``ctl_repeater_2_u_nibble_2_ctl_cw_data_2_/A``), static IR drop
+  1.92% (VDD) and 2.32% (VSS).
+- B0 at commit b614263: the metal change on R22's partition passed every
+  sign-off check but ``electrical``, with 15 pins over 160 ps at SS on two
+  nets that the change lengthens. The DRAM FIFO's slip register, a
+  ``SDFHx1`` at (15.3, 118.9) um, drove its QN 85 um to an ``AOI22`` of the
+  status cluster at (13.0, 34.2) um: 266.7 ps at that pin and 260.5 ps at
+  the register's own four loads. ``mpr_last``, from an A0 inverter with
+  nine loads beside the status cluster, reached the dqs cluster's mux 25 um
+  away: 162.7 ps. Commit 6e419e7 takes the slip bit from the copy behind
+  the buffer that A0's repair put on its way to the training logic, and
+  inverts it again with a spare of the status cluster, and repeats
+  ``mpr_last`` with a spare buffer of the status cluster (27 spares, two
+  more than before). The change was redone on the same A0 partition with
+  that script (53 nets routed again, 0 routing violations), the frozen list
+  of the B0 configuration renewed (``make b0-frozen``), and the B0 rows of
+  runs/signoff.csv renewed as above.
+- The B0 partition's sign-off under ``--release``: SIGNOFF PASS, 31 checks;
+  setup +17.081 ps, hold +4.611 ps at FF, worst data edge 151.2 ps.
+- The B0 top's sign-off under ``--release``: SIGNOFF PASS, 31 checks;
+  setup +34.112 ps, hold +6.1 ps at FF, worst data edge 154.5 ps.
+- The B0 checks (A0 against B0 below M1 and in placement at both levels,
+  the spare rule after B0 at both levels) and their bad inputs passed on
+  the redone B0.
+- The bad inputs of our A0 checks (``make check-cases check-cases-views
+  CHECK_STAGE=6_final`` and ``make check-cases-flat``) were each rejected:
+  floorplan, spares (three cases), B0 registers, clocks, SLVT share, cell
+  counts, the views' check (an early arc removed, a driver added) and flat
+  timing (cut parasitics, a tightened clock).
+- ``make handoff`` rebuilt the hand-off of both levels and revisions from
+  these sign-off folders, and ``scripts/integration_figures.py`` wrote
+  doc/integration_figures.rst from it (run R22, commit b614263; the B0
+  tables come from the change of 6e419e7).
+
+The worst edge that sign-off's electrical check reports at FF in the
+partition is 155.4 ps at the input of the clock-tree buffer
+``clkbuf_leaf_40_clk_regs``, above the 148.1 ps it reports at TT. It is
+inside the limit; why a leaf buffer's input is that slow, and slower at FF,
+was not looked into.
+
+R22's figures as a whole therefore come from two commits: b614263 for both
+A0 levels and 6e419e7 for the B0 metal change, whose script is the only
+file between them that a stage reads, apart from scripts/core_netlist.sh,
+which CI alone reads.
 
 Beside R22, ``.ci/run`` passed on a clean clone of commit 66ac3aa with an
-empty HOME.
+empty HOME. In the next session it failed on a clean clone of 6e419e7 under
+``env -i`` (PATH and an empty HOME only): scripts/core_netlist.sh read
+FLOW_HOME with no default, so ``netlist-core`` and ``early-core`` failed.
+With the default of the other scripts (commit 936ec91) it passed: CI PASS.
+
+R23, a ``make -j2 NUM_CORES=12 signoff`` from a clean clone of 19cb798
+(the same stage inputs as b614263), was started at the session's start and
+stopped in the partition's second ECO round, since the whole run could not
+end within the session. Up to there it gave R22's figures exactly: routed
+setup +17.7 ps, hold -3.5 ps, 49 pins over; round 1 with 337 nets, setup
++17.4 ps, hold -8.5 ps, no pin over.

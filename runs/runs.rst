@@ -740,7 +740,7 @@ placement is with ideal clocks. Area is standard-cell area without the SRAMs.
      - 1,430.6
    * - R22
      - ``ldb_nibble``
-     - the 160 ps limit with the strobe data timed in the flow as the views give them and the SRAM clock feed chosen by measure and distance: ``make -j2 NUM_CORES=12 signoff`` from a clean clone of b614263; two ECO rounds, 0 pins over 160 ps; sign-off under ``--release``: 28 checks passed, ``record`` failed on the wire length (134,396 um against 142,450), then renewed; SRAM clocks 37.7 and 37.4 ps ahead; see runs/r22-slew-closure.rst
+     - the 160 ps limit with the strobe data timed in the flow as the views give them and the SRAM clock feed chosen by measure and distance: ``make -j2 NUM_CORES=12 signoff`` from a clean clone of b614263; two ECO rounds, 0 pins over 160 ps; sign-off under ``--release``: 28 checks passed, ``record`` failed on the wire length (134,396 um against 142,450), then renewed, and in the next session SIGNOFF PASS under ``--release``, 29 checks, on the same databases; SRAM clocks 37.7 and 37.4 ps ahead; see runs/r22-slew-closure.rst
      - +17.3
      - 0
      - +4.6 (FF)
@@ -749,13 +749,31 @@ placement is with ideal clocks. Area is standard-cell area without the SRAMs.
      - 3,003.7
    * - R22
      - ``ldb_core``
-     - same run, on R22's partition views: global route +0.7 ps; routed -21.1 ps at one ``ctl_`` input, then three ECO rounds to +22.2 ps, hold +5.7 ps, two ``ctl_`` repeater inputs at 160.0 ps, which the wire stage's halfway buffers took to 22 ps; port buffers at ``scan_out[0..2]``; stopped in the wire stage's routing, not signed off
-     - +22.2
+     - same run, on R22's partition views: global route +0.7 ps; routed -21.1 ps at one ``ctl_`` input, then three ECO rounds to +22.2 ps, hold +5.7 ps, two ``ctl_`` repeater inputs at 160.0 ps, which the wire stage's halfway buffers took to 22 ps; port buffers at ``scan_out[0..2]``; stopped in the wire stage's routing, taken on from that stage in the next session (clock step moved ``u_nibble_0``'s branch); after the record's renewal SIGNOFF PASS under ``--release``, 30 checks; worst data edge 154.5 ps; own checks, views' check and flat timing (+25.6 ps, hold +4.6 ps) pass
+     - +34.1
      - 0
-     - +5.7 (FF)
+     - +6.1 (FF)
      -
      - 0
+     - 1,278.9
+   * - R22
+     - ``ldb_nibble`` B0
+     - B0 metal change on R22's A0 partition: at b614263 sign-off failed electrical only (15 pins over 160 ps, up to 266.7 ps); redone at 6e419e7 (27 spares, 53 nets routed again): SIGNOFF PASS under ``--release``, 31 checks; worst data edge 151.2 ps; B0 checks and their bad inputs pass
+     - +17.1
+     - 0
+     - +4.6 (FF)
      -
+     - 0
+     - 3,003.7
+   * - R22
+     - ``ldb_core`` B0
+     - B0 top on the redone B0 partition's views: SIGNOFF PASS under ``--release``, 31 checks; worst data edge 154.5 ps; hand-off views of both revisions rebuilt
+     - +34.1
+     - 0
+     - +6.1 (FF)
+     -
+     - 0
+     - 1,278.9
 
 Each run has a short record beside this table, under its run number. R5
 records the bench and mutant runs that changed the design or the tests, and
