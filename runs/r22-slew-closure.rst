@@ -211,9 +211,17 @@ On these databases, in the same clone, one step after another:
 
 The worst edge that sign-off's electrical check reports at FF in the
 partition is 155.4 ps at the input of the clock-tree buffer
-``clkbuf_leaf_40_clk_regs``, above the 148.1 ps it reports at TT. It is
-inside the limit; why a leaf buffer's input is that slow, and slower at FF,
-was not looked into.
+``clkbuf_leaf_40_clk_regs``, above the 148.1 ps it reports at TT. Read
+afterwards on the final database and SPEF with OpenSTA at SS and FF: the
+pin hangs on ``clknet_2_3_0_clk_regs``, one ``BUFx24`` at (13, 93) um
+driving 23.4 fF of wire to nine leaf buffers from (2, 101) to (29, 124) um,
+one more at (28, 63) um and a ``CKINVDCx20`` dummy load at the driver. The
+far leaf inputs see 147.1 ps at SS and 155.4 ps at FF (the near one
+52.3 ps): the edge is set by the wire's resistance, which one set of RC
+rules gives both corners, into pin capacitances that are larger at FF
+(2.1 to 2.7 fF against 1.7 to 2.3 fF). It is inside 160 ps, and the
+registers' clock pins keep their 60 ps, but no limit in the constraints
+holds the tree's inner nets tighter than the data.
 
 R22's figures as a whole therefore come from two commits: b614263 for both
 A0 levels and 6e419e7 for the B0 metal change, whose script is the only

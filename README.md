@@ -57,6 +57,7 @@ metal change at commit 6e419e7 on R22's A0 partition (runs/r22-slew-closure.rst)
 - One uninterrupted `make signoff` of main from a clean checkout under the 160 ps limit (see Status). R22's stage times: partition 2 h 25 min (its ECO 82 min: two rounds, each a whole-block detailed route of about 5.6 min an iteration, and a DRT-1231 retry that routes again), top 2 h 05 min to the end of its ECO, wire stage about 50 min (two routes), sign-off 47 min, own checks and flat timing 20 min, B0 and its two sign-offs about 1 h.
 - The `ctl_` segments need the wire stage's halfway buffers, because the partition's 18 um pin band leaves about 184 M6 tracks for up to 236 crossing segments and the rest detour through M3 in the channels (R21). A taller band (branch `band`) has not been carried to the top.
 - The SRAM clocks stand 37.4 and 37.7 ps ahead of the registers in R22, inside 50 +- 15 ps but near its lower edge.
+- Inside the partition's clock tree, one level-2 net (`clknet_2_3_0_clk_regs`, 23.4 fF of wire across the block's north half) gives its far leaf buffers 147.1 ps edges at SS and 155.4 ps at FF (R22). The registers' clock pins keep their 60 ps, but nothing holds the tree's inner nets tighter than the 160 ps data limit.
 - The top's registers are clocked 679.5 ps after the clock pin at SS (457.5 ps at FF, R22), set by a trunk that runs to the far end and back (row 6.3). A shorter trunk is left to a later revision.
 - The B0 route reworks untouched partition nets, so a tight `ctl_` input can lose a few picoseconds (row 5.9).
 - Into the `ctl_` inputs the views read 19.5 to 34.8 ps less setup slack than flat timing (R22), a cause reasoned, not measured path by path; the flow times `ctl_` with the sign-off driver, while the strobe data are timed as the views give them. The views' late clock-to-output arcs stand up to about 18 ps above the level's own late arrival (R18), on the safe side, for a reason not found.
