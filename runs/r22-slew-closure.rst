@@ -223,6 +223,12 @@ rules gives both corners, into pin capacitances that are larger at FF
 registers' clock pins keep their 60 ps, but no limit in the constraints
 holds the tree's inner nets tighter than the data.
 
+``make check-views`` reads only the A0 views. ``scripts/check_views.tcl``
+was also run by hand on the B0 partition's and the B0 top's views at the
+three corners, each against its B0 database and SPEF (the B0 top's are the
+A0 top's, with the B0 partition's views): all six passed with no failure
+(644 figures a partition view, 2,354 a top view).
+
 R22's figures as a whole therefore come from two commits: b614263 for both
 A0 levels and 6e419e7 for the B0 metal change, whose script is the only
 file between them that a stage reads, apart from scripts/core_netlist.sh,
