@@ -50,11 +50,12 @@ metal change at commit 6e419e7 on R22's A0 partition (runs/r22-slew-closure.rst)
 - Under the 160 ps data-slew limit, R22 signs off all four configurations under `signoff run --release`: `ldb_nibble` (29 checks), `ldb_core` (30), the B0 partition (31) and the B0 top (31). R22 was one `make -j2 NUM_CORES=12 signoff` from a clean clone of b614263. A session's end stopped it in the top's wire stage, and in the next session the same clone went on from that stage, target by target. The records in runs/signoff.csv were renewed from it with `signoff run --record`, and the B0 metal change was redone at 6e419e7 after its first sign-off failed on two long nets.
 - On R22's databases our own checks (the top's spare reach and the SRAM clocks among them), the views' check on all six A0 views, flat timing, the B0 checks and the bad inputs of our checks passed. The top's hold to the ports behind the partitions agrees with flat timing within 0.7 ps.
 - Main has not yet had one uninterrupted `make signoff` from a clean checkout under the limit: at R22's pace it takes about 7.5 h at 12 threads, longer than a session. R23, a clean clone of 19cb798, gave R22's partition figures exactly up to its first ECO round before it was stopped.
+- `.ci/run` passed on a clean clone of 936ec91 under `env -i` with only PATH and an empty HOME.
 - The RTL is frozen at commit bdb2358, and a later change needs a reason from a report, a review or a failing test.
 
 ## Open
 
-- One uninterrupted `make signoff` of main from a clean checkout under the 160 ps limit (see Status). R22's stage times: partition 2 h 25 min (its ECO 82 min: two rounds, each a whole-block detailed route of about 5.6 min an iteration, and a DRT-1231 retry that routes again), top 2 h 05 min to the end of its ECO, wire stage about 50 min (two routes), sign-off 47 min, own checks and flat timing 20 min, B0 and its two sign-offs about 1 h.
+- One uninterrupted `make signoff` of main from a clean checkout under the 160 ps limit (see Status). R22's stage times: partition 2 h 25 min (its ECO 82 min: two rounds, each a whole-block detailed route of about 5.6 min an iteration, and a DRT-1231 retry that routes again), top 2 h 05 min to the end of its ECO, wire stage about 50 min (two routes), sign-off 47 min, own checks and flat timing 20 min, B0 and its two sign-offs about 1 h. Not yet tried: building and signing off the B0 partition beside the top's flow, routing only the changed nets in an ECO round, and one route in the wire stage instead of two.
 - The `ctl_` segments need the wire stage's halfway buffers, because the partition's 18 um pin band leaves about 184 M6 tracks for up to 236 crossing segments and the rest detour through M3 in the channels (R21). A taller band (branch `band`) has not been carried to the top.
 - The SRAM clocks stand 37.4 and 37.7 ps ahead of the registers in R22, inside 50 +- 15 ps but near its lower edge.
 - Inside the partition's clock tree, one level-2 net (`clknet_2_3_0_clk_regs`, 23.4 fF of wire across the block's north half) gives its far leaf buffers 147.1 ps edges at SS and 155.4 ps at FF (R22). The registers' clock pins keep their 60 ps, but nothing holds the tree's inner nets tighter than the 160 ps data limit.
