@@ -224,7 +224,7 @@ registers' clock pins keep their 60 ps, but no limit in the constraints
 holds the tree's inner nets tighter than the data.
 
 ``make check-views`` reads only the A0 views. ``scripts/check_views.tcl``
-was also run by hand on the B0 partition's and the B0 top's views at the
+was also run outside ``make`` on the B0 partition's and the B0 top's views at the
 three corners, each against its B0 database and SPEF (the B0 top's are the
 A0 top's, with the B0 partition's views): all six passed with no failure
 (644 figures a partition view, 2,354 a top view).
