@@ -116,7 +116,8 @@ of a session.
 The top taken on from the wire stage
 ------------------------------------
 
-In the next session the same clone, unchanged at commit b614263, went on
+In the next session the same clone, at commit b614263 with the
+partition's renewed rows of runs/signoff.csv in its working tree, went on
 from the stage that had been stopped: ``make NUM_CORES=12 final-core``
 redid the wire stage from its start (its input, the ECO database, and its
 script were unchanged) and the final stage, at the same 12 threads and
@@ -154,9 +155,9 @@ as listed below.
    * - the views' check
      - passed on all six views (partition 644 figures a corner, top 2,354)
    * - flat timing
-     - setup +25.6 ps at SS, hold +4.6 ps at FF, nothing unannotated but
-       the 2,043 drivers without a load (711 clock-tree dummy loads,
-       1,332 spare outputs); at the ports behind the partitions the
+     - setup +25.6 ps at SS, hold +4.6 ps at FF, no net unannotated,
+       2,043 drivers without a load (711 clock-tree dummy loads, 1,332
+       spare outputs); at the ports behind the partitions the
        top's hold agrees with flat timing within 0.7 ps; into the
        ``ctl_`` inputs the views read hold at most 1.6 ps better and
        setup 19.5 to 34.8 ps worse than flat timing
@@ -164,7 +165,8 @@ as listed below.
 Sign-off of the four configurations
 -----------------------------------
 
-On these databases, in the same clone, one step after another:
+On these databases, in the same clone, in this order (some steps side by
+side):
 
 - ``signoff run --record --only placement,routing,power,slack`` renewed the
   top's rows of runs/signoff.csv. Its power check needs the partition's
