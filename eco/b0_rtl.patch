@@ -38,7 +38,7 @@
        4'd3: register_word = {1'b0, host_result[2]};
 --- a/rtl/ldb_read_path.sv
 +++ b/rtl/ldb_read_path.sv
-@@ -232,10 +232,12 @@
+@@ -262,10 +262,12 @@
    end
  
    // output register
@@ -53,7 +53,7 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -247,10 +249,8 @@
+@@ -277,10 +279,8 @@
      end
    end
  
@@ -66,7 +66,7 @@
    (* keep *) logic [1:0] last_read_rank;
    (* keep *) logic       last_read_ended;
  
-@@ -266,6 +266,24 @@
+@@ -296,6 +296,24 @@
      end
    end
  
@@ -91,7 +91,7 @@
    // host DQS enable and toggle
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -273,7 +291,7 @@
+@@ -303,7 +321,7 @@
        hphy_dqs_toggle <= 1'b0;
      end else begin
        hphy_dqs_en <= align_valid[0] | data_valid | next_valid;

@@ -7,6 +7,8 @@
 // windows that come after the rank delay (a WR's DRAM side and an RD's host
 // side). Slot 0 feeds the partition registers, and a rank select is issued
 // for a window unless a window of the same side started four cycles earlier.
+// A write of the training word clears the training marks still in the
+// timeline, so that only bursts framed after it are steps of the new sweep.
 module ldb_cmd_pipe
   import ldb_pkg::*;
 (
@@ -19,6 +21,9 @@ module ldb_cmd_pipe
   input  logic [11:0]              cmd_payload,
   input  logic                     wr_train_mark,
   input  logic                     rd_train_mark,
+  input  logic                     wr_pattern_mark,
+  input  logic                     wr_first_mark,
+  input  logic                     train_write,
 
   input  logic [4:0]               write_latency,
   input  logic [4:0]               read_latency,
@@ -29,6 +34,7 @@ module ldb_cmd_pipe
   output logic [NIBBLES-1:0]       ctl_wr_start,
   output logic [NIBBLES-1:0][1:0]  ctl_wr_rank,
   output logic [NIBBLES-1:0]       ctl_wr_train,
+  output logic [NIBBLES-1:0]       ctl_wr_pattern,
   output logic [NIBBLES-1:0]       ctl_rd_start,
   output logic [NIBBLES-1:0][1:0]  ctl_rd_rank,
   output logic [NIBBLES-1:0]       ctl_rd_train,
@@ -57,6 +63,8 @@ module ldb_cmd_pipe
   logic        stage_rd;
   logic        stage_mpr_rd;
   logic        stage_train;
+  logic        stage_pattern;
+  logic        stage_first;
   logic [11:0] stage_payload;
   logic [4:0]  stage_start_slot;
   logic [5:0]  stage_late_slot;
@@ -64,6 +72,8 @@ module ldb_cmd_pipe
 
   logic [START_SLOTS-1:0]       start_wr;
   logic [START_SLOTS-1:0]       start_wr_train;
+  logic [START_SLOTS-1:0]       start_wr_pattern;
+  logic [START_SLOTS-1:0]       start_wr_first;
   logic [START_SLOTS-1:0][1:0]  start_wr_rank;
   logic [START_SLOTS-1:0]       start_rd;
   logic [START_SLOTS-1:0]       start_rd_train;
@@ -102,6 +112,8 @@ module ldb_cmd_pipe
 
   always_ff @(posedge clk) begin
     stage_train <= wr_train_mark | rd_train_mark;
+    stage_pattern <= wr_pattern_mark;
+    stage_first <= wr_first_mark;
     stage_payload <= cmd_payload;
     stage_start_slot <= latency - 5'(START_SHIFT);
     stage_late_slot <= 6'(latency) + 6'(command_rank_delay) + 6'(LATE_SHIFT);
@@ -114,6 +126,8 @@ module ldb_cmd_pipe
     logic hit;
     logic next_wr;
     logic next_wr_train;
+    logic next_wr_pattern;
+    logic next_wr_first;
     logic [1:0] next_wr_rank;
     logic next_rd;
     logic next_rd_train;
@@ -126,6 +140,8 @@ module ldb_cmd_pipe
     if (k == START_SLOTS - 1) begin : g_last
       assign next_wr = 1'b0;
       assign next_wr_train = 1'b0;
+      assign next_wr_pattern = 1'b0;
+      assign next_wr_first = 1'b0;
       assign next_wr_rank = 2'd0;
       assign next_rd = 1'b0;
       assign next_rd_train = 1'b0;
@@ -135,6 +151,8 @@ module ldb_cmd_pipe
     end else begin : g_shift
       assign next_wr = start_wr[k + 1];
       assign next_wr_train = start_wr_train[k + 1];
+      assign next_wr_pattern = start_wr_pattern[k + 1];
+      assign next_wr_first = start_wr_first[k + 1];
       assign next_wr_rank = start_wr_rank[k + 1];
       assign next_rd = start_rd[k + 1];
       assign next_rd_train = start_rd_train[k + 1];
@@ -147,6 +165,8 @@ module ldb_cmd_pipe
       if (!rst_n) begin
         start_wr[k] <= 1'b0;
         start_wr_train[k] <= 1'b0;
+        start_wr_pattern[k] <= 1'b0;
+        start_wr_first[k] <= 1'b0;
         start_wr_rank[k] <= 2'd0;
         start_rd[k] <= 1'b0;
         start_rd_train[k] <= 1'b0;
@@ -155,10 +175,12 @@ module ldb_cmd_pipe
         start_mpr_addr[k] <= 12'd0;
       end else begin
         start_wr[k] <= next_wr | (stage_wr & hit);
-        start_wr_train[k] <= next_wr_train | (stage_wr & stage_train & hit);
+        start_wr_train[k] <= (next_wr_train | (stage_wr & stage_train & hit)) & ~train_write;
+        start_wr_pattern[k] <= next_wr_pattern | (stage_wr & stage_pattern & hit);
+        start_wr_first[k] <= next_wr_first | (stage_wr & stage_first & hit);
         start_wr_rank[k] <= (stage_wr & hit) ? stage_rank : next_wr_rank;
         start_rd[k] <= next_rd | (stage_rd & hit);
-        start_rd_train[k] <= next_rd_train | (stage_rd & stage_train & hit);
+        start_rd_train[k] <= (next_rd_train | (stage_rd & stage_train & hit)) & ~train_write;
         start_rd_rank[k] <= (stage_rd & hit) ? stage_rank : next_rd_rank;
         start_mpr_rd[k] <= next_mpr_rd | (stage_mpr_rd & hit);
         start_mpr_addr[k] <= (stage_mpr_rd & hit) ? stage_payload : next_mpr_addr;
@@ -236,6 +258,7 @@ module ldb_cmd_pipe
         ctl_wr_start[n] <= 1'b0;
         ctl_wr_rank[n] <= 2'd0;
         ctl_wr_train[n] <= 1'b0;
+        ctl_wr_pattern[n] <= 1'b0;
         ctl_rd_start[n] <= 1'b0;
         ctl_rd_rank[n] <= 2'd0;
         ctl_rd_train[n] <= 1'b0;
@@ -248,7 +271,8 @@ module ldb_cmd_pipe
       end else begin
         ctl_wr_start[n] <= start_wr[0];
         ctl_wr_rank[n] <= start_wr_rank[0];
-        ctl_wr_train[n] <= start_wr_train[0];
+        ctl_wr_train[n] <= start_wr_train[0] | start_wr_first[0];
+        ctl_wr_pattern[n] <= start_wr_pattern[0];
         ctl_rd_start[n] <= start_rd[0];
         ctl_rd_rank[n] <= start_rd_rank[0];
         ctl_rd_train[n] <= start_rd_train[0];

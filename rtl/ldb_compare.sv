@@ -8,10 +8,12 @@ module ldb_compare
   input  logic                      enable,
   input  logic                      host_side,
   input  logic                      host_burst_done,
+  input  logic                      host_burst_dropped,
   input  logic [31:0]               host_burst_word,
   input  logic [5:0]                host_burst_phase,
   input  logic [5:0]                host_burst_vref,
   input  logic                      dram_burst_done,
+  input  logic                      dram_burst_dropped,
   input  logic [31:0]               dram_burst_word,
   input  logic [5:0]                dram_burst_phase,
   input  logic [5:0]                dram_burst_vref,
@@ -24,12 +26,14 @@ module ldb_compare
 );
 
   logic [31:0]               burst_word;
+  logic                      burst_dropped;
   logic [31:0]               bit_match;
   logic [DQS_PER_NIBBLE-1:0] dq_pass;
 
   // trained side
   assign burst_taken = enable & (host_side ? host_burst_done : dram_burst_done);
   assign burst_word = host_side ? host_burst_word : dram_burst_word;
+  assign burst_dropped = host_side ? host_burst_dropped : dram_burst_dropped;
   assign bit_match = ~(burst_word ^ pattern_word);
 
   // eight bits per DQ
@@ -51,8 +55,10 @@ module ldb_compare
   end
 
   // flags and step, qualified by pass_valid
+  // A burst dropped by a strobe-domain reset still takes its step, with every
+  // DQ failing.
   always_ff @(posedge clk) begin
-    pass_flags <= dq_pass;
+    pass_flags <= burst_dropped ? '0 : dq_pass;
     pass_phase <= host_side ? host_burst_phase : dram_burst_phase;
     pass_vref <= host_side ? host_burst_vref : dram_burst_vref;
   end

@@ -67,6 +67,8 @@ module ldb_core
 
   logic                      wr_train_mark;
   logic                      rd_train_mark;
+  logic                      wr_pattern_mark;
+  logic                      wr_first_mark;
   logic                      train_window_due;
 
   logic [NIBBLES-1:0]        ctl_cw_we;
@@ -75,6 +77,7 @@ module ldb_core
   logic [NIBBLES-1:0]        ctl_wr_start;
   logic [NIBBLES-1:0][1:0]   ctl_wr_rank;
   logic [NIBBLES-1:0]        ctl_wr_train;
+  logic [NIBBLES-1:0]        ctl_wr_pattern;
   logic [NIBBLES-1:0]        ctl_rd_start;
   logic [NIBBLES-1:0][1:0]   ctl_rd_rank;
   logic [NIBBLES-1:0]        ctl_rd_train;
@@ -143,6 +146,9 @@ module ldb_core
     .cmd_payload      (cmd_payload[11:0]),
     .wr_train_mark    (wr_train_mark),
     .rd_train_mark    (rd_train_mark),
+    .wr_pattern_mark  (wr_pattern_mark),
+    .wr_first_mark    (wr_first_mark),
+    .train_write      (train_write),
     .write_latency    (write_latency),
     .read_latency     (read_latency),
     .rank_delay       (rank_delay),
@@ -150,6 +156,7 @@ module ldb_core
     .ctl_wr_start     (ctl_wr_start),
     .ctl_wr_rank      (ctl_wr_rank),
     .ctl_wr_train     (ctl_wr_train),
+    .ctl_wr_pattern   (ctl_wr_pattern),
     .ctl_rd_start     (ctl_rd_start),
     .ctl_rd_rank      (ctl_rd_rank),
     .ctl_rd_train     (ctl_rd_train),
@@ -172,6 +179,8 @@ module ldb_core
     .train_window_due (train_window_due),
     .wr_train_mark    (wr_train_mark),
     .rd_train_mark    (rd_train_mark),
+    .wr_pattern_mark  (wr_pattern_mark),
+    .wr_first_mark    (wr_first_mark),
     .ctl_train_mode   (ctl_train_mode),
     .ctl_train_start  (ctl_train_start),
     .ctl_train_phase  (ctl_train_phase),
@@ -193,6 +202,7 @@ module ldb_core
     .ctl_wr_start     (ctl_wr_start[0]),
     .ctl_wr_rank      (ctl_wr_rank[0]),
     .ctl_wr_train     (ctl_wr_train[0]),
+    .ctl_wr_pattern   (ctl_wr_pattern[0]),
     .ctl_rd_start     (ctl_rd_start[0]),
     .ctl_rd_rank      (ctl_rd_rank[0]),
     .ctl_rd_train     (ctl_rd_train[0]),
@@ -242,6 +252,7 @@ module ldb_core
     .ctl_wr_start     (ctl_wr_start[1]),
     .ctl_wr_rank      (ctl_wr_rank[1]),
     .ctl_wr_train     (ctl_wr_train[1]),
+    .ctl_wr_pattern   (ctl_wr_pattern[1]),
     .ctl_rd_start     (ctl_rd_start[1]),
     .ctl_rd_rank      (ctl_rd_rank[1]),
     .ctl_rd_train     (ctl_rd_train[1]),
@@ -291,6 +302,7 @@ module ldb_core
     .ctl_wr_start     (ctl_wr_start[2]),
     .ctl_wr_rank      (ctl_wr_rank[2]),
     .ctl_wr_train     (ctl_wr_train[2]),
+    .ctl_wr_pattern   (ctl_wr_pattern[2]),
     .ctl_rd_start     (ctl_rd_start[2]),
     .ctl_rd_rank      (ctl_rd_rank[2]),
     .ctl_rd_train     (ctl_rd_train[2]),
@@ -340,6 +352,7 @@ module ldb_core
     .ctl_wr_start     (ctl_wr_start[3]),
     .ctl_wr_rank      (ctl_wr_rank[3]),
     .ctl_wr_train     (ctl_wr_train[3]),
+    .ctl_wr_pattern   (ctl_wr_pattern[3]),
     .ctl_rd_start     (ctl_rd_start[3]),
     .ctl_rd_rank      (ctl_rd_rank[3]),
     .ctl_rd_train     (ctl_rd_train[3]),
@@ -389,6 +402,7 @@ module ldb_core
     .ctl_wr_start     (ctl_wr_start[4]),
     .ctl_wr_rank      (ctl_wr_rank[4]),
     .ctl_wr_train     (ctl_wr_train[4]),
+    .ctl_wr_pattern   (ctl_wr_pattern[4]),
     .ctl_rd_start     (ctl_rd_start[4]),
     .ctl_rd_rank      (ctl_rd_rank[4]),
     .ctl_rd_train     (ctl_rd_train[4]),
@@ -438,6 +452,7 @@ module ldb_core
     .ctl_wr_start     (ctl_wr_start[5]),
     .ctl_wr_rank      (ctl_wr_rank[5]),
     .ctl_wr_train     (ctl_wr_train[5]),
+    .ctl_wr_pattern   (ctl_wr_pattern[5]),
     .ctl_rd_start     (ctl_rd_start[5]),
     .ctl_rd_rank      (ctl_rd_rank[5]),
     .ctl_rd_train     (ctl_rd_train[5]),

@@ -19,6 +19,7 @@ module ldb_nibble
   input  logic        ctl_wr_start,
   input  logic [1:0]  ctl_wr_rank,
   input  logic        ctl_wr_train,
+  input  logic        ctl_wr_pattern,
   input  logic        ctl_rd_start,
   input  logic [1:0]  ctl_rd_rank,
   input  logic        ctl_rd_train,
@@ -79,6 +80,7 @@ module ldb_nibble
   logic        wr_start;
   logic [1:0]  wr_rank;
   logic        wr_train;
+  logic        wr_pattern;
   logic        rd_start;
   logic [1:0]  rd_rank;
   logic        rd_train;
@@ -101,6 +103,7 @@ module ldb_nibble
     wr_start <= ctl_wr_start;
     wr_rank <= ctl_wr_rank;
     wr_train <= ctl_wr_train;
+    wr_pattern <= ctl_wr_pattern;
     rd_start <= ctl_rd_start;
     rd_rank <= ctl_rd_rank;
     rd_train <= ctl_rd_train;
@@ -137,6 +140,17 @@ module ldb_nibble
     end
   end
 
+  // write marks
+  // A pattern write that also carries the training mark is the sweep's first,
+  // which restarts the pattern.
+  logic wr_train_burst;
+  logic wr_pattern_first;
+  logic train_window;
+
+  assign wr_train_burst = wr_train & ~wr_pattern;
+  assign wr_pattern_first = wr_train & wr_pattern;
+  assign train_window = (wr_start & wr_train_burst) | (rd_start & rd_train);
+
   // codes and control words
   logic            host_strobe_reset;
   logic            dram_strobe_reset;
@@ -156,6 +170,8 @@ module ldb_nibble
     .dram_sel(dram_sel),
     .dram_rank(dram_rank),
     .train_mode(train_mode),
+    .train_start(train_start),
+    .train_window(train_window),
     .train_phase(train_phase),
     .train_vref(train_vref),
     .sweep_active(sweep_active),
@@ -219,10 +235,11 @@ module ldb_nibble
   );
 
   // write path
-  logic [31:0] wr_pattern;
-  logic        wr_pattern_use;
-  logic        wr_pattern_next;
+  logic [31:0] pattern_word;
+  logic        pattern_next;
+  logic        pattern_restart;
   logic        host_burst_done;
+  logic        host_burst_dropped;
   logic [31:0] host_burst_word;
   logic [5:0]  host_burst_phase;
   logic [5:0]  host_burst_vref;
@@ -232,7 +249,10 @@ module ldb_nibble
     .rst_n(rst_core_n),
     .wr_start(wr_start),
     .wr_rank(wr_rank),
-    .wr_train(wr_train),
+    .wr_train(wr_train_burst),
+    .wr_pattern(wr_pattern),
+    .wr_pattern_first(wr_pattern_first),
+    .train_start(train_start),
     .rank_delay(rank_delay),
     .strobe_rst_n(host_domain_rst_n),
     .train_phase(train_phase),
@@ -240,10 +260,11 @@ module ldb_nibble
     .fifo_read(host_read),
     .fifo_check(host_check),
     .fifo_data(host_data),
-    .wr_pattern(wr_pattern),
-    .wr_pattern_use(wr_pattern_use),
-    .wr_pattern_next(wr_pattern_next),
+    .pattern_word(pattern_word),
+    .pattern_next(pattern_next),
+    .pattern_restart(pattern_restart),
     .burst_done(host_burst_done),
+    .burst_dropped(host_burst_dropped),
     .burst_word(host_burst_word),
     .burst_phase(host_burst_phase),
     .burst_vref(host_burst_vref),
@@ -256,6 +277,7 @@ module ldb_nibble
   logic        mpr_rd;
   logic [31:0] mpr_word;
   logic        dram_burst_done;
+  logic        dram_burst_dropped;
   logic [31:0] dram_burst_word;
   logic [5:0]  dram_burst_phase;
   logic [5:0]  dram_burst_vref;
@@ -266,6 +288,7 @@ module ldb_nibble
     .rd_start(rd_start),
     .rd_rank(rd_rank),
     .rd_train(rd_train),
+    .train_start(train_start),
     .mpr_start(mpr_start),
     .rank_delay(rank_delay),
     .strobe_rst_n(dram_domain_rst_n),
@@ -276,6 +299,7 @@ module ldb_nibble
     .mpr_rd(mpr_rd),
     .mpr_word(mpr_word),
     .burst_done(dram_burst_done),
+    .burst_dropped(dram_burst_dropped),
     .burst_word(dram_burst_word),
     .burst_phase(dram_burst_phase),
     .burst_vref(dram_burst_vref),
@@ -297,16 +321,18 @@ module ldb_nibble
     .seed(seed),
     .scan_en(scan_en),
     .host_burst_done(host_burst_done),
+    .host_burst_dropped(host_burst_dropped),
     .host_burst_word(host_burst_word),
     .host_burst_phase(host_burst_phase),
     .host_burst_vref(host_burst_vref),
     .dram_burst_done(dram_burst_done),
+    .dram_burst_dropped(dram_burst_dropped),
     .dram_burst_word(dram_burst_word),
     .dram_burst_phase(dram_burst_phase),
     .dram_burst_vref(dram_burst_vref),
-    .wr_pattern_next(wr_pattern_next),
-    .wr_pattern(wr_pattern),
-    .wr_pattern_use(wr_pattern_use),
+    .pattern_next(pattern_next),
+    .pattern_restart(pattern_restart),
+    .pattern_word(pattern_word),
     .mpr_rd(mpr_rd),
     .mpr_addr(mpr_addr),
     .mpr_word(mpr_word),

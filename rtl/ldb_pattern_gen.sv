@@ -3,10 +3,11 @@
 module ldb_pattern_gen (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        restart,
+  input  logic        start,
   input  logic [31:0] seed,
   input  logic        compare_next,
   input  logic        write_next,
+  input  logic        write_restart,
   output logic [31:0] compare_word,
   output logic [31:0] write_word
 );
@@ -19,7 +20,7 @@ module ldb_pattern_gen (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       compare_word <= '0;
-    end else if (restart) begin
+    end else if (start) begin
       compare_word <= seed;
     end else if (compare_next) begin
       compare_word <= next_word(compare_word);
@@ -27,13 +28,27 @@ module ldb_pattern_gen (
   end
 
   // write copy
+  // Pattern writes framed before a start still carry the earlier sweep's
+  // words, so the write copy restarts only at the sweep's first pattern write,
+  // from the seed taken at the start.
+  logic [31:0] sweep_seed;
+  logic [31:0] write_sequence;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_word <= '0;
-    end else if (restart) begin
-      write_word <= seed;
+      sweep_seed <= '0;
+    end else if (start) begin
+      sweep_seed <= seed;
+    end
+  end
+
+  assign write_word = write_restart ? sweep_seed : write_sequence;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_sequence <= '0;
     end else if (write_next) begin
-      write_word <= next_word(write_word);
+      write_sequence <= next_word(write_word);
     end
   end
 

@@ -3,7 +3,8 @@
 // reset word and the global words that the partition keeps. Each rank select
 // loads its side's active set from the stored codes one cycle after it is
 // registered, and the code ports show the active set one cycle later, or the
-// sweep step in place of the codes that the running training mode sweeps.
+// sweep step in place of the codes that the running training mode sweeps,
+// until the step moves on after the sweep's last training window.
 module ldb_rank_settings
   import ldb_pkg::*;
 (
@@ -24,6 +25,8 @@ module ldb_rank_settings
 
   // sweep
   input  logic [2:0]      train_mode,
+  input  logic            train_start,
+  input  logic            train_window,
   input  logic [5:0]      train_phase,
   input  logic [5:0]      train_vref,
   input  logic            sweep_active,
@@ -201,6 +204,27 @@ module ldb_rank_settings
     end
   end
 
+  // end of the steps
+  // The top's step wraps to 0 after the last step, while the partition's
+  // sweep stays active until that burst is compared. The swept codes give way
+  // to the active set as soon as the step leaves the last window's value.
+  logic last_window;
+  logic last_window_seen;
+  logic steps_over;
+
+  assign last_window = train_window & (train_phase == 6'd63) &
+                       (~(train_mode == MODE_MRD || train_mode == MODE_HWL) | (train_vref == 6'd63));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || train_start) begin
+      last_window_seen <= 1'b0;
+    end else if (last_window) begin
+      last_window_seen <= 1'b1;
+    end
+  end
+
+  assign steps_over = last_window_seen & (train_phase != 6'd63);
+
   // code output registers
   logic [7:0] phase_code;
   logic [7:0] vref_code;
@@ -218,13 +242,13 @@ module ldb_rank_settings
       dphy_deskew <= 8'd0;
       dphy_vref <= 8'd0;
     end else begin
-      hphy_dq_code <= sweep_host ? phase_code : host_dq_code;
+      hphy_dq_code <= (sweep_host & ~steps_over) ? phase_code : host_dq_code;
       hphy_deskew <= host_deskew;
-      hphy_vref <= sweep_host ? vref_code : host_vref;
-      dphy_mdqs_code <= sweep_mdqs ? phase_code : dram_mdqs_code;
-      dphy_mdq_code <= sweep_mdq ? phase_code : dram_mdq_code;
+      hphy_vref <= (sweep_host & ~steps_over) ? vref_code : host_vref;
+      dphy_mdqs_code <= (sweep_mdqs & ~steps_over) ? phase_code : dram_mdqs_code;
+      dphy_mdq_code <= (sweep_mdq & ~steps_over) ? phase_code : dram_mdq_code;
       dphy_deskew <= dram_deskew;
-      dphy_vref <= sweep_dram_vref ? vref_code : dram_vref;
+      dphy_vref <= (sweep_dram_vref & ~steps_over) ? vref_code : dram_vref;
     end
   end
 

@@ -14,6 +14,7 @@ module ldb_read_path
   input  logic            rd_start,
   input  logic [1:0]      rd_rank,
   input  logic            rd_train,
+  input  logic            train_start,
   input  logic            mpr_start,
   input  logic [3:0][2:0] rank_delay,
   input  logic            strobe_rst_n,
@@ -28,6 +29,7 @@ module ldb_read_path
   output logic            mpr_rd,
   input  logic [31:0]     mpr_word,
   output logic            burst_done,
+  output logic            burst_dropped,
   output logic [31:0]     burst_word,
   output logic [5:0]      burst_phase,
   output logic [5:0]      burst_vref,
@@ -64,8 +66,17 @@ module ldb_read_path
     end
   end
 
+  // The start pulse clears the training marks in flight, since those bursts
+  // belong to the sweep before.
   always_ff @(posedge clk) begin
-    pipe_train <= {pipe_train[PIPE_DEPTH-1:1], rd_train};
+    if (!rst_n || train_start) begin
+      pipe_train <= '0;
+    end else begin
+      pipe_train <= {pipe_train[PIPE_DEPTH-1:1], rd_train};
+    end
+  end
+
+  always_ff @(posedge clk) begin
     pipe_rank[1] <= rd_rank;
     pipe_delay[1] <= rank_delay[rd_rank];
     for (int s = 2; s <= PIPE_DEPTH; s++) begin
@@ -126,8 +137,15 @@ module ldb_read_path
   end
 
   always_ff @(posedge clk) begin
-    if (burst_start) begin
+    if (!rst_n || train_start) begin
+      beat_train <= 1'b0;
+    end else if (burst_start) begin
       beat_train <= pipe_train[PIPE_DEPTH];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (burst_start) begin
       beat_rank <= pipe_rank[PIPE_DEPTH];
       beat_delay <= pipe_delay[PIPE_DEPTH];
     end
@@ -142,7 +160,19 @@ module ldb_read_path
     end
   end
 
-  assign burst_done = beat_valid & beat_train & (beat_index == 2'd3);
+  // dropped training burst, reported when its last beat would have been read
+  logic [4:1] drop_pipe;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || train_start) begin
+      drop_pipe <= '0;
+    end else begin
+      drop_pipe <= {drop_pipe[3:1], pipe_train[PIPE_DEPTH] & ~pipe_valid[PIPE_DEPTH]};
+    end
+  end
+
+  assign burst_dropped = drop_pipe[4];
+  assign burst_done = (beat_valid & beat_train & (beat_index == 2'd3)) | burst_dropped;
   assign burst_word = {fifo_data, word_low};
 
   // transport

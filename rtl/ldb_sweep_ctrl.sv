@@ -1,9 +1,11 @@
-// Sweep control: step counting, map-row building and writing, and the analysis scan.
-// Pass flags of each compared burst are collected in a row buffer, which is written
+// Sweep control: map-row building and writing, and the analysis scan.
+// Pass flags of each training burst are collected in a row buffer, which is written
 // whole to the trained side's map once the last phase step of a Vref step is in,
-// because the macro has no write mask. After the last row the map rows of the sweep
-// are read out to the eye analysis. Each map takes one access a cycle: an MPR read
-// first, then a row write, then an analysis read, which waits.
+// because the macro has no write mask. Rows follow the step that each burst carries
+// from the top, so a burst dropped in this partition alone keeps the sweep in step.
+// After the last row the map rows of the sweep are read out to the eye analysis.
+// Each map takes one access a cycle: an MPR read first, then a row write, then an
+// analysis read, which waits.
 
 module ldb_sweep_ctrl
   import ldb_pkg::*;
@@ -19,10 +21,8 @@ module ldb_sweep_ctrl
   output logic                      sweep_active,
   output logic                      train_busy,
   output logic                      train_done,
-  output logic                      wr_pattern_use,
 
   // compared bursts
-  input  logic                      burst_taken,
   input  logic                      pass_valid,
   input  logic [DQS_PER_NIBBLE-1:0] pass_flags,
   input  logic [5:0]                pass_phase,
@@ -56,72 +56,36 @@ module ldb_sweep_ctrl
   // mode decode
   logic mode_valid;
   logic mode_two_dim;
-  logic mode_pattern;
   logic sweep_two_dim;
-  logic [2:0] sweep_mode;
 
   assign mode_valid = (train_mode != MODE_NONE) & (train_mode <= MODE_HWL);
   assign mode_two_dim = (train_mode == MODE_MRD) | (train_mode == MODE_HWL);
-  assign mode_pattern = (train_mode == MODE_MWD) | (train_mode == MODE_DWL);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sweep_mode <= MODE_NONE;
       sweep_host <= 1'b0;
       sweep_two_dim <= 1'b0;
     end else if (train_start) begin
-      sweep_mode <= train_mode;
       sweep_host <= train_mode == MODE_HWL;
       sweep_two_dim <= mode_two_dim;
     end
   end
 
-  // WR bursts carry the pattern while the mode stays MWD or DWL
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wr_pattern_use <= 1'b0;
-    end else if (train_start) begin
-      wr_pattern_use <= mode_pattern;
-    end else if (train_mode != sweep_mode) begin
-      wr_pattern_use <= 1'b0;
-    end
-  end
+  // last steps, qualified by pass_valid
+  logic row_complete;
+  logic sweep_complete;
 
-  // step count
-  logic [11:0] step;
-  logic        row_complete;
-  logic        sweep_complete;
-
-  assign row_complete = step[5:0] == 6'd63;
-  assign sweep_complete = row_complete & (~sweep_two_dim | (step[11:6] == 6'd63));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      step <= '0;
-    end else if (train_start) begin
-      step <= '0;
-    end else if (burst_taken) begin
-      step <= step + 12'd1;
-    end
-  end
+  assign row_complete = pass_phase == 6'd63;
+  assign sweep_complete = row_complete & (~sweep_two_dim | (pass_vref == 6'd63));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_active <= 1'b0;
     end else if (train_start) begin
       sweep_active <= mode_valid;
-    end else if (burst_taken & sweep_complete) begin
+    end else if (pass_valid & sweep_complete) begin
       sweep_active <= 1'b0;
     end
-  end
-
-  // step tags, qualified by pass_valid
-  logic row_complete_q;
-  logic sweep_complete_q;
-
-  always_ff @(posedge clk) begin
-    row_complete_q <= row_complete;
-    sweep_complete_q <= sweep_complete;
   end
 
   // row buffer
@@ -162,7 +126,7 @@ module ldb_sweep_ctrl
       write_pending <= 1'b0;
     end else if (train_start) begin
       write_pending <= 1'b0;
-    end else if (pass_valid & row_complete_q) begin
+    end else if (pass_valid & row_complete) begin
       write_pending <= 1'b1;
     end else if (write_grant) begin
       write_pending <= 1'b0;
@@ -170,9 +134,9 @@ module ldb_sweep_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (pass_valid & row_complete_q) begin
+    if (pass_valid & row_complete) begin
       write_row <= sweep_two_dim ? pass_vref : 6'd0;
-      write_final <= sweep_complete_q;
+      write_final <= sweep_complete;
     end
   end
 

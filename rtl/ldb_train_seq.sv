@@ -3,9 +3,10 @@
 // A write of the training word sends the mode and a start pulse to every
 // partition and clears both step counters. The issue counter marks each WR
 // (HWL) or RD (DRAM modes) as a training burst, as it is decoded, until the
-// sweep's 64 or 4,096 steps are used up. The step counter follows the trained
-// side's windows and moves the phase and Vref step on just after each training
-// burst's last data cycle.
+// sweep's 64 or 4,096 steps are used up. In MWD and DWL every WR is marked as a
+// pattern write, and the first one after the training word restarts the
+// pattern. The step counter follows the trained side's windows and moves the
+// phase and Vref step on just after each training burst's last data cycle.
 module ldb_train_seq
   import ldb_pkg::*;
 (
@@ -20,6 +21,8 @@ module ldb_train_seq
 
   output logic                    wr_train_mark,
   output logic                    rd_train_mark,
+  output logic                    wr_pattern_mark,
+  output logic                    wr_first_mark,
 
   output logic [NIBBLES-1:0][2:0] ctl_train_mode,
   output logic [NIBBLES-1:0]      ctl_train_start,
@@ -29,6 +32,8 @@ module ldb_train_seq
 
   logic        host_mode;
   logic        dram_mode;
+  logic        pattern_mode;
+  logic        first_pending;
   logic        vref_swept;
   logic [11:0] issue_count;
   logic        issue_complete;
@@ -41,9 +46,24 @@ module ldb_train_seq
   assign host_mode = (train_mode == MODE_HWL);
   assign dram_mode = (train_mode == MODE_MREP) | (train_mode == MODE_MRD) | (train_mode == MODE_MWD) | (train_mode == MODE_DWL);
   assign vref_swept = (train_mode == MODE_MRD) | (train_mode == MODE_HWL);
+  assign pattern_mode = (train_mode == MODE_MWD) | (train_mode == MODE_DWL);
 
   assign wr_train_mark = cmd_wr & host_mode & ~issue_complete;
   assign rd_train_mark = cmd_rd & dram_mode & ~issue_complete;
+
+  // Pattern writes
+  assign wr_pattern_mark = cmd_wr & pattern_mode;
+  assign wr_first_mark = wr_pattern_mark & first_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_pending <= 1'b0;
+    end else if (train_write) begin
+      first_pending <= 1'b1;
+    end else if (wr_pattern_mark) begin
+      first_pending <= 1'b0;
+    end
+  end
 
   // Issue counter
   assign last_step = (issue_count[5:0] == 6'd63) & (~vref_swept | (issue_count[11:6] == 6'd63));
@@ -64,9 +84,10 @@ module ldb_train_seq
   // The timeline flags a training window four cycles before its first data
   // cycle. The flag is delayed so that the new step reaches the partition port
   // one cycle after the window's last data cycle, which leaves the partition
-  // its two register stages and one cycle to spare.
+  // its two register stages and one cycle to spare. The training word clears
+  // the flags in flight, because those windows belong to the sweep before.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || train_write) begin
       window_delay <= 6'd0;
     end else begin
       window_delay <= {window_delay[4:0], train_window_due};

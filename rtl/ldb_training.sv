@@ -13,18 +13,20 @@ module ldb_training
 
   // training bursts
   input  logic        host_burst_done,
+  input  logic        host_burst_dropped,
   input  logic [31:0] host_burst_word,
   input  logic [5:0]  host_burst_phase,
   input  logic [5:0]  host_burst_vref,
   input  logic        dram_burst_done,
+  input  logic        dram_burst_dropped,
   input  logic [31:0] dram_burst_word,
   input  logic [5:0]  dram_burst_phase,
   input  logic [5:0]  dram_burst_vref,
 
   // write pattern
-  input  logic        wr_pattern_next,
-  output logic [31:0] wr_pattern,
-  output logic        wr_pattern_use,
+  input  logic        pattern_next,
+  input  logic        pattern_restart,
+  output logic [31:0] pattern_word,
 
   // MPR
   input  logic        mpr_rd,
@@ -41,7 +43,7 @@ module ldb_training
 );
 
   logic                            sweep_host;
-  logic [31:0]                     pattern_word;
+  logic [31:0]                     compare_word;
   logic                            burst_taken;
   logic                            pass_valid;
   logic [DQS_PER_NIBBLE-1:0]       pass_flags;
@@ -70,34 +72,37 @@ module ldb_training
   ldb_pattern_gen u_pattern_gen (
     .clk          (clk),
     .rst_n        (rst_n),
-    .restart      (train_start),
-    .seed         (seed),
-    .compare_next (burst_taken),
-    .write_next   (wr_pattern_next),
-    .compare_word (pattern_word),
-    .write_word   (wr_pattern)
+    .start         (train_start),
+    .seed          (seed),
+    .compare_next  (burst_taken),
+    .write_next    (pattern_next),
+    .write_restart (pattern_restart),
+    .compare_word  (compare_word),
+    .write_word    (pattern_word)
   );
 
   // a burst in the start cycle belongs to the old sweep and is dropped
   ldb_compare u_compare (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .enable           (sweep_active & ~train_start),
-    .host_side        (sweep_host),
-    .host_burst_done  (host_burst_done),
-    .host_burst_word  (host_burst_word),
-    .host_burst_phase (host_burst_phase),
-    .host_burst_vref  (host_burst_vref),
-    .dram_burst_done  (dram_burst_done),
-    .dram_burst_word  (dram_burst_word),
-    .dram_burst_phase (dram_burst_phase),
-    .dram_burst_vref  (dram_burst_vref),
-    .pattern_word     (pattern_word),
-    .burst_taken      (burst_taken),
-    .pass_valid       (pass_valid),
-    .pass_flags       (pass_flags),
-    .pass_phase       (pass_phase),
-    .pass_vref        (pass_vref)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .enable             (sweep_active & ~train_start),
+    .host_side          (sweep_host),
+    .host_burst_done    (host_burst_done),
+    .host_burst_dropped (host_burst_dropped),
+    .host_burst_word    (host_burst_word),
+    .host_burst_phase   (host_burst_phase),
+    .host_burst_vref    (host_burst_vref),
+    .dram_burst_done    (dram_burst_done),
+    .dram_burst_dropped (dram_burst_dropped),
+    .dram_burst_word    (dram_burst_word),
+    .dram_burst_phase   (dram_burst_phase),
+    .dram_burst_vref    (dram_burst_vref),
+    .pattern_word       (compare_word),
+    .burst_taken        (burst_taken),
+    .pass_valid         (pass_valid),
+    .pass_flags         (pass_flags),
+    .pass_phase         (pass_phase),
+    .pass_vref          (pass_vref)
   );
 
   ldb_sweep_ctrl u_sweep_ctrl (
@@ -110,8 +115,6 @@ module ldb_training
     .sweep_active   (sweep_active),
     .train_busy     (train_busy),
     .train_done     (train_done),
-    .wr_pattern_use (wr_pattern_use),
-    .burst_taken    (burst_taken),
     .pass_valid     (pass_valid),
     .pass_flags     (pass_flags),
     .pass_phase     (pass_phase),

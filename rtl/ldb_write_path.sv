@@ -1,6 +1,7 @@
 // Rank-aligned write path from the host FIFO to the DRAM PHY.
 // A write start runs down a window pipe until the first beat is due at the
-// FIFO, four cycles after the window's first data cycle. Each beat then passes
+// FIFO, four cycles after the window's first data cycle, carrying the marks of
+// a training burst or a pattern write. Each beat then passes
 // the read data register, the transport register and the alignment stage,
 // which it enters at the depth given by the burst's rank delay, and leaves
 // through the output register with the MDQS enable and toggle formed around it.
@@ -14,6 +15,9 @@ module ldb_write_path
   input  logic            wr_start,
   input  logic [1:0]      wr_rank,
   input  logic            wr_train,
+  input  logic            wr_pattern,
+  input  logic            wr_pattern_first,
+  input  logic            train_start,
   input  logic [3:0][2:0] rank_delay,
   input  logic            strobe_rst_n,
   input  logic [5:0]      train_phase,
@@ -25,10 +29,11 @@ module ldb_write_path
   input  logic [7:0]      fifo_data,
 
   // training
-  input  logic [31:0]     wr_pattern,
-  input  logic            wr_pattern_use,
-  output logic            wr_pattern_next,
+  input  logic [31:0]     pattern_word,
+  output logic            pattern_next,
+  output logic            pattern_restart,
   output logic            burst_done,
+  output logic            burst_dropped,
   output logic [31:0]     burst_word,
   output logic [5:0]      burst_phase,
   output logic [5:0]      burst_vref,
@@ -46,6 +51,8 @@ module ldb_write_path
   // window pipe, stage s holds cycle W-3+s
   logic [PIPE_DEPTH:1] pipe_valid;
   logic [PIPE_DEPTH:1] pipe_train;
+  logic [PIPE_DEPTH:1] pipe_pattern;
+  logic [PIPE_DEPTH:1] pipe_first;
   logic [2:0]          pipe_delay [1:PIPE_DEPTH];
 
   // A burst whose window opens while the host strobe domain is in reset is
@@ -59,8 +66,27 @@ module ldb_write_path
     end
   end
 
+  // The start pulse clears the training marks in flight, since those bursts
+  // belong to the sweep before. Pattern marks stay with their writes.
   always_ff @(posedge clk) begin
-    pipe_train <= {pipe_train[PIPE_DEPTH-1:1], wr_train};
+    if (!rst_n || train_start) begin
+      pipe_train <= '0;
+    end else begin
+      pipe_train <= {pipe_train[PIPE_DEPTH-1:1], wr_train};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pipe_pattern <= '0;
+      pipe_first <= '0;
+    end else begin
+      pipe_pattern <= {pipe_pattern[PIPE_DEPTH-1:1], wr_pattern};
+      pipe_first <= {pipe_first[PIPE_DEPTH-1:1], wr_pattern_first};
+    end
+  end
+
+  always_ff @(posedge clk) begin
     pipe_delay[1] <= rank_delay[wr_rank];
     for (int s = 2; s <= PIPE_DEPTH; s++) begin
       pipe_delay[s] <= pipe_delay[s-1];
@@ -87,34 +113,44 @@ module ldb_write_path
   assign burst_start = pipe_valid[PIPE_DEPTH];
   assign burst_more = beat_valid & (beat_index != 2'd3);
   assign fifo_read = burst_start | burst_more;
-  assign fifo_check = burst_start ? ~wr_pattern_use : ~beat_pattern;
+  assign fifo_check = burst_start ? ~pipe_pattern[PIPE_DEPTH] : ~beat_pattern;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
       beat_index <= 2'd0;
-      wr_pattern_next <= 1'b0;
     end else begin
       beat_valid <= fifo_read;
       beat_index <= burst_start ? 2'd0 : beat_index + 2'd1;
-      wr_pattern_next <= burst_start & wr_pattern_use;
     end
   end
 
   always_ff @(posedge clk) begin
     if (burst_start) begin
       beat_delay <= pipe_delay[PIPE_DEPTH];
+      beat_pattern <= pipe_pattern[PIPE_DEPTH];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || train_start) begin
+      beat_train <= 1'b0;
+    end else if (burst_start) begin
       beat_train <= pipe_train[PIPE_DEPTH];
-      beat_pattern <= wr_pattern_use;
     end
   end
 
   // pattern word, held for the burst
-  logic [31:0] pattern_word;
+  // A dropped pattern write still takes its word, so that the writes after it
+  // keep their place in the sequence.
+  logic [31:0] burst_pattern;
+
+  assign pattern_next = pipe_pattern[PIPE_DEPTH];
+  assign pattern_restart = pipe_first[PIPE_DEPTH];
 
   always_ff @(posedge clk) begin
-    if (burst_start && wr_pattern_use) begin
-      pattern_word <= wr_pattern;
+    if (burst_start && pipe_pattern[PIPE_DEPTH]) begin
+      burst_pattern <= pattern_word;
     end
   end
 
@@ -127,7 +163,19 @@ module ldb_write_path
     end
   end
 
-  assign burst_done = beat_valid & beat_train & (beat_index == 2'd3);
+  // dropped training burst, reported when its last beat would have been read
+  logic [4:1] drop_pipe;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || train_start) begin
+      drop_pipe <= '0;
+    end else begin
+      drop_pipe <= {drop_pipe[3:1], pipe_train[PIPE_DEPTH] & ~pipe_valid[PIPE_DEPTH]};
+    end
+  end
+
+  assign burst_dropped = drop_pipe[4];
+  assign burst_done = (beat_valid & beat_train & (beat_index == 2'd3)) | burst_dropped;
   assign burst_word = {fifo_data, word_low};
 
   // transport
@@ -145,7 +193,7 @@ module ldb_write_path
 
   always_ff @(posedge clk) begin
     transport_delay <= beat_delay;
-    transport_data <= beat_pattern ? pattern_word[8 * beat_index +: 8] : fifo_data;
+    transport_data <= beat_pattern ? burst_pattern[8 * beat_index +: 8] : fifo_data;
   end
 
   // alignment, entered at the rank delay and shifted toward the output
