@@ -230,6 +230,30 @@ foreach inst $blocks {
 report [expr {[llength $blocks] > 0 && [llength $illegal] == 0}] \
   "[llength $blocks] macros placed inside the core without overlap ([lrange $illegal 0 2])"
 
+# channels of the partition row, at most 10 um
+# The first channel is counted from the east edge of the top's 20 um column.
+if {$level eq "ldb_core"} {
+  set row [lsort -integer -index 0 [lmap inst $blocks {
+    if {![string match u_nibble_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    list [$box xMin] [$box xMax] [$inst getName]
+  }]]
+  report [expr {[llength $row] == 6}] "six partitions in the row ([llength $row] found)"
+  set west_edge [expr {[$core xMin] + 20 * $dbu}]
+  set widest 0
+  set channels {}
+  foreach partition $row {
+    lassign $partition west east name
+    set channel [expr {$west - $west_edge}]
+    lappend channels [format "%s %.3f" $name [expr {double($channel) / $dbu}]]
+    set widest [expr {max($widest, $channel)}]
+    report [expr {$channel > 0 && $channel <= 10 * $dbu}] \
+      [format "channel west of %s is %.3f um, at most 10 um" $name [expr {double($channel) / $dbu}]]
+    set west_edge $east
+  }
+  puts [format "%s: channels %s, widest %.3f um" $level [join $channels ", "] [expr {double($widest) / $dbu}]]
+}
+
 # scan chains, traced back from each scan_out through its flops
 proc net_driver {net} {
   foreach iterm [$net getITerms] {

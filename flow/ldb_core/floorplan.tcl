@@ -9,16 +9,18 @@ set die_top [ord::dbu_to_microns [$die yMax]]
 
 # partitions, west to east
 # The top's own logic takes a 20 um column at the west end, and each
-# partition follows a 10 um channel. Origins are kept on the site grid and
-# the M4 and M5 tracks (0.432 um across, 0.048 um up), so that the
-# partitions' pins sit on the top's tracks.
+# partition follows a channel of at most 10 um. Origins are kept on the site
+# grid and the M4 and M5 tracks (0.432 um across, 0.048 um up), so that the
+# partitions' pins sit on the top's tracks, and are rounded down to that grid
+# to keep the channels within 10 um (9.592 um after the column, 9.99 um
+# between partitions).
 set master [[$block findInst u_nibble_0] getMaster]
 set width [ord::dbu_to_microns [$master getWidth]]
 set height [ord::dbu_to_microns [$master getHeight]]
 set x [expr {$core_left + 20.0 + 10.0}]
 set y [expr {round(($core_middle - $height / 2) / 0.048) * 0.048}]
 foreach n {0 1 2 3 4 5} {
-  set x [expr {ceil($x / 0.432 - 1e-6) * 0.432}]
+  set x [expr {floor($x / 0.432 + 1e-6) * 0.432}]
   place_macro -macro_name u_nibble_$n -location [list $x $y] -orientation R0
   set x [expr {$x + $width + 10.0}]
 }
