@@ -292,6 +292,8 @@ checks: check-floorplan check-reset-x check-scan-shift check-vt check-cells chec
 check-floorplan:
 	FP_LEVEL=ldb_nibble FP_ODB=$(call results,ldb_nibble)/$(CHECK_STAGE).odb FP_CONFIG=flow/ldb_nibble/config.mk \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
+	FP_LEVEL=ldb_core FP_ODB=$(call results,ldb_core)/$(CHECK_STAGE).odb FP_CONFIG=flow/ldb_core/config.mk \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
 
 check-reset-x:
 	CHECK_BUILD=$(CHECKS) scripts/check_reset_x.sh
@@ -342,6 +344,11 @@ check-cases:
 	  openroad -exit -no_init tests/cases/floorplan_bad.tcl > $(CASES)/floorplan_bad_make.log 2>&1
 	@$(call expect_fail,FP_LEVEL=ldb_nibble FP_ODB=$(CASES)/floorplan_bad.odb FP_CONFIG=flow/ldb_nibble/config.mk \
 	  openroad -exit -no_init scripts/check_floorplan.tcl,floorplan)
+	BAD_IN=$(call results,ldb_core)/$(CHECK_STAGE).odb BAD_OUT=$(CASES)/floorplan_channels_bad.odb \
+	  openroad -exit -no_init tests/cases/floorplan_channels_bad.tcl > $(CASES)/floorplan_channels_bad_make.log 2>&1
+	@$(call expect_fail,FP_LEVEL=ldb_core FP_ODB=$(CASES)/floorplan_channels_bad.odb FP_CONFIG=flow/ldb_core/config.mk \
+	  openroad -exit -no_init scripts/check_floorplan.tcl,floorplan-channels)
+	@grep -q "FAIL  channel west of" $(CASES)/floorplan-channels.log || { echo "floorplan-channels: rejected for another reason"; exit 1; }
 	BAD_IN=$(call results,ldb_nibble)/$(CHECK_STAGE).odb BAD_OUT=$(CASES)/spares_bad.odb \
 	  openroad -exit -no_init tests/cases/spares_missing_group.tcl > $(CASES)/spares_bad_make.log 2>&1
 	@$(call expect_fail,SPARE_DB=$(CASES)/spares_bad.odb openroad -exit -no_init scripts/check_spares.tcl,spares)
@@ -426,7 +433,7 @@ signoff-core: signoff-nibble final-core
 	@mkdir -p $(SIGNOFF_FAILED) && rm -f $(SIGNOFF_FAILED)/ldb_core
 	signoff run signoff/ldb_core.toml --out $(SIGNOFF_CORE) -j $(NUM_CORES) $(SIGNOFF_BARS) \
 	  || echo ldb_core > $(SIGNOFF_FAILED)/ldb_core
-signoff: signoff-core
+signoff: signoff-core signoff-core-b0
 	@rm -f $(SIGNOFF_FAILED)/checks $(SIGNOFF_FAILED)/check-views $(SIGNOFF_FAILED)/check-cases \
 	  $(SIGNOFF_FAILED)/flat-timing $(SIGNOFF_FAILED)/check-cases-flat
 	$(MAKE) -k checks CHECK_STAGE=6_final || echo checks > $(SIGNOFF_FAILED)/checks
@@ -572,15 +579,22 @@ $(B0_STAMPS)/core.views: $(B0_STAMPS)/core.final
 	touch $@
 
 # Sign-off of both B0 levels and the B0 checks, on the pattern of signoff.
+# The partition's metal change and sign-off need only the A0 partition, so
+# under make -j3 they run beside the top's flow, and the B0 top's sign-off
+# beside the A0 top's.
 SIGNOFF_NIBBLE_B0 := build/signoff-nibble-b0
 SIGNOFF_CORE_B0 := build/signoff-core-b0
-signoff-b0: b0 $(B0)/frozen/ldb_nibble.toml
-	@mkdir -p $(SIGNOFF_FAILED) && rm -f $(SIGNOFF_FAILED)/ldb_nibble_b0 $(SIGNOFF_FAILED)/ldb_core_b0 \
-	  $(SIGNOFF_FAILED)/checks-b0
+.PHONY: signoff-nibble-b0 signoff-core-b0
+signoff-nibble-b0: b0-nibble $(B0)/frozen/ldb_nibble.toml
+	@mkdir -p $(SIGNOFF_FAILED) && rm -f $(SIGNOFF_FAILED)/ldb_nibble_b0
 	signoff run signoff/ldb_nibble_b0.toml --out $(SIGNOFF_NIBBLE_B0) -j $(NUM_CORES) $(SIGNOFF_BARS) \
 	  || echo ldb_nibble_b0 > $(SIGNOFF_FAILED)/ldb_nibble_b0
+signoff-core-b0: signoff-nibble-b0 b0-core
+	@mkdir -p $(SIGNOFF_FAILED) && rm -f $(SIGNOFF_FAILED)/ldb_core_b0
 	signoff run signoff/ldb_core_b0.toml --out $(SIGNOFF_CORE_B0) -j $(NUM_CORES) $(SIGNOFF_BARS) \
 	  || echo ldb_core_b0 > $(SIGNOFF_FAILED)/ldb_core_b0
+signoff-b0: signoff-core-b0
+	@rm -f $(SIGNOFF_FAILED)/checks-b0
 	$(MAKE) -k check-b0-xor check-b0-spares check-cases-b0 || echo checks-b0 > $(SIGNOFF_FAILED)/checks-b0
 	@cd $(SIGNOFF_FAILED) && if ls ldb_nibble_b0 ldb_core_b0 checks-b0 2>/dev/null; then echo "B0 signoff failed"; exit 1; fi
 
