@@ -229,11 +229,11 @@ nibble first, whatever their bit 3. Between frames ``bcom_cmd`` is 0.
    * - 1
      - WR
      - 1
-     - rank in bits 1:0
+     - rank in bits 1:0 (bits 3:2 are ignored)
    * - 2
      - RD
      - 1
-     - rank in bits 1:0
+     - rank in bits 1:0 (bits 3:2 are ignored)
    * - 3
      - MPR RD
      - 3
@@ -248,7 +248,8 @@ nibble first, whatever their bit 3. Between frames ``bcom_cmd`` is 0.
      - the start cycle alone; nothing happens
 
 A cycle with ``bcom_cke`` at 0 is ignored and ends any frame in progress, which
-is then dropped. While the chip reset is asserted every frame is ignored.
+is then dropped. While the chip reset is asserted every frame is ignored (see
+*Resets*).
 
 *C* names the cycle of a frame's last cycle at the port. Frames may follow
 each other with no idle cycle. WR and RD frames two cycles long at a
@@ -341,7 +342,8 @@ B0 holds the host DQS low in the one cycle between two reads to different
 ranks (see *B0 stepping*).
 
 ``hphy_rdata`` and ``dphy_wdata`` are 0 outside data cycles.
-``hphy_odt[n]`` is ``bcom_odt`` of cycle *N* in cycle *N+4*.
+``hphy_odt[n]`` is ``bcom_odt`` of cycle *x* in cycle *x+4*, except around a
+chip reset (see *Resets*).
 
 Rank selects and active codes
 -----------------------------
@@ -372,7 +374,10 @@ Training sweeps
 ---------------
 
 Writing a non-zero mode to the training control word starts a sweep in every
-partition. Mode 0 ends it, and writing any mode during a sweep restarts it.
+partition, and a non-zero mode written during a sweep starts it afresh. Mode 0
+ends it. For training bursts and pattern writes whose frames came before a
+mode 0 write, whether they are still compared and whether the writes carry the
+pattern is free.
 
 .. list-table::
    :header-rows: 1
@@ -413,6 +418,12 @@ partition. Mode 0 ends it, and writing any mode during a sweep restarts it.
      - ``hphy_dq_code``
      - ``hphy_vref``
      - host
+   * - 6, 7
+     - as mode 0
+     -
+     -
+     -
+     -
 
 A sweep has 64 phase steps, and 64 Vref steps where Vref is swept (4,096
 steps), else one. Training burst *n* (the *n*-th burst on the trained side since
@@ -421,7 +432,9 @@ Vref is swept, Vref step ``n / 64``. While a sweep runs the swept codes show
 the step's number (0 to 63) in place of the active codes, from at most four
 cycles after the previous training burst's last data cycle until the last data
 cycle of this one. Training bursts must therefore be at least ten cycles
-apart. Bursts after the last step are ordinary bursts.
+apart. Trained-side bursts after the last step are ordinary bursts. While a
+sweep runs, ``WL`` and ``RL`` may change only so that the trained side's
+windows, and in MWD and DWL the WR windows, keep the order of their frames.
 
 Every training burst is compared with the pattern. DQ *d* passes when all eight
 of its bits in the burst equal the pattern's. The pass flag of DQ *d* at phase
@@ -433,7 +446,10 @@ control words 4 to 7, low byte first). Word *i+1* is word *i* shifted left by
 one with bit 0 set to the XOR of bits 31, 21, 1 and 0 of word *i*. The compare
 takes word *n* for training burst *n*. In MWD and DWL, WR bursts to the DRAM
 carry the pattern in place of the host's data, from word 0 at the start, one
-word per WR burst, whatever the host sends.
+word per WR burst, whatever the host sends. Every WR burst carries the pattern
+while the mode stays written, also after the last step. A sweep uses the
+``SEED`` words as they stand when its ``TRAIN`` frame ends. A ``SEED`` word
+written later applies from the next start.
 
 When the last row is written, the eye analysis reads every row written by the
 sweep. For each DQ and row it finds the longest run of consecutive passing
@@ -443,11 +459,17 @@ edges 0. The result kept for the DQ is that of the row with the largest width
 (the lowest row where widths tie). Analysis takes one cycle a row with four
 lanes. Status bit 4 (done) then rises and status bit 3 (busy) falls.
 
+After a ``TRAIN`` write whose frame ends in *C*, busy rises and done falls in
+*C+5* for modes 1 to 5. Mode 0 lowers busy in *C+5* and leaves done as it is.
+The trained side's results keep their values until the analysis, change while
+it runs, and are final when done rises.
+
 Control words
 -------------
 
-A CW write takes effect for every frame that starts after its own frame ends.
-Rank delays are the exception. A ``RANK_DELAYr`` word must be written only
+A write of ``WL``, ``RL`` or ``TRAIN`` takes effect for every frame that starts
+after its own frame ends. The seed, the codes and register 7 act at the
+partitions, as described with them. A ``RANK_DELAYr`` word must be written only
 while no burst of rank *r* is in flight (from its frame to its last output
 beat), because the partitions apply the delay when the window opens. The
 timing of a burst in flight when its rank's delay changes is not defined.
@@ -486,8 +508,13 @@ Partition register *i* = ``8r + c`` holds code *c* of rank *r*: 0
 ``dq_code``, 5 host ``deskew``, 6 host ``vref`` (all reset to 0). Register 7
 (rank 0 only) is the strobe-domain reset word: bit 0 holds the host strobe
 domain in reset, bit 1 the DRAM strobe domain (both reset to 0). Other
-addresses are ignored. A code written during traffic shows at its side's
-next load.
+addresses are ignored, and so are data bits that the table does not name
+(``WL`` and ``RL`` bits 7:5, ``TRAIN`` bits 7:3, ``RANK_DELAYr`` bits 7:3 and
+register 7 bits 7:2).
+
+A code word whose frame ends in *C* is loaded by every window that starts in
+*C+7* or later, of those windows that load their side's set (see *Rank selects
+and active codes*). A window that starts earlier loads the code from before.
 
 MPR reads
 ---------
@@ -556,27 +583,35 @@ Resets
    * - reset
      - effect
    * - ``rst_n`` low
-     - Sampled at edge *N*. Every output is at its reset value from cycle
-       *N+3* until traffic after the reset. Control words, codes, maps' status,
-       results and training return to their reset values. Every burst in
-       flight is dropped. Frames whose first cycle is sampled while ``rst_n``
-       is 0 are ignored, and a frame whose first cycle is sampled with the
-       first 1 is taken. Map contents are kept. The strobe domains have no
-       reset. Both FIFOs realign as described in *Realignment*, counting the
-       bursts dropped by the reset as previous bursts.
+     - Sampled low at edge *N*, and *M* is the first cycle sampled with
+       ``rst_n`` at 1 again. Every output is at its reset value from cycle
+       *N+3* until traffic after the reset. ``hphy_odt`` is 0 from *N+3* to
+       *M+3*, and from *M+4* on it shows in cycle *x* the ``bcom_odt`` of
+       cycle *x-4* again. Control words, codes, maps' status, results and
+       training return to their reset values. Every burst in flight is
+       dropped. Frames whose first cycle is sampled while ``rst_n`` is 0 are
+       ignored, and a frame whose first cycle is *M* is taken. A frame must
+       lie wholly before, inside or after a reset. A frame that a reset cuts
+       short is dropped, and the controller sends the rest of its cycles as
+       0. Map contents are kept. The strobe domains have no reset. Both FIFOs
+       realign as described in *Realignment*, counting the bursts dropped by
+       the reset as previous bursts.
    * - host strobe domain (register 7 bit 0)
-     - While set, write bursts whose host window opens are dropped entirely
-       (no ``dphy_wdata`` beats and no MDQS), and the host FIFO's slip bit is
-       0. A write burst whose window opened before the bit was set is still
-       read, and its data and slip are undefined. Reads, MPR reads
-       and the DRAM side run on. A WR whose host window opens after the word
-       clearing the bit has taken effect is taken, and it is read correctly
-       under the rule in *Realignment*, with the dropped bursts counted as
-       previous bursts.
+     - A register 7 write whose frame ends in *C* acts on every window that
+       opens in *C+6* or later, and not on one that opens earlier. This holds
+       for both bits, setting and clearing. While the bit is set, write bursts
+       whose host window opens are dropped entirely (no ``dphy_wdata`` beats
+       and no MDQS), and the host FIFO's slip bit is 0. A dropped burst still
+       loads its windows' codes, as if it had been read. A write burst whose
+       window opened before the bit was set is still read, and its data and
+       slip are undefined. Reads, MPR reads and the DRAM side run on. A WR
+       whose host window opens once the bit is clear is taken, and it is read
+       correctly under the rule in *Realignment*, with the dropped bursts
+       counted as previous bursts.
    * - DRAM strobe domain (register 7 bit 1)
-     - The same for read bursts and the DRAM FIFO: dropped bursts give no
-       ``hphy_rdata`` beats and no host DQS. ``dphy_rcv_en`` still follows the
-       reads. Writes and MPR reads run on.
+     - The same for read bursts, their capture window and the DRAM FIFO:
+       dropped bursts give no ``hphy_rdata`` beats and no host DQS.
+       ``dphy_rcv_en`` still follows the reads. Writes and MPR reads run on.
 
 No reset needs a strobe edge, before, while or after it is asserted.
 

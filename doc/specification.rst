@@ -461,8 +461,9 @@ chip reset          Sampled low at edge *N*. Top registers are reset from
                     command timelines are cleared, which drops every burst
                     in flight. The map contents are kept. ``ldb_bcom_decoder``
                     ignores every frame that starts while the registered reset
-                    is low. The FIFOs' read sides realign in and after the
-                    reset, and their write sides are not reset.
+                    is low, and it clears its frame count in reset, which drops
+                    a frame in progress. The FIFOs' read sides realign in and
+                    after the reset, and their write sides are not reset.
 host strobe domain  While bit 0 is set, ``ldb_write_path`` drops every write
                     whose host window opens and the host FIFO's slip bit is
                     held at 0. The bit acts on the ``clk`` side alone. Beats
