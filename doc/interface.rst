@@ -181,10 +181,13 @@ partition's port.
      - control-word data
    * - ``ctl_wr_start``, ``ctl_wr_rank[1:0]``, ``ctl_wr_train``
      - in
-     - a write whose first host beat is due in cycle *W*, asserted in cycle *W-3*, with its rank and whether it is a training burst
+     - a write whose first host beat is due in cycle *W*, asserted in cycle *W-3*, with its rank and whether it is a training burst of HWL
+   * - ``ctl_wr_pattern``
+     - in
+     - asserted with ``ctl_wr_start`` for a write that carries the training pattern. With ``ctl_wr_train`` also set, the write is the sweep's first pattern write, which starts the pattern from word 0.
    * - ``ctl_rd_start``, ``ctl_rd_rank[1:0]``, ``ctl_rd_train``
      - in
-     - a read whose first DRAM beat is due in cycle *R*, asserted in cycle *R-3*
+     - a read whose first DRAM beat is due in cycle *R*, asserted in cycle *R-3*, with its rank and whether it is a training burst
    * - ``ctl_mpr_rd``, ``ctl_mpr_addr[11:0]``
      - in
      - an MPR read whose burst is due in cycle *R+7*, asserted in cycle *R-3*
@@ -199,10 +202,10 @@ partition's port.
      - training mode, a level
    * - ``ctl_train_start``
      - in
-     - one-cycle pulse that starts a sweep
+     - one-cycle pulse for every ``TRAIN`` write, which starts a sweep, or ends it with mode 0
    * - ``ctl_train_phase[5:0]``, ``ctl_train_vref[5:0]``
      - in
-     - the sweep's current step, a level
+     - the sweep's current step, a level, which a training burst takes as its step in the cycle of its ``ctl_wr_start`` or ``ctl_rd_start``
    * - ``ctl_odt``
      - in
      - ``bcom_odt`` as registered by the top
@@ -426,30 +429,48 @@ pattern is free.
      -
 
 A sweep has 64 phase steps, and 64 Vref steps where Vref is swept (4,096
-steps), else one. Training burst *n* (the *n*-th burst on the trained side since
-the start, counting from 0) is tested at phase step ``n mod 64`` and, where
-Vref is swept, Vref step ``n / 64``. While a sweep runs the swept codes show
-the step's number (0 to 63) in place of the active codes, from at most four
-cycles after the previous training burst's last data cycle until the last data
-cycle of this one. Training bursts must therefore be at least ten cycles
-apart. Trained-side bursts after the last step are ordinary bursts. While a
-sweep runs, ``WL`` and ``RL`` may change only so that the trained side's
-windows, and in MWD and DWL the WR windows, keep the order of their frames.
+steps), else one. A burst belongs to a sweep by its frame, not by its window.
+The training bursts of a sweep are the bursts on the trained side whose frames
+end after the sweep's ``TRAIN`` frame, up to its last step. Training burst *n*
+(counting from 0) is tested at phase step ``n mod 64`` and, where Vref is
+swept, Vref step ``n / 64``. Trained-side bursts after the last step are
+ordinary bursts. After a ``TRAIN`` write of modes 1 to 5, the earlier sweep's
+training bursts are not compared and are not steps of the new sweep, and they
+run as ordinary bursts.
+
+While a sweep runs the swept codes show the step's number (0 to 63) in place
+of the active codes, from at most four cycles after the previous training
+burst's last data cycle until the last data cycle of this one. After the last
+step they show the active codes again from at most four cycles after that
+step's last data cycle. Training bursts must therefore be at least ten cycles
+apart. While a sweep runs, ``WL`` and ``RL`` may change only so that the
+trained side's windows, and in MWD and DWL the WR windows, keep the order of
+their frames.
 
 Every training burst is compared with the pattern. DQ *d* passes when all eight
-of its bits in the burst equal the pattern's. The pass flag of DQ *d* at phase
-*p* is bit ``64d + p`` of the map row of the Vref step (row 0 where Vref is not
-swept), and a row is written once its last phase step is compared.
+of its bits in the burst equal the pattern's. A training burst dropped by a
+strobe-domain reset still counts as its step, and the map records every DQ of
+that partition as failing at that step. The pass flag of DQ *d* at phase *p*
+is bit ``64d + p`` of the map row of the Vref step (row 0 where Vref is not
+swept), and a row is written once its last phase step is tested.
 
 The pattern is a sequence of 32-bit burst words. Word 0 is the seed (global
 control words 4 to 7, low byte first). Word *i+1* is word *i* shifted left by
 one with bit 0 set to the XOR of bits 31, 21, 1 and 0 of word *i*. The compare
-takes word *n* for training burst *n*. In MWD and DWL, WR bursts to the DRAM
-carry the pattern in place of the host's data, from word 0 at the start, one
-word per WR burst, whatever the host sends. Every WR burst carries the pattern
-while the mode stays written, also after the last step. A sweep uses the
-``SEED`` words as they stand when its ``TRAIN`` frame ends. A ``SEED`` word
-written later applies from the next start.
+takes word *n* for training burst *n*, whether the burst was dropped or not.
+
+In MWD and DWL every WR burst whose frame ends after the ``TRAIN`` frame is a
+pattern write. It carries the pattern to the DRAM in place of the host's data,
+whatever the host sends, one word per WR burst from word 0, while the mode
+stays written, also after the last step. A WR framed before a ``TRAIN`` write
+of modes 1 to 5 carries the host's data, or the earlier sweep's next word if it
+is a pattern write of that sweep.
+
+A sweep uses the ``SEED`` words as they stand when its ``TRAIN`` frame ends. A
+``SEED`` word written later applies from the next start, with one exception.
+The write pattern restarts at the first pattern write of a sweep, from the seed
+taken at that sweep's start. If that write's window opens only after a later
+``TRAIN`` write has started another sweep, it takes the later sweep's seed.
 
 When the last row is written, the eye analysis reads every row written by the
 sweep. For each DQ and row it finds the longest run of consecutive passing
@@ -602,12 +623,13 @@ Resets
        for both bits, setting and clearing. While the bit is set, write bursts
        whose host window opens are dropped entirely (no ``dphy_wdata`` beats
        and no MDQS), and the host FIFO's slip bit is 0. A dropped burst still
-       loads its windows' codes, as if it had been read. A write burst whose
-       window opened before the bit was set is still read, and its data and
-       slip are undefined. Reads, MPR reads and the DRAM side run on. A WR
-       whose host window opens once the bit is clear is taken, and it is read
-       correctly under the rule in *Realignment*, with the dropped bursts
-       counted as previous bursts.
+       loads its windows' codes, as if it had been read, and a dropped
+       training burst still counts as its step (see *Training sweeps*). A
+       write burst whose window opened before the bit was set is still read,
+       and its data and slip are undefined. Reads, MPR reads and the DRAM
+       side run on. A WR whose host window opens once the bit is clear is
+       taken, and it is read correctly under the rule in *Realignment*, with
+       the dropped bursts counted as previous bursts.
    * - DRAM strobe domain (register 7 bit 1)
      - The same for read bursts, their capture window and the DRAM FIFO:
        dropped bursts give no ``hphy_rdata`` beats and no host DQS.

@@ -114,9 +114,14 @@ control word is for. Every ``ctl_`` signal is registered on both
 sides of the partition boundary, so each crossing of the row has a full cycle.
 
 ``ldb_train_seq`` starts a sweep when a non-zero mode is written to ``TRAIN``.
-It counts training bursts on the trained side and drives the current step on
-``ctl_train_phase`` and ``ctl_train_vref``. The sequencer does not wait for
-the nibbles. Each nibble keeps its own training state in status bits 3 (busy)
+It marks each burst on the trained side as a training burst when its frame is
+decoded, until the sweep's steps are used up, and drives the current step on
+``ctl_train_phase`` and ``ctl_train_vref``. The top marks every WR whose frame
+is decoded while MWD or DWL is written with ``ctl_wr_pattern``, and the first
+such WR of a sweep with ``ctl_wr_train`` as well. At a ``TRAIN`` write the top
+clears the training marks of the bursts still in its timelines, so a burst
+belongs to the sweep in which its frame was decoded. The sequencer does not
+wait for the nibbles. Each nibble keeps its own training state in status bits 3 (busy)
 and 4 (done), which the host reads with an MPR read, so the partition has no
 status ports to the top.
 
@@ -226,7 +231,7 @@ announced.
 
 The slip bit follows each burst. A 2-bit beat count, cleared while the FIFO is
 quiet, marks a burst's four reads, and the bit is updated after the fourth
-with the OR of the four beats' slips. Beats of training bursts that carry the
+with the OR of the four beats' slips. Beats of WR bursts that carry the
 pattern are not checked, because the host's data is not used. The nibble
 reports the bit live for each FIFO in its status word (bit 0 for the host
 FIFO, bit 1 for the DRAM FIFO). The per-domain reset holds it at 0.
@@ -278,7 +283,7 @@ cycle           path                               budget (estimate, SS)
 *t-3* to *t-2*  ``ldb_cmd_pipe`` register in the   833 ps less 25 ps of
                 top column to the cloned           uncertainty and about 350
                 west-edge register of              ps of wire and repeaters
-                ``u_nibble_5``, about 380 µm on    leaves about 450 ps, and
+                ``u_nibble_5``, about 416 µm on    leaves about 450 ps, and
                 M6 with one repeater in each of    about 400 ps once the two
                 the six channels                   registers are paid, for the
                                                    skew between column and
@@ -290,8 +295,8 @@ cycle           path                               budget (estimate, SS)
                 nibble
 ==============  =================================  ===========================
 
-During a sweep the swept code's active register loads the step number in
-place of the stored code, so the code ports are always driven straight from a
+During a sweep the swept code's output register loads the step number in
+place of the active code, so the code ports are always driven straight from a
 register.
 
 Training and eye maps
@@ -300,18 +305,31 @@ Training and eye maps
 A sweep is started by a non-zero mode in ``TRAIN`` and walks 64 phase steps,
 and 64 Vref steps where the mode sweeps Vref. The modes, the swept codes and
 the step that each training burst tests are listed in *Training sweeps* in the
-interface. ``ldb_sweep_ctrl`` follows the step on ``ctl_train_phase`` and
-``ctl_train_vref`` and switches the swept code into the active register.
+interface.
+
+Each training window takes the step on ``ctl_train_phase`` and
+``ctl_train_vref`` in the cycle of its start as its step tag, and the tag
+travels with the burst to the compare. ``ldb_sweep_ctrl`` writes a map row
+when the burst tagged with the row's last phase step has been tested, and it
+ends the sweep on the tag of the sweep's last step, so rows and the sweep's end
+follow the tags rather than a count of its own. A training burst that a strobe-domain reset
+drops still reaches the sweep control with its tag and every flag at fail. At
+its start pulse the partition clears the training marks in its own window
+pipes, so bursts of the earlier sweep run on as ordinary bursts. The write path
+takes the pattern for each write from ``ctl_wr_pattern``.
 
 ``ldb_pattern_gen`` produces the 32-bit pattern words from the seed. It keeps
-two copies of the generator, one that steps with each compared burst and one
-that steps with each WR burst that carries the pattern to the DRAM in MWD and
-DWL. ``ldb_compare`` compares each training burst after the FIFO read, and a
-DQ passes when all eight of its bits match.
+two copies of the generator. The compare copy restarts from the seed at the
+start pulse and steps with each training burst of the sweep, compared or
+dropped. The write copy steps with each WR burst that carries the pattern, and
+it restarts at the sweep's first pattern write (``ctl_wr_pattern`` with
+``ctl_wr_train``) from the seed taken at the latest start pulse.
+``ldb_compare`` compares each training burst after the FIFO read, and a DQ
+passes when all eight of its bits match.
 
 The flags of one Vref step collect in a single 256-bit row buffer at bits
 ``64d + p``. The SRAM has no write mask, so the row is written whole once its
-last phase step has been compared. One row buffer serves both maps because
+last phase step has been tested. One row buffer serves both maps because
 only one side is trained at a time. The host map takes HWL sweeps and the DRAM
 map takes the other four modes.
 
@@ -506,27 +524,26 @@ cost, and this reading gives the smaller die. Signoff's ``utilisation_pct``
 counts the SRAMs as well, and the README quotes it beside ours.
 
 =============================================  ===============================
-item                                           value (estimate)
+item                                           value
 =============================================  ===============================
-placed cells                                   20,000
-average cell area on this kit                  about 0.13 µm²
-standard-cell area                             about 2,600 µm²
-area for it at 56%                             about 4,640 µm²
+standard-cell area of the first full pass      about 3,000 µm²
+area for it at 56%                             5,360 µm²
 two SRAMs, 33.25 x 46.8 µm each                3,112 µm²
-core area                                      about 7,750 µm², taken as 62 µm
-                                               x 125 µm
-signoff's ``utilisation_pct`` on this outline  about 74%
+core area                                      8,472 µm², 66.906 x 126.63 µm
+die                                            69.066 x 128.79 µm
+signoff's ``utilisation_pct`` on this outline  about 72% (estimate)
 =============================================  ===============================
 
-The core is 62 µm wide and 125 µm tall, which is the required aspect of about
-1:2. Scan insertion, the clock tree and repair add 8 to 24% to the synthesized
-area on this kit. The trial floorplan is therefore sized for the synthesized
-area plus 15%, and the final outline is set from the placed and repaired area
-of the first full pass.
+The outline is sized from the first full pass (R8), whose cells came to about
+3,000 µm² with the clock tree, the hold buffers and routing repair. The core is
+1,239 sites wide and 469 rows tall, about 1:1.9, which meets the required
+aspect of about 1:2, and it lies 1.08 µm inside each die edge to leave room
+for the pins.
 
-The two SRAMs are stacked against the east edge, 93.6 µm tall together, which
-leaves about 15 µm of logic above and below them. All 521 signal pins of each
-macro are on M4 along its west edge, so both pin fields face the logic.
+The two SRAMs stand against the east edge, one above the other, with a gap of
+16 rows (4.32 µm) between them that parts the two pin fields. This leaves about
+14 µm of logic above and below them. All 521 signal pins of each macro are on
+M4 along its west edge, so both pin fields face the logic.
 ``u_host_eye_map`` is the lower one, in MX, and ``u_dram_eye_map`` the upper
 one, in R0. The read registers, the row buffer and the lanes sit in front of
 the pin fields, west of the macros, in a strip about 26 µm wide. A placement
@@ -543,7 +560,7 @@ edge   pins                                                       count  layer
 =====  =========================================================  =====  =====
 south  ``hphy_``, ``hstb_``, ``dqs_clk``                          45     M5
 north  ``dphy_``, ``dstb_``, ``mdqs_clk``                         53     M5
-west   ``ctl_``, ``clk``, ``rst_n``, ``scan_``, in one band       68     M4
+west   ``ctl_``, ``clk``, ``rst_n``, ``scan_``, in one band       69     M4
        near mid-height
 =====  =========================================================  =====  =====
 
@@ -556,33 +573,42 @@ The six nibbles stand in one row with ``u_nibble_0`` at the west. The top's own
 logic sits in a column at the west end, next to the BCOM receiver, with BCOM,
 ``clk``, ``rst_n`` and scan on the west die edge.
 
-=============================================  ======
-across the row                                 width
-=============================================  ======
-top column                                     20 µm
-channel between the column and ``u_nibble_0``  10 µm
-six nibbles at 62 µm                           372 µm
-five channels between nibbles at 10 µm         50 µm
-core width                                     452 µm
-=============================================  ======
+=============================================  ==========
+across the row                                 width (µm)
+=============================================  ==========
+top column                                     20
+channel between the column and ``u_nibble_0``  9.592
+six nibbles at 69.066 µm                       414.396
+five channels between nibbles at 9.99 µm       49.95
+east strip                                     4.806
+core width                                     498.744
+=============================================  ==========
 
-The core is 130 µm tall, the nibbles' 125 µm plus a thin row of about 2.5 µm
-north and south for the port buffers, which are clustered under each
-nibble's pins. The column of 20 µm x 130 µm gives 2,600 µm² for the top's
+The die is 500.904 x 135.27 µm, and the core lies 1.08 µm inside each edge
+(x = 1.08 to 499.824 µm, y = 1.08 to 134.19 µm). The column takes x = 1.08 to
+21.08 µm. Each nibble's origin is 10 µm east of the column or of the previous
+nibble, rounded down to the 0.432 µm grid of the M4 and M5 tracks so that the
+nibbles' pins sit on the top's tracks. This puts the origins at x = 30.672,
+109.728, 188.784, 267.84, 346.896 and 425.952 µm, and the row ends at
+495.018 µm.
+
+The core is 133.11 µm tall, the nibbles' 128.79 µm plus a thin row of about
+2.2 µm north and south for the port buffers, which are clustered under each
+nibble's pins. The column of 20 µm x 133.11 µm gives 2,662 µm² for the top's
 estimated 1,560 µm² of cells (12,000 cells at about 0.13 µm²), about the same
 density as a nibble.
 
-The channels are at the specification's limit of 10 µm. Cells need far less
-room there, since a channel holds about 80 repeaters at most and one spare
-group. What the width buys is access to the nibbles' west-edge pins, where
-some 70 nets drop from M6 and M7 to M4. Control nets run over the partitions
-on M6 and M7 and come down into the channels for their repeaters, in the band
-of the west-edge pins. Once the first top-level route has shown the
-congestion at that band, the channels may be narrowed.
+The channels must be 10 µm at most (the specification's limit), and the
+floorplan check measures them on the placed top. Cells need far less room
+there, since a channel holds about 80 repeaters at most and one spare group.
+What the width buys is access to the nibbles' west-edge pins, where some 70
+nets drop from M6 and M7 to M4. Control nets run over the partitions on M6 and
+M7 and come down into the channels for their repeaters, in the band of the
+west-edge pins.
 
 The longest ``ctl_`` leg runs from a register near the middle of the column
-(x = 10 µm) to the west edge of ``u_nibble_5`` (x = 390 µm). These are the
-380 µm used in `Rank selects`_. Signals use M1 to M7, and M8 and M9 carry only power.
+(x = 10 µm) to the west edge of ``u_nibble_5`` (x = 425.952 µm), about 416 µm,
+which is the length used in `Rank selects`_. Signals use M1 to M7, and M8 and M9 carry only power.
 
 Power
 -----
@@ -606,8 +632,8 @@ lead up to M8 and M9. Supply enters through flip-chip bumps on M9, each rail
 every 50 µm. Signoff is given each bump as several points across its pad on
 the M9 straps, since a single point per bump overstates the drop.
 
-As a planning figure we take about 1.6 W/mm², which is about 94 mW for the
-0.059 mm² core (estimate), of which the 12 SRAMs are 30 mW. The measured figure
+As a planning figure we take about 1.6 W/mm², which is about 106 mW for the
+0.066 mm² core (estimate), of which the 12 SRAMs are 30 mW. The measured figure
 comes from the activity of the workload run.
 
 Scan
