@@ -25,10 +25,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_6
 export LAYER_PARASITICS_FILE = $(LDB_ROOT)/flow/common/parasitics.tcl
 
 # floorplan
-# Six partitions of 69.066 x 128.79 um in one row with 10 um channels, a
-# 20 um column for the top's own logic and a 10 um channel at the west end,
-# and 2.16 um at the east end, with the partitions' origins on the track
-# grid: 498.744 um (9236 sites). Rows of 2.16 um above and below the
+# Six partitions of 69.066 x 128.79 um in one row, a 20 um column for the
+# top's own logic at the west end, channels of at most 10 um with the
+# partitions' origins rounded down to the track grid (9.592 um after the
+# column, 9.99 um between partitions) and 4.806 um at the east end:
+# 498.744 um (9236 sites). Rows of 2.16 um above and below the
 # partitions hold the port buffers: 133.11 um (493 rows).
 export DIE_AREA = 0 0 500.904 135.27
 export CORE_AREA = 1.08 1.08 499.824 134.19
