@@ -172,6 +172,7 @@ module ldb_core_tb;
     nibble_expect e;
     bit [7:0] seen_codes [CODES];
     burst b;
+    word_queue store;
     model.expect_cycle(cycle);
     if (cycle >= trace_from && cycle <= trace_to)
       $display("trace %0d: rst %b cmd %h | wd %h en %b tg %b rcv %b | rd %h en %b tg %b odt %b | wd0 exp %h/%h rd0 exp %h/%h",
@@ -241,7 +242,12 @@ module ldb_core_tb;
       b = model.lookup(n, model.DRAM_OUT, cycle);
       if (b != null && b.pattern_out && !b.dropped) begin
         store_word[n][8 * (cycle - b.out_first) +: 8] = dphy_wdata[8 * n +: 8];
-        if (cycle - b.out_first == 3) dram_store[n].words.push_back(store_word[n]);
+        // The push goes through a handle of its own, because Verilator 5.046 keeps only the newest
+        // word when push_back reaches the queue through the array of handles.
+        if (cycle - b.out_first == 3) begin
+          store = dram_store[n];
+          store.words.push_back(store_word[n]);
+        end
       end
     end
   endfunction
