@@ -127,6 +127,7 @@ package ldb_model;
     bit train;
     int train_index;
     int train_mode;
+    int train_sweep;
     bit pattern_out;
     bit [31:0] pattern;
     bit [7:0] codes [CODES];
@@ -325,7 +326,9 @@ package ldb_model;
     int side_end [2];
     burst side_last [2];
     bit [255:0] row_buffer;
+    bit [255:0] row_known;
     bit [255:0] sweep_rows [ROWS];
+    bit [255:0] sweep_known [ROWS];
     timeline slip [2];
     timeline results [2];
     timeline map [2][ROWS];
@@ -352,6 +355,12 @@ package ldb_model;
       if (rcv.last(key)) while (key >= cycle) begin rcv.delete(key); if (!rcv.last(key)) break; end
       if (step_host.last(key)) while (key >= cycle) begin step_host.delete(key); if (!step_host.last(key)) break; end
       if (step_dram.last(key)) while (key >= cycle) begin step_dram.delete(key); if (!step_dram.last(key)) break; end
+    endfunction
+
+    function void forget_steps_after(int cycle);
+      int key;
+      if (step_host.last(key)) while (key > cycle) begin step_host.delete(key); if (!step_host.last(key)) break; end
+      if (step_dram.last(key)) while (key > cycle) begin step_dram.delete(key); if (!step_dram.last(key)) break; end
     endfunction
 
     function void forget_before(int cycle);
@@ -394,8 +403,11 @@ package ldb_model;
     int sweep_total;
     int sweep_start;
     bit sweep_running;
+    int sweep_number;
+    bit pattern_writes;
     bit [31:0] train_word;
     bit [31:0] write_word;
+    int done_change;
     int last_train_end [NIBBLES];
     int exempt_mode [$];
     int exempt_lo [$];
@@ -441,6 +453,8 @@ package ldb_model;
       frame_op = 0;
       sweep_mode = MODE_NONE;
       sweep_running = 0;
+      pattern_writes = 0;
+      done_change = -1;
       analysis_end = -FOREVER;
       for (int n = 0; n < NIBBLES; n++) begin
         for (int r = 0; r < RANKS; r++) begin
@@ -546,9 +560,7 @@ package ldb_model;
         4: control_word({payload[0], payload[1]}, {payload[2], payload[3]}, last);
         default: ;
       endcase
-      if (frame_op == 1 && sweep_running && (sweep_mode == MODE_MWD || sweep_mode == MODE_DWL)) begin
-        write_word = pattern_next(write_word);
-      end
+      if (frame_op == 1 && pattern_writes) write_word = pattern_next(write_word);
       if (frame_op == mode_trained_op() && sweep_running && sweep_count < sweep_total) begin
         train_word = pattern_next(train_word);
         sweep_count++;
@@ -618,13 +630,14 @@ package ldb_model;
           b.train = 1;
           b.train_index = sweep_count;
           b.train_mode = sweep_mode;
+          b.train_sweep = sweep_number;
           b.pattern = train_word;
           add_training(b);
         end
-        if (kind == BURST_WR && (sweep_mode == MODE_MWD || sweep_mode == MODE_DWL)) begin
-          b.pattern_out = 1;
-          b.pattern = write_word;
-        end
+      end
+      if (kind == BURST_WR && pattern_writes) begin
+        b.pattern_out = 1;
+        b.pattern = write_word;
       end
 
       // schedule
@@ -712,8 +725,8 @@ package ldb_model;
       if (b.train_index == sweep_total - 1) begin
         b.last_step = 1;
         if (n == 0) begin
-          status.add(first + 3, first + 400, 256'b10, '1);
-          exempt_hi[exempt_hi.size() - 1] = first + 7;
+          done_change = status.add(first + 3, first + 400, 256'b10, '1);
+          exempt_hi[exempt_hi.size() - 1] = first + 6;
           analysis_end = first + 400;
         end
         result_change[mode_trained_side(b.train_mode)][n] =
@@ -783,6 +796,23 @@ package ldb_model;
     endfunction
 
     function void train_write(int mode, int last);
+      int old_end;
+
+      // Training bursts framed before this write belong to the old sweep. Those still to come
+      // are not compared, and the swept codes in their windows are left unchecked.
+      sweep_number++;
+      old_end = -FOREVER;
+      for (int n = 0; n < NIBBLES; n++) begin
+        if (last_train_end[n] > old_end) old_end = last_train_end[n];
+        nib[n].forget_steps_after(last - 1);
+      end
+      if (done_change >= 0 && status.lo[done_change] > last) begin
+        status.lo[done_change] = last - 1;
+        status.hi[done_change] = last - 1;
+        status.known[done_change] = '0;
+      end
+      done_change = -1;
+
       if (sweep_running) begin
         // Mode 0 ends the sweep, which leaves neither busy nor done. Another mode restarts it.
         status.add(last, last + 12, '0, (mode == MODE_NONE) ? '1 : '0);
@@ -790,7 +820,7 @@ package ldb_model;
           nib[n].results[mode_trained_side(sweep_mode)].add(last, last + 12, '0, '0);
           last_train_end[n] = -FOREVER;
         end
-        exempt_hi[exempt_hi.size() - 1] = last + 12;
+        exempt_hi[exempt_hi.size() - 1] = (old_end + 4 > last + 12) ? old_end + 4 : last + 12;
         sweep_running = 0;
       end else if (last <= analysis_end) begin
         // A write while the analysis may still run leaves open whether done rises and the results land.
@@ -799,6 +829,8 @@ package ldb_model;
         analysis_end = -FOREVER;
       end
       sweep_mode = mode;
+      pattern_writes = (mode == MODE_MWD || mode == MODE_DWL);
+      write_word = seed;
       if (mode == MODE_NONE || mode > MODE_HWL) begin
         sweep_mode = MODE_NONE;
         return;
@@ -808,11 +840,11 @@ package ldb_model;
       sweep_total = mode_steps(mode);
       sweep_start = last;
       train_word = seed;
-      write_word = seed;
       status.add(last, last + 12, 256'b01, '1);
       for (int n = 0; n < NIBBLES; n++) begin
         nib[n].results[mode_trained_side(mode)].add(last, last + 12, '0, '0);
         nib[n].row_buffer = '0;
+        nib[n].row_known = '1;
         last_train_end[n] = -FOREVER;
       end
       exempt_mode.push_back(mode);
@@ -829,38 +861,50 @@ package ldb_model;
       int vref;
       int rows;
       bit [255:0] packed_results;
+      bit [255:0] results_known;
       bit [31:0] word;
+      bit defined;
       while (compare_queue.size() > 0) begin
         b = compare_queue[0];
         side = mode_trained_side(b.train_mode);
         if (((side == SIDE_HOST) ? b.host_first : b.dram_first) + 4 > cycle) break;
         void'(compare_queue.pop_front());
+        if (b.train_sweep != sweep_number) continue;
         n = b.nibble;
         phase = b.train_index % 64;
         vref = b.train_index / 64;
-        if (b.delivered != 4'hf) error($sformatf("bench: training burst %0d of nibble %0d was not delivered", b.train_index, n));
+
+        // A dropped burst fails at its step on every DQ. One whose data is undefined leaves its flags open.
+        defined = !b.dropped && !b.uncertain && b.data_defined();
+        if (defined && b.delivered != 4'hf) error($sformatf("bench: training burst %0d of nibble %0d was not delivered", b.train_index, n));
         for (int d = 0; d < 4; d++) begin
           bit pass;
-          pass = 1;
+          pass = !b.dropped;
           for (int k = 0; k < 4; k++) begin
             if (b.sent[8*k + d] != b.pattern[8*k + d]) pass = 0;
             if (b.sent[8*k + d + 4] != b.pattern[8*k + d + 4]) pass = 0;
           end
           nib[n].row_buffer[64*d + phase] = pass;
+          nib[n].row_known[64*d + phase] = b.dropped || defined;
         end
         if (phase == 63) begin
           nib[n].sweep_rows[vref] = nib[n].row_buffer;
-          nib[n].map[side][vref].set(b.row_change, nib[n].row_buffer, '1);
+          nib[n].sweep_known[vref] = nib[n].row_known;
+          nib[n].map[side][vref].set(b.row_change, nib[n].row_buffer, nib[n].row_known);
         end
         if (b.last_step) begin
           rows = (b.train_mode == MODE_MRD || b.train_mode == MODE_HWL) ? ROWS : 1;
           packed_results = '0;
+          results_known = '0;
           for (int d = 0; d < 4; d++) begin
             word = eye_math::eye_result(nib[n].sweep_rows, rows, d);
             last_results[side][n][d] = word;
             packed_results[32*d +: 32] = word;
+            results_known[32*d +: 32] = '1;
+            for (int v = 0; v < rows; v++)
+              if (nib[n].sweep_known[v][64*d +: 64] != '1) results_known[32*d +: 32] = '0;
           end
-          nib[n].results[side].set(result_change[side][n], packed_results, {128'd0, {128{1'b1}}});
+          nib[n].results[side].set(result_change[side][n], packed_results, results_known);
           if (n == NIBBLES - 1) sweeps_done++;
         end
       end
