@@ -1259,6 +1259,281 @@ module ldb_core_tb;
     check_exact_bursts();
   endtask
 
+  // MPR words kept for checks at the end of a test: partition n must return value under mask
+  int word_frame [$];
+  int word_nibble [$];
+  bit [31:0] word_mask [$];
+  bit [31:0] word_value [$];
+  string word_what [$];
+
+  function automatic int watched_mpr(bit [11:0] address, int earliest);
+    int start;
+    start = plan.mpr(address, earliest);
+    watched_frame[start] = 1;
+    return start;
+  endfunction
+
+  function automatic void expect_word(int frame, int n, bit [31:0] mask, bit [31:0] value, string what);
+    word_frame.push_back(frame);
+    word_nibble.push_back(n);
+    word_mask.push_back(mask);
+    word_value.push_back(value);
+    word_what.push_back(what);
+  endfunction
+
+  function automatic void check_words();
+    burst b;
+    foreach (word_frame[i]) begin
+      b = watched.exists(word_frame[i]) ? watched[word_frame[i]][word_nibble[i]] : null;
+      if (b == null || !b.mpr_done) begin
+        fail($sformatf("bench: MPR read of frame %0d in nibble %0d was not kept", word_frame[i], word_nibble[i]));
+        continue;
+      end
+      if (((b.seen ^ word_value[i]) & word_mask[i]) != 0)
+        fail($sformatf("%s: nibble %0d returned %08h for the MPR read of frame %0d, expected %08h under mask %08h",
+                       word_what[i], word_nibble[i], b.seen, word_frame[i], word_value[i], word_mask[i]));
+    end
+  endfunction
+
+  // Sweep whose burst at step dropped is dropped in partition 0 by its strobe-domain reset. The
+  // word is set once the burst before has left the core and cleared once the dropped one has, so
+  // that no burst is in flight while it changes. Gives the frame start of the last burst.
+  task automatic sweep_with_drop(int mode, int rank, int dropped, int spacing, output int previous);
+    int op;
+    int latency;
+    int start;
+    bit [7:0] address;
+    bit [7:0] bits;
+    op = (mode == MODE_HWL) ? 1 : 2;
+    latency = (op == 1) ? plan.wl : plan.rl;
+    bits = (op == 1) ? 8'h01 : 8'h02;
+    address = partition_address(0, 0, 7);
+    start = control(ldb_pkg::CW_TRAIN, 8'(mode)) + 1;
+    previous = start;
+    for (int i = 0; i < mode_steps(mode); i++) begin
+      if (i == dropped) begin
+        start = plan.control(address, bits, previous + 1 + latency + 7) + 1;
+        previous = plan.access(op, rank, start);
+        start = plan.control(address, 8'h00, previous + 1 + latency + 7) + 1;
+      end else begin
+        previous = plan.access(op, rank, start);
+        start = previous + spacing;
+      end
+      if (i % 256 == 255) wait_until(plan.free - 400);
+    end
+  endtask
+
+  // The status about 300 cycles after the last burst, then the results and the dropped step's
+  // map row once the model holds them, then an ordinary burst of the rank.
+  task automatic after_drop(int mode, int rank, int dropped, int last);
+    int space;
+    int row;
+    int bit_index;
+    int status;
+    int slices [8];
+    space = (mode == MODE_HWL) ? 1 : 2;
+    row = dropped / 64;
+    status = watched_mpr(12'h000, last + 300);
+    for (int r = 1; r <= 8; r++) void'(plan.mpr(12'(r), last + 430));
+    for (int s = 0; s < 8; s++) slices[s] = watched_mpr(12'((space << 10) | (row << 3) | s), next_free());
+    void'(plan.access((mode == MODE_HWL) ? 1 : 2, rank, next_free() + 8));
+    for (int n = 0; n < NIBBLES; n++) expect_word(status, n, 32'h18, 32'h10, "status after a sweep with a dropped burst");
+    for (int d = 0; d < 4; d++) begin
+      bit_index = 64 * d + dropped % 64;
+      expect_word(slices[bit_index / 32], 0, 32'd1 << (bit_index % 32), 32'd0,
+                  $sformatf("map row %0d, DQ %0d at the dropped step %0d", row, d, dropped % 64));
+    end
+    drain(10);
+  endtask
+
+  task automatic test_train_drop();
+    int last;
+    program_codes();
+    void'(control(partition_address(0, 0, PORT_MDQS), 8'h20));
+    void'(control(partition_address(0, 2, PORT_HOST_DQ), 8'h31));
+
+    // DRAM side: a whole MREP sweep, so that the map holds passes at step 43, then one with
+    // bursts 20 cycles apart and step 43 dropped
+    sweep(MODE_MREP, 0, 64);
+    void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
+    sweep_with_drop(MODE_MREP, 0, 43, 20, last);
+    after_drop(MODE_MREP, 0, 43, last);
+    void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
+
+    // host side: HWL, a step inside partition 0's eye on DQs 0 and 1, in the row that DQ 0 keeps
+    sweep_with_drop(MODE_HWL, 2, 38 * 64 + 50, 11, last);
+    after_drop(MODE_HWL, 2, 38 * 64 + 50, last);
+    void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
+    drain();
+    check_words();
+  endtask
+
+  // A TRAIN write right behind a training burst's frame: that burst stays in the old sweep, and
+  // the next one is the new sweep's step 0 with pattern word 0.
+  task automatic test_train_restart();
+    int start;
+    int last;
+    program_codes();
+
+    // MREP into MREP, bursts 10 cycles apart before the restart and 12 after it
+    start = control(ldb_pkg::CW_TRAIN, MODE_MREP) + 1;
+    for (int i = 0; i < 20; i++) start = plan.read(0, start) + 10;
+    last = control(ldb_pkg::CW_TRAIN, MODE_MREP);
+    start = last + 6;
+    for (int i = 0; i < 64; i++) start = plan.read(0, start) + 12;
+    drain(420);
+    for (int r = 5; r <= 8; r++) void'(plan.mpr(12'(r), next_free()));
+    read_map(2, 1);
+    drain(10);
+    void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
+
+    // MREP into HWL, the old sweep's last burst a read framed just before the write
+    start = control(ldb_pkg::CW_TRAIN, MODE_MREP) + 1;
+    for (int i = 0; i < 6; i++) start = plan.read(1, start) + 10;
+    last = control(ldb_pkg::CW_TRAIN, MODE_HWL);
+    start = last + 1;
+    for (int i = 0; i < 70; i++) start = plan.write(1, start) + 11;
+    drain(40);
+    read_map(1, 1);
+    drain(10);
+    void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
+
+    // HWL into MREP
+    start = control(ldb_pkg::CW_TRAIN, MODE_HWL) + 1;
+    for (int i = 0; i < 6; i++) start = plan.write(2, start) + 10;
+    last = control(ldb_pkg::CW_TRAIN, MODE_MREP);
+    start = last + 1;
+    for (int i = 0; i < 64; i++) start = plan.read(2, start) + 12;
+    drain(420);
+    for (int r = 5; r <= 8; r++) void'(plan.mpr(12'(r), next_free()));
+    drain(10);
+    void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
+    drain();
+  endtask
+
+  // Write and read-back pairs of MWD or DWL, 12 cycles apart. A read latency far above the write
+  // latency lets each read be framed right after its write.
+  task automatic pattern_pairs(int rank, int count);
+    int start;
+    for (int i = 0; i < count; i++) begin
+      start = plan.write(rank, next_free() + 8);
+      void'(plan.read(rank, start + 2));
+    end
+  endtask
+
+  // A WR framed right before a TRAIN write of MWD or DWL carries the old sweep's next word.
+  task automatic test_pattern_restart();
+    int start;
+    program_codes();
+    void'(control(ldb_pkg::CW_WL, 8'd10));
+    void'(control(ldb_pkg::CW_RL, 8'd31));
+    void'(control(ldb_pkg::CW_SEED0, 8'he9));
+
+    // MWD into MWD; the seed written right after the restart is not yet the sweep's
+    void'(control(ldb_pkg::CW_TRAIN, MODE_MWD));
+    pattern_pairs(0, 4);
+    void'(plan.write(0, next_free()));
+    void'(control(ldb_pkg::CW_TRAIN, MODE_MWD));
+    void'(control(ldb_pkg::CW_SEED0, 8'h5c));
+    pattern_pairs(0, 5);
+
+    // MWD into DWL, from the new seed
+    void'(plan.write(1, next_free()));
+    void'(plan.read(1, next_free()));
+    void'(control(ldb_pkg::CW_TRAIN, MODE_DWL));
+    pattern_pairs(1, 5);
+
+    // DWL into MWD, both writes framed before the restart
+    void'(plan.write(2, next_free()));
+    void'(plan.write(2, next_free() + 2));
+    void'(control(ldb_pkg::CW_TRAIN, MODE_MWD));
+    pattern_pairs(2, 3);
+    drain(10);
+    void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
+    void'(plan.write(0, next_free()));
+    drain();
+  endtask
+
+  // WRs framed before the TRAIN write of MWD or DWL carry the host's data, and those framed after
+  // it the pattern from word 0, also after the sweep's last step.
+  task automatic test_pattern_start();
+    int start;
+    program_codes();
+    void'(control(ldb_pkg::CW_WL, 8'd17));
+    for (int mode = MODE_MWD; mode <= MODE_DWL; mode++) begin
+      start = plan.write(1, next_free());
+      start = plan.write(3, start + 5);
+      void'(control(ldb_pkg::CW_TRAIN, 8'(mode)));
+      for (int i = 0; i < 3; i++) void'(plan.write(i, next_free() + 2));
+      drain(10);
+      void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
+      void'(plan.write(0, next_free()));
+      drain(10);
+    end
+
+    // a whole sweep, then writes after its last step, the DRAM's store emptied first
+    for (int n = 0; n < NIBBLES; n++) dram_store[n] = new();
+    sweep(MODE_MWD, 1, 64);
+    check_eye(MODE_MWD);
+    for (int i = 0; i < 3; i++) void'(plan.write(i, next_free() + 1));
+    drain(10);
+    void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
+    void'(plan.write(1, next_free()));
+    drain();
+  endtask
+
+  // From the last step's last data cycle L on, the swept code shows either the last step or the
+  // active code up to L+3, and the active code from L+4.
+  task automatic check_sweep_end(int port, int last_data, bit [7:0] active);
+    bit [7:0] seen;
+    for (int c = last_data + 1; c <= last_data + 8; c++) begin
+      wait_until(c);
+      for (int n = 0; n < NIBBLES; n++) begin
+        seen = (port == PORT_MDQS) ? dphy_mdqs_code[8 * n +: 8] : dphy_mdq_code[8 * n +: 8];
+        if (c >= last_data + 4 ? seen != active : (seen != active && seen != 8'd63))
+          fail($sformatf("sweep end: code port %0d of nibble %0d in cycle %0d (L+%0d) shows %02h, the active code is %02h",
+                         port, n, c, c - last_data, seen, active));
+      end
+    end
+  endtask
+
+  task automatic test_sweep_end();
+    int start;
+    int previous;
+    int last_data;
+    program_codes();
+    void'(control(ldb_pkg::CW_WL, 8'd10));
+    void'(control(ldb_pkg::CW_RL, 8'd16));
+    void'(control(8'(ldb_pkg::CW_BROADCAST + 8 * 3 + PORT_MDQS), 8'h2e));
+    void'(control(8'(ldb_pkg::CW_BROADCAST + 8 * 3 + PORT_MDQ), 8'h1b));
+
+    // MREP, then an ordinary WR whose DRAM-side load falls at L+4
+    start = control(ldb_pkg::CW_TRAIN, MODE_MREP) + 1;
+    for (int i = 0; i < 64; i++) begin
+      previous = plan.read(3, start);
+      start = previous + 12;
+    end
+    last_data = previous + 1 + plan.rl + 3;
+    void'(plan.write(3, previous + 7));
+    check_sweep_end(PORT_MDQS, last_data, 8'h2e);
+    drain(10);
+    void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
+
+    // MWD, the last training RD followed by an ordinary RD
+    start = control(ldb_pkg::CW_TRAIN, MODE_MWD) + 1;
+    for (int i = 0; i < 64; i++) begin
+      start = plan.write(3, start);
+      previous = plan.read(3, start + plan.wl - plan.rl + 12);
+      start = previous + 12;
+    end
+    last_data = previous + 1 + plan.rl + 3;
+    void'(plan.read(3, previous + 6));
+    check_sweep_end(PORT_MDQ, last_data, 8'h1b);
+    drain(10);
+    void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
+    drain();
+  endtask
+
   // main
   initial begin
     int seed;
@@ -1342,6 +1617,11 @@ module ldb_core_tb;
       "stream_end": test_stream_end();
       "late_restart": test_late_restart();
       "reset_strobe": test_reset_strobe();
+      "train_drop": test_train_drop();
+      "train_restart": test_train_restart();
+      "pattern_restart": test_pattern_restart();
+      "pattern_start": test_pattern_start();
+      "sweep_end": test_sweep_end();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
