@@ -12,6 +12,7 @@ module ldb_nibble_tb;
   logic        ctl_wr_start;
   logic [1:0]  ctl_wr_rank;
   logic        ctl_wr_train;
+  logic        ctl_wr_pattern;
   logic        ctl_rd_start;
   logic [1:0]  ctl_rd_rank;
   logic        ctl_rd_train;
@@ -60,6 +61,7 @@ module ldb_nibble_tb;
     .ctl_wr_start     (ctl_wr_start),
     .ctl_wr_rank      (ctl_wr_rank),
     .ctl_wr_train     (ctl_wr_train),
+    .ctl_wr_pattern   (ctl_wr_pattern),
     .ctl_rd_start     (ctl_rd_start),
     .ctl_rd_rank      (ctl_rd_rank),
     .ctl_rd_train     (ctl_rd_train),
@@ -497,6 +499,7 @@ module ldb_nibble_tb;
     ctl_wr_start = 0;
     ctl_wr_rank = 0;
     ctl_wr_train = 0;
+    ctl_wr_pattern = 0;
     ctl_rd_rank = 0;
     ctl_host_sel = 0;
     ctl_host_rank = 0;
