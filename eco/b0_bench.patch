@@ -1,6 +1,6 @@
 --- a/model/ldb_model.sv
 +++ b/model/ldb_model.sv
-@@ -156,6 +156,11 @@
+@@ -157,6 +157,11 @@
      bit [31:0] mpr_known;
      bit mpr_done;
  
@@ -12,7 +12,7 @@
      function new();
        row_change = -1;
        slip_change = -1;
-@@ -330,7 +335,18 @@
+@@ -333,7 +338,18 @@
      timeline results [2];
      timeline map [2][ROWS];
  
@@ -31,7 +31,7 @@
        for (int s = 0; s < 2; s++) begin
          side_end[s] = -FOREVER;
          slip[s] = new();
-@@ -416,6 +432,10 @@
+@@ -428,6 +444,10 @@
      string errors [$];
      real period_ns;
  
@@ -42,7 +42,7 @@
      function new();
        for (int n = 0; n < NIBBLES; n++) begin
          nib[n] = new();
-@@ -483,6 +503,9 @@
+@@ -497,6 +517,9 @@
            nib[n].misaligned[1] = 1;
            for (int c = 0; c < CODES; c++) nib[n].active[c] = 0;
            for (int s = 0; s < 2; s++) begin
@@ -52,7 +52,7 @@
              nib[n].slip[s].cut(cycle);
              nib[n].results[s].cut(cycle);
              nib[n].slip[s].add(cycle, cycle + 3, '0, '1);
-@@ -658,6 +681,18 @@
+@@ -671,6 +694,18 @@
        b.committed = 1;
        side = (b.kind == BURST_WR) ? SIDE_HOST : SIDE_DRAM;
        realign(b, side);
@@ -71,7 +71,7 @@
        if (b.dropped) return;
        b.slip_change = nib[b.nibble].slip[side].add(b.capture_first + 3, b.capture_first + 14,
                                                     b.slipped() ? 256'd1 : 256'd0,
-@@ -765,6 +800,12 @@
+@@ -778,6 +813,12 @@
        nib[n].strobe_reset[side] = value;
        nib[n].misaligned[side] = 1;
        if (value) nib[n].slip[side].add(last, last + 10, '0, '1);
@@ -84,7 +84,7 @@
        for (int i = 0; i < recent.size(); i++) begin
          b = recent[i];
          owner = (side == SIDE_HOST) ? (b.kind == BURST_WR) : (b.kind == BURST_RD);
-@@ -779,6 +820,12 @@
+@@ -792,6 +833,12 @@
          if (b.slip_change >= 0 && (b.undefined || b.uncertain)) begin
            nib[n].slip[side].known[b.slip_change] = '0;
          end
@@ -97,7 +97,7 @@
        end
      endfunction
  
-@@ -886,12 +933,17 @@
+@@ -930,12 +977,17 @@
          2'd0: begin
            case (b.mpr_addr[3:0])
              4'd0: begin
@@ -121,7 +121,7 @@
                status.sample(from, to, v, k);
                b.mpr_value[4:3] = v[1:0];
                b.mpr_known[4:3] = k[1:0];
-@@ -953,6 +1005,82 @@
+@@ -997,6 +1049,82 @@
        return 0;
      endfunction
  
@@ -204,7 +204,7 @@
      function void framing(int prior, int now, int later, output bit en, output bit toggle, output bit care);
        care = !(prior == 2 || now == 2 || later == 2);
        en = 0;
-@@ -1033,6 +1161,7 @@
+@@ -1077,6 +1205,7 @@
        int side_step;
        state = reset_state(cycle);
        advance(cycle);
@@ -212,7 +212,7 @@
        swept = swept_ports(cycle);
        for (int n = 0; n < NIBBLES; n++) begin
          nibble_expect e;
-@@ -1056,6 +1185,10 @@
+@@ -1100,6 +1229,10 @@
          // host read data and DQS
          framing(data_state(lookup(n, HOST_OUT, cycle - 1)), data_state(lookup(n, HOST_OUT, cycle)),
                  data_state(lookup(n, HOST_OUT, cycle + 1)), e.dqs_en, e.dqs_toggle, e.dqs_care);
@@ -243,7 +243,7 @@
    // partition register address of rank r, code c
    function automatic bit [7:0] partition_address(int n, int rank, int code);
      return 8'(32 + 32 * n + 8 * rank + code);
-@@ -193,6 +197,8 @@
+@@ -194,6 +198,8 @@
        compare("hphy_rdata", n, cycle, hphy_rdata[8 * n +: 8], e.rdata, e.rdata_care);
        compare("hphy_dqs_en", n, cycle, 8'(hphy_dqs_en[n]), 8'(e.dqs_en), 8'(e.dqs_care));
        compare("hphy_dqs_toggle", n, cycle, 8'(hphy_dqs_toggle[n]), 8'(e.dqs_toggle), 8'(e.dqs_care));
@@ -252,7 +252,7 @@
        compare("hphy_odt", n, cycle, 8'(hphy_odt[n]), 8'(e.odt), 8'(e.odt_care));
        compare("dphy_wdata", n, cycle, dphy_wdata[8 * n +: 8], e.wdata, e.wdata_care);
        compare("dphy_mdqs_en", n, cycle, 8'(dphy_mdqs_en[n]), 8'(e.mdqs_en), 8'(e.mdqs_care));
-@@ -518,6 +524,303 @@
+@@ -524,6 +530,303 @@
  
    localparam int COMMON_SHAPES = 14;
  
@@ -556,7 +556,7 @@
    // runs
  
    task automatic test_workload();
-@@ -562,6 +865,7 @@
+@@ -568,6 +871,7 @@
        drain(10);
      end
      drain();
@@ -564,7 +564,7 @@
    endtask
  
    task automatic test_strobe();
-@@ -674,6 +978,7 @@
+@@ -680,6 +984,7 @@
      void'(plan.mpr(12'h000, next_free() + 30));
      void'(plan.mpr(12'h006, next_free()));
      drain();
@@ -572,7 +572,7 @@
    endtask
  
    // strobe-domain reset of one partition and side, set and cleared in mid-traffic
-@@ -719,6 +1024,11 @@
+@@ -725,6 +1030,11 @@
      strobe_domain_reset(0, SIDE_DRAM);
      strobe_domain_reset(5, SIDE_HOST);
      drain();
@@ -584,7 +584,7 @@
    endtask
  
    task automatic test_cw_traffic();
-@@ -966,6 +1276,7 @@
+@@ -972,6 +1282,7 @@
        void'(read_status_after(start, op));
      end
      drain();
@@ -592,7 +592,7 @@
    endtask
  
    // status reads after a mode-0 write, each of which must be checked as neither busy nor done
-@@ -1283,11 +1594,15 @@
+@@ -1564,11 +1875,15 @@
      void'($value$plusargs("trace_to=%d", trace_to));
      test_name = "workload";
      void'($value$plusargs("test=%s", test_name));
@@ -608,7 +608,7 @@
      plan = new();
      for (int n = 0; n < NIBBLES; n++) begin
        plans[SIDE_HOST][n] = new();
-@@ -1340,6 +1655,8 @@
+@@ -1626,6 +1941,8 @@
      endcase
  
      foreach (plans[s, n]) if (plans[s][n].slot.size() != 0) fail($sformatf("bench: strobe %0d/%0d has beats left", s, n));
@@ -619,7 +619,7 @@
        $display("FIGURE write_bits_per_cycle %0.2f", 8.0 * real'(write_beats) / real'(write_last - write_first + 1));
 --- a/tb/ldb_nibble_tb.sv
 +++ b/tb/ldb_nibble_tb.sv
-@@ -478,9 +478,14 @@
+@@ -480,9 +480,14 @@
      real period_arg;
      int last;
      string test_name;
@@ -634,7 +634,7 @@
      period_arg = 0.833;
      void'($value$plusargs("period_ns=%f", period_arg));
      period_ps = $rtoi(period_arg * 1000.0 + 0.5);
-@@ -510,8 +515,8 @@
+@@ -513,8 +518,8 @@
      ctl_cw_data = 0;
      ctl_mpr_addr = 0;
  
