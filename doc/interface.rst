@@ -464,7 +464,8 @@ pattern write. It carries the pattern to the DRAM in place of the host's data,
 whatever the host sends, one word per WR burst from word 0, while the mode
 stays written, also after the last step. A WR framed before a ``TRAIN`` write
 of modes 1 to 5 carries the host's data, or the earlier sweep's next word if it
-is a pattern write of that sweep.
+is a pattern write of that sweep. A pattern write dropped by a strobe-domain
+reset still takes its word, so the writes after it keep their words.
 
 A sweep uses the ``SEED`` words as they stand when its ``TRAIN`` frame ends. A
 ``SEED`` word written later applies from the next start, with one exception.
