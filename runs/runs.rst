@@ -774,6 +774,15 @@ placement is with ideal clocks. Area is standard-cell area without the SRAMs.
      -
      - 0
      - 1,278.9
+   * - R24
+     - ``ldb_nibble``
+     - training mends (19244af) and the 10 um channels: ``make -j3 NUM_CORES=12 signoff`` from a clean clone of c7a459d; detailed route 85 min with 1,164 violations left, nearly all in the north-west corner; ECO round 1 (117 min, a DRT-1231 retry) left 525 routing violations; in the ECO's second round when this row was written; see runs/r24-training-mends.rst
+     - -21.3
+     - -141.7
+     - -1.0
+     - 0
+     - 525
+     - 3,018.8
 
 Each run has a short record beside this table, under its run number. R5
 records the bench and mutant runs that changed the design or the tests, and

@@ -10,28 +10,33 @@ lanes. The design documents are in doc/, and the run history is in runs/runs.rst
 
 ![ldb_core after routing in R22](runs/ldb_core_small.png)
 
-*Routed `ldb_core` of R22, cell outlines and M4 to M7, drawn by
+*Routed `ldb_core` of R22 (the design before the training mends), cell outlines and M4 to M7, drawn by
 `scripts/layout_image.py --width 400` from the run's final DEF. The
 floorplan with its units is in runs/ldb_core_floorplan.png.*
 
 ## Targets and results
 
 Release 1.1 is R20 at commit b06bb53 (runs/r20-release.rst), which kept the
-kit's 320 ps limit on data edges. Since then main holds data edges to 160 ps
-at SS (design review row 6.2). The figures below come from R22, the design
-as main builds it under that limit: the A0 levels at commit b614263, and B0's
-metal change at commit 6e419e7 on R22's A0 partition (runs/r22-slew-closure.rst).
+kit's 320 ps limit on data edges. R22 (runs/r22-slew-closure.rst) then signed
+off both levels and both revisions under the 160 ps limit of design review
+row 6.2: the A0 levels at commit b614263, and B0's metal change at commit
+6e419e7 on R22's A0 partition. The figures below are R22's. They describe
+the design before the training mends of commit 19244af and the 10 um
+channels of commit cea0d7b, which main now builds and which have not yet
+been signed off (see Status). Hold at SS was not among R22's recorded
+figures, so the table gives it as not measured.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | setup at SS | 833 ps | partition +17.3 ps, top +34.1, flat +25.6, B0 partition +17.1, B0 top +34.1 | R22 |
-| hold at TT and FF | met | partition +4.6 ps (FF) and +14.1 ps (TT), top +6.1 and +13.0 ps, flat +4.6 ps (FF) | R22 |
+| hold at SS and FF | met | at FF: partition +4.6 ps, top +6.1 ps, flat +4.6 ps; at SS not measured in R22 (TT: partition +14.1 ps, top +13.0 ps) | R22 |
 | data edges at SS | 160 ps (design limit; kit 320 ps) | no pin over at either level or revision: worst 151.2 ps (partition), 154.5 ps (top) | R22 |
 | setup / hold uncertainty | 25 ps / 10 ps | in the constraints of both modes | |
 | throughput, writes and reads | 48 bits per cycle | 48 and 48 | R22 |
 | strobe capture to output | 8 cycles plus rank delay | asserted on every beat of every run | R22 |
 | partition outline | 8,900 um2 | 69.066 x 128.79 um, 8,895 um2 | R22 |
 | top outline | 67,800 um2 | 500.904 x 135.27 um, 67,757 um2 | R22 |
+| channels of the partition row | 10 um at most | 9.592 um after the column and 9.99 um between partitions, as the floorplan script of cea0d7b computes them; not yet measured on a placed top. R22 had 10.024 and 10.422 um | R22 |
 | partition utilization | 56% with spares | 56.6% by our floorplan check (3,003.7 um2 of cells in sign-off's count) | R22 |
 | SLVT share | 25% of cells | partition 0.91%, top 2.03% | R22 |
 | cells (estimates) | 20,000 a partition, 12,000 top, 132,000 in all | partition 20,570 placed, top 7,546 of its own, 130,966 in all | R22 |
@@ -46,16 +51,20 @@ metal change at commit 6e419e7 on R22's A0 partition (runs/r22-slew-closure.rst)
 
 ## Status
 
+- Main is not signed off. Since R22 it carries the training mends of commit 19244af (training bursts keep their sweep and step across a `TRAIN` write and a strobe-domain drop, pattern writes are chosen by their frame, and the swept codes return to the active set after the last step; one new partition input, `ctl_wr_pattern`) and the top floorplan of commit cea0d7b, whose channels are at most 10 um. Both change the layout, so every level and both revisions must be laid out and signed off again, with the B0 metal change redone on the new A0 partition.
+- R24 (runs/r24-training-mends.rst), one `make -j3 NUM_CORES=12 signoff` from a clean clone of c7a459d, is that layout. At the time of this README it was in the partition's ECO: the partition's detailed route took 85 min and left 1,164 violations, nearly all in the block's north-west corner, and the ECO's first round took 117 min, left 525 routing violations and read setup -21.3 ps. The top, B0 and all sign-offs of the new layout had not started.
+- The testbench's five new directed runs (`train_drop`, `train_restart`, `pattern_restart`, `pattern_start`, `sweep_end`) fail on the RTL of b6f5901 and pass on main's RTL at A0 and B0, together with the fifteen older runs. Sign-off's lock, design, bench, coverage and mutant checks pass on main's sources at both levels.
 - Release 1.1 signs off: one `make -j2 NUM_CORES=12 signoff` from a clean checkout of b06bb53 (R20, 2 h 40 min) gave SIGNOFF PASS under `signoff run --release` for all four configurations, with every own check, bad input, flat timing, the B0 checks and the views' check passing, and rebuilt the hand-off views of both revisions.
-- Under the 160 ps data-slew limit, R22 signs off all four configurations under `signoff run --release`: `ldb_nibble` (29 checks), `ldb_core` (30), the B0 partition (31) and the B0 top (31). R22 was one `make -j2 NUM_CORES=12 signoff` from a clean clone of b614263. A session's end stopped it in the top's wire stage, and in the next session the same clone went on from that stage, target by target. The records in runs/signoff.csv were renewed from it with `signoff run --record`, and the B0 metal change was redone at 6e419e7 after its first sign-off failed on two long nets.
-- On R22's databases our own checks (the top's spare reach and the SRAM clocks among them), the views' check on all six A0 views, flat timing, the B0 checks and the bad inputs of our checks passed. The top's hold to the ports behind the partitions agrees with flat timing within 0.7 ps.
-- Main has not yet had one uninterrupted `make signoff` from a clean checkout under the limit: at R22's pace it takes about 7.5 h at 12 threads, longer than a session. R23, a clean clone of 19cb798, gave R22's partition figures exactly up to its first ECO round before it was stopped.
-- `.ci/run` passed on a clean clone of 936ec91 under `env -i` with only PATH and an empty HOME.
-- The RTL is frozen at commit bdb2358, and a later change needs a reason from a report, a review or a failing test.
+- R22 signed off the design before the mends under the 160 ps data-slew limit at all four configurations under `signoff run --release`: `ldb_nibble` (29 checks), `ldb_core` (30), the B0 partition (31) and the B0 top (31), from a clean clone of b614263 that a session's end stopped in the top's wire stage and the next session took on target by target. Its records stand in runs/signoff.csv, which the new layout will not meet within sign-off's 2%, so they must be renewed from its run before a release sign-off can pass.
+- `.ci/run` passed on a clean clone of f2465dd under `env -i` with only PATH and an empty HOME, in about 14 min.
+- The RTL is frozen at commit 19244af, and a later change needs a reason from a report, a review or a failing test.
 
 ## Open
 
-- One uninterrupted `make signoff` of main from a clean checkout under the 160 ps limit (see Status). R22's stage times: partition 2 h 25 min (its ECO 82 min: two rounds, each a whole-block detailed route of about 5.6 min an iteration, and a DRT-1231 retry that routes again), top 2 h 05 min to the end of its ECO, wire stage about 50 min (two routes), sign-off 47 min, own checks and flat timing 20 min, B0 and its two sign-offs about 1 h. Not yet tried: building and signing off the B0 partition beside the top's flow, routing only the changed nets in an ECO round, and one route in the wire stage instead of two.
+- The layout and sign-off of main at every level and both revisions, with the B0 metal change redone on the new A0 partition and the records renewed, then one uninterrupted `make signoff` from a clean checkout that passes (see Status). The run takes longer than a session: in R24 the partition alone took 85 min to route and 117 min for the ECO's first round (a DRT-1231 retry routed it twice), against R22's 2 h 25 min for the whole partition. The partition's route difficulty sits in its north-west corner among the DRAM side's stored codes; the placer already spreads the logic strip to a uniform 0.72 at any target, so more room there needs a floorplan change. Since c7a459d the B0 partition and its sign-off run beside the top's flow; routing only the changed nets in an ECO round and one route in the wire stage instead of two are not yet tried.
+- The floorplan check's channel measure and its bad input (`tests/cases/floorplan_channels_bad.tcl`) have not yet run, since no top of the new floorplan has been placed.
+- Among the mutant survivors of sign-off's draw, a bit of the failing flags of a dropped training burst (`ldb_compare`) is exercised only by `train_drop`, a directed run outside sign-off's twelve, and the reset of the dropped-burst delay in `ldb_read_path` changes no output from a start of zeros; `train_drop` was not run against the first.
+- When a sweep's first pattern write has its window only after a later `TRAIN` write, it takes the later sweep's seed, as the interface states.
 - The `ctl_` segments need the wire stage's halfway buffers, because the partition's 18 um pin band leaves about 184 M6 tracks for up to 236 crossing segments and the rest detour through M3 in the channels (R21). A taller band (branch `band`) has not been carried to the top.
 - The SRAM clocks stand 37.4 and 37.7 ps ahead of the registers in R22, inside 50 +- 15 ps but near its lower edge.
 - Inside the partition's clock tree, one level-2 net (`clknet_2_3_0_clk_regs`, 23.4 fF of wire across the block's north half) gives its far leaf buffers 147.1 ps edges at SS and 155.4 ps at FF (R22). The registers' clock pins keep their 60 ps, but nothing holds the tree's inner nets tighter than the 160 ps data limit.
@@ -87,6 +96,6 @@ disk.
 Test command: `make ci`
 
 `make ci` (scripts/ci.sh) runs sign-off's lock, design, bench, coverage and
-mutant checks at both levels, five bench runs of its own, the partition through
+mutant checks at both levels, ten bench runs of its own, the partition through
 placement with our floorplan check (which must fail on a broken copy), and
 `signoff run --early` on both levels.
