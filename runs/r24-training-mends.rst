@@ -103,3 +103,16 @@ settings global placement reports that the target is too low for the free
 area and places at a uniform 0.72. The logic strip west of the SRAMs has no
 room to spread, so the corner's congestion comes with the partition's
 utilization (56.3% by our floorplan check after routing).
+
+What the north-west corner holds, read on the routed database before the
+ECO (``5_3_fillcell.odb``, x below 20 um, y above 110 um): 469 cells of the
+rank settings (the DRAM side's stored codes and their 14 clock gates in the
+corner), 678 of the training block, among them the pattern generator with
+the new 32-bit sweep seed, and the write path's alignment stage, which feeds
+the north pins. 224 of the partition's 1,083 hold cells (``HB4xp67``) stand
+there, most of them on scan-in pins of the write path's alignment registers
+and the pattern generator's words, so shift-mode hold repair crowds the same
+corner that the router cannot finish. The ECO's first round left its 525
+violations in the same corner, again among the stored codes' clock nets and
+the supply rails. A remedy has not been tried: scan order, or room for these
+units elsewhere in the strip, are the candidates.
