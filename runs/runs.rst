@@ -776,7 +776,7 @@ placement is with ideal clocks. Area is standard-cell area without the SRAMs.
      - 1,278.9
    * - R24
      - ``ldb_nibble``
-     - training mends (19244af) and the 10 um channels: ``make -j3 NUM_CORES=12 signoff`` from a clean clone of c7a459d; detailed route 85 min with 1,164 violations left, nearly all in the north-west corner; ECO round 1 (117 min, a DRT-1231 retry) left 525 routing violations; in the ECO's second round when this row was written; see runs/r24-training-mends.rst
+     - training mends (19244af) and the 10 um channels: ``make -j3 NUM_CORES=12 signoff`` from a clean clone of c7a459d; detailed route 85 min with 1,164 violations left, nearly all in the north-west corner; ECO round 1 (117 min, a DRT-1231 retry) left 525 routing violations; round 2 stalled at about 1,520 and the run was stopped; see runs/r24-training-mends.rst
      - -21.3
      - -141.7
      - -1.0

@@ -52,7 +52,7 @@ figures, so the table gives it as not measured.
 ## Status
 
 - Main is not signed off. Since R22 it carries the training mends of commit 19244af (training bursts keep their sweep and step across a `TRAIN` write and a strobe-domain drop, pattern writes are chosen by their frame, and the swept codes return to the active set after the last step; one new partition input, `ctl_wr_pattern`) and the top floorplan of commit cea0d7b, whose channels are at most 10 um. Both change the layout, so every level and both revisions must be laid out and signed off again, with the B0 metal change redone on the new A0 partition.
-- R24 (runs/r24-training-mends.rst), one `make -j3 NUM_CORES=12 signoff` from a clean clone of c7a459d, is that layout. At the time of this README it was in the partition's ECO: the partition's detailed route took 85 min and left 1,164 violations, nearly all in the block's north-west corner, and the ECO's first round took 117 min, left 525 routing violations and read setup -21.3 ps. The top, B0 and all sign-offs of the new layout had not started.
+- R24 (runs/r24-training-mends.rst), one `make -j3 NUM_CORES=12 signoff` from a clean clone of c7a459d, was that layout and was stopped in the partition's ECO, whose routing no longer converged: the detailed route took 85 min and left 1,164 violations, nearly all in the block's north-west corner, the ECO's first round took 117 min, left 525 routing violations and read setup -21.3 ps, and its second round stalled at about 1,520 violations. No top, B0 or sign-off stage of the new layout was reached.
 - The testbench's five new directed runs (`train_drop`, `train_restart`, `pattern_restart`, `pattern_start`, `sweep_end`) fail on the RTL of b6f5901 and pass on main's RTL at A0 and B0, together with the fifteen older runs. Sign-off's lock, design, bench, coverage and mutant checks pass on main's sources at both levels.
 - Release 1.1 signs off: one `make -j2 NUM_CORES=12 signoff` from a clean checkout of b06bb53 (R20, 2 h 40 min) gave SIGNOFF PASS under `signoff run --release` for all four configurations, with every own check, bad input, flat timing, the B0 checks and the views' check passing, and rebuilt the hand-off views of both revisions.
 - R22 signed off the design before the mends under the 160 ps data-slew limit at all four configurations under `signoff run --release`: `ldb_nibble` (29 checks), `ldb_core` (30), the B0 partition (31) and the B0 top (31), from a clean clone of b614263 that a session's end stopped in the top's wire stage and the next session took on target by target. Its records stand in runs/signoff.csv, which the new layout will not meet within sign-off's 2%, so they must be renewed from its run before a release sign-off can pass.
