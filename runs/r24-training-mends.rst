@@ -6,7 +6,7 @@ sweep and step across a restart and a strobe-domain drop, and the top's
 floorplan of commit cea0d7b, whose partition origins are rounded down so
 that every channel is at most 10 um. It is one ``make -j3 NUM_CORES=12
 signoff`` from a clean clone of commit c7a459d into an empty build folder,
-started at 16:56 UTC and stopped at 21:52 UTC in the partition's ECO,
+started at 16:56 UTC and stopped at 21:51 UTC in the partition's ECO,
 whose routing no longer converged. Nothing was pulled into the clone while it
 ran. No top, B0 or sign-off stage of the new layout was reached. The
 testbench's new directed runs and the interface's new wording (commits up to
@@ -97,7 +97,7 @@ Partition
    * - ECO round 2
      - 93 nets changed, 493 to route; the route stalled at 1,529 and 1,522
        violations in its sixth and seventh passes (round 1 stood at 855 after
-       its fifth), and the run was stopped there at 21:52 UTC
+       its fifth), and the run was stopped there at 21:51 UTC
 
 The long route is not a matter of the placer's target. A second clone of
 f2465dd with the partition's ``PLACE_DENSITY`` at 0.60 instead of 0.66, run
