@@ -185,6 +185,9 @@ partition's port.
    * - ``ctl_wr_pattern``
      - in
      - asserted with ``ctl_wr_start`` for a write that carries the training pattern. With ``ctl_wr_train`` also set, the write is the sweep's first pattern write, which starts the pattern from word 0.
+   * - ``ctl_seed_keep``
+     - in
+     - one-cycle pulse in cycle *C+3* for a WR frame whose last cycle is *C* and which is its sweep's first pattern write: the partition keeps the seed of the latest ``ctl_train_start`` for that write
    * - ``ctl_rd_start``, ``ctl_rd_rank[1:0]``, ``ctl_rd_train``
      - in
      - a read whose first DRAM beat is due in cycle *R*, asserted in cycle *R-3*, with its rank and whether it is a training burst
@@ -468,10 +471,10 @@ is a pattern write of that sweep. A pattern write dropped by a strobe-domain
 reset still takes its word, so the writes after it keep their words.
 
 A sweep uses the ``SEED`` words as they stand when its ``TRAIN`` frame ends. A
-``SEED`` word written later applies from the next start, with one exception.
-The write pattern restarts at the first pattern write of a sweep, from the seed
-taken at that sweep's start. If that write's window opens only after a later
-``TRAIN`` write has started another sweep, it takes the later sweep's seed.
+``SEED`` word written later applies from the next start. The write pattern
+restarts at the first pattern write of a sweep, from that sweep's seed, also
+when the write's window opens only after a later ``TRAIN`` write has started
+another sweep.
 
 When the last row is written, the eye analysis reads every row written by the
 sweep. For each DQ and row it finds the longest run of consecutive passing

@@ -118,7 +118,9 @@ It marks each burst on the trained side as a training burst when its frame is
 decoded, until the sweep's steps are used up, and drives the current step on
 ``ctl_train_phase`` and ``ctl_train_vref``. The top marks every WR whose frame
 is decoded while MWD or DWL is written with ``ctl_wr_pattern``, and the first
-such WR of a sweep with ``ctl_wr_train`` as well. At a ``TRAIN`` write the top
+such WR of a sweep with ``ctl_wr_train`` as well. When it decodes the frame
+of that first WR it also sends every partition a ``ctl_seed_keep`` pulse. At a
+``TRAIN`` write the top
 clears the training marks of the bursts still in its timelines, so a burst
 belongs to the sweep in which its frame was decoded. The sequencer does not
 wait for the nibbles. Each nibble keeps its own training state in status bits 3 (busy)
@@ -323,7 +325,14 @@ two copies of the generator. The compare copy restarts from the seed at the
 start pulse and steps with each training burst of the sweep, compared or
 dropped. The write copy steps with each WR burst that carries the pattern, and
 it restarts at the sweep's first pattern write (``ctl_wr_pattern`` with
-``ctl_wr_train``) from the seed taken at the latest start pulse.
+``ctl_wr_train``) from the seed taken at that sweep's start pulse. Each start
+pulse writes the seed into one of six slots, and the ``ctl_seed_keep`` pulse
+of the sweep's first pattern write keeps that slot for the write's window, so
+a later start writes the next slot. A kept slot lives from four cycles after
+the write's frame to three cycles after its *W*, at most 30 cycles at ``WL``
+31, and the
+frames of two first pattern writes are at least seven cycles apart, so no more
+than five slots are kept at once.
 ``ldb_compare`` compares each training burst after the FIFO read, and a DQ
 passes when all eight of its bits match.
 

@@ -89,6 +89,7 @@ module ldb_core
   logic [NIBBLES-1:0][1:0]   ctl_dram_rank;
   logic [NIBBLES-1:0][2:0]   ctl_train_mode;
   logic [NIBBLES-1:0]        ctl_train_start;
+  logic [NIBBLES-1:0]        ctl_seed_keep;
   logic [NIBBLES-1:0][5:0]   ctl_train_phase;
   logic [NIBBLES-1:0][5:0]   ctl_train_vref;
   logic [NIBBLES-1:0]        ctl_odt;
@@ -183,6 +184,7 @@ module ldb_core
     .wr_first_mark    (wr_first_mark),
     .ctl_train_mode   (ctl_train_mode),
     .ctl_train_start  (ctl_train_start),
+    .ctl_seed_keep    (ctl_seed_keep),
     .ctl_train_phase  (ctl_train_phase),
     .ctl_train_vref   (ctl_train_vref)
   );
@@ -214,6 +216,7 @@ module ldb_core
     .ctl_dram_rank    (ctl_dram_rank[0]),
     .ctl_train_mode   (ctl_train_mode[0]),
     .ctl_train_start  (ctl_train_start[0]),
+    .ctl_seed_keep    (ctl_seed_keep[0]),
     .ctl_train_phase  (ctl_train_phase[0]),
     .ctl_train_vref   (ctl_train_vref[0]),
     .ctl_odt          (ctl_odt[0]),
@@ -264,6 +267,7 @@ module ldb_core
     .ctl_dram_rank    (ctl_dram_rank[1]),
     .ctl_train_mode   (ctl_train_mode[1]),
     .ctl_train_start  (ctl_train_start[1]),
+    .ctl_seed_keep    (ctl_seed_keep[1]),
     .ctl_train_phase  (ctl_train_phase[1]),
     .ctl_train_vref   (ctl_train_vref[1]),
     .ctl_odt          (ctl_odt[1]),
@@ -314,6 +318,7 @@ module ldb_core
     .ctl_dram_rank    (ctl_dram_rank[2]),
     .ctl_train_mode   (ctl_train_mode[2]),
     .ctl_train_start  (ctl_train_start[2]),
+    .ctl_seed_keep    (ctl_seed_keep[2]),
     .ctl_train_phase  (ctl_train_phase[2]),
     .ctl_train_vref   (ctl_train_vref[2]),
     .ctl_odt          (ctl_odt[2]),
@@ -364,6 +369,7 @@ module ldb_core
     .ctl_dram_rank    (ctl_dram_rank[3]),
     .ctl_train_mode   (ctl_train_mode[3]),
     .ctl_train_start  (ctl_train_start[3]),
+    .ctl_seed_keep    (ctl_seed_keep[3]),
     .ctl_train_phase  (ctl_train_phase[3]),
     .ctl_train_vref   (ctl_train_vref[3]),
     .ctl_odt          (ctl_odt[3]),
@@ -414,6 +420,7 @@ module ldb_core
     .ctl_dram_rank    (ctl_dram_rank[4]),
     .ctl_train_mode   (ctl_train_mode[4]),
     .ctl_train_start  (ctl_train_start[4]),
+    .ctl_seed_keep    (ctl_seed_keep[4]),
     .ctl_train_phase  (ctl_train_phase[4]),
     .ctl_train_vref   (ctl_train_vref[4]),
     .ctl_odt          (ctl_odt[4]),
@@ -464,6 +471,7 @@ module ldb_core
     .ctl_dram_rank    (ctl_dram_rank[5]),
     .ctl_train_mode   (ctl_train_mode[5]),
     .ctl_train_start  (ctl_train_start[5]),
+    .ctl_seed_keep    (ctl_seed_keep[5]),
     .ctl_train_phase  (ctl_train_phase[5]),
     .ctl_train_vref   (ctl_train_vref[5]),
     .ctl_odt          (ctl_odt[5]),

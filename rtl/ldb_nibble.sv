@@ -31,6 +31,7 @@ module ldb_nibble
   input  logic [1:0]  ctl_dram_rank,
   input  logic [2:0]  ctl_train_mode,
   input  logic        ctl_train_start,
+  input  logic        ctl_seed_keep,
   input  logic [5:0]  ctl_train_phase,
   input  logic [5:0]  ctl_train_vref,
   input  logic        ctl_odt,
@@ -92,6 +93,7 @@ module ldb_nibble
   logic [1:0]  dram_rank;
   logic [2:0]  train_mode;
   logic        train_start;
+  logic        seed_keep;
   logic [5:0]  train_phase;
   logic [5:0]  train_vref;
   logic        odt;
@@ -114,6 +116,7 @@ module ldb_nibble
     dram_rank <= ctl_dram_rank;
     train_mode <= ctl_train_mode;
     train_start <= ctl_train_start;
+    seed_keep <= ctl_seed_keep;
     train_phase <= ctl_train_phase;
     train_vref <= ctl_train_vref;
     odt <= ctl_odt;
@@ -319,6 +322,7 @@ module ldb_nibble
     .train_mode(train_mode),
     .train_start(train_start),
     .seed(seed),
+    .seed_keep(seed_keep),
     .scan_en(scan_en),
     .host_burst_done(host_burst_done),
     .host_burst_dropped(host_burst_dropped),

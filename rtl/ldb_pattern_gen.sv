@@ -5,6 +5,8 @@ module ldb_pattern_gen (
   input  logic        rst_n,
   input  logic        start,
   input  logic [31:0] seed,
+  input  logic        seed_keep,
+  input  logic        scan_en,
   input  logic        compare_next,
   input  logic        write_next,
   input  logic        write_restart,
@@ -28,21 +30,62 @@ module ldb_pattern_gen (
   end
 
   // write copy
-  // Pattern writes framed before a start still carry the earlier sweep's
-  // words, so the write copy restarts only at the sweep's first pattern write,
-  // from the seed taken at the start.
-  logic [31:0] sweep_seed;
+  // A sweep's first pattern write restarts the write copy from the seed taken
+  // at that sweep's start, whatever start came after its frame. Each start
+  // writes the seed into the slot at the keep pointer. The pulse from the
+  // first pattern write's frame moves the keep pointer on, so that the slot
+  // stays with that write, and the write's window takes the slot at the take
+  // pointer. The pulse reaches this block in cycle C+4 of a frame whose last
+  // cycle is C, and the window takes the slot in W+3 = C+WL+3, so a kept slot
+  // lives WL-1 cycles, 30 at most. The frames of two first pattern writes are
+  // at least seven cycles apart (a TRAIN frame and a WR frame), so at most
+  // five slots are kept at once and a sixth takes the current sweep's seed.
+  localparam int SEEDS = 6;
+
+  logic [2:0]  keep_ptr;
+  logic [2:0]  take_ptr;
+  logic [31:0] seed_slot [SEEDS];
+  logic [31:0] seed_data;
   logic [31:0] write_sequence;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sweep_seed <= '0;
-    end else if (start) begin
-      sweep_seed <= seed;
+      keep_ptr <= 3'd0;
+    end else if (seed_keep) begin
+      keep_ptr <= (keep_ptr == 3'(SEEDS - 1)) ? 3'd0 : keep_ptr + 3'd1;
     end
   end
 
-  assign write_word = write_restart ? sweep_seed : write_sequence;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_ptr <= 3'd0;
+    end else if (write_restart) begin
+      take_ptr <= (take_ptr == 3'(SEEDS - 1)) ? 3'd0 : take_ptr + 3'd1;
+    end
+  end
+
+  assign seed_data = rst_n ? seed : 32'd0;
+
+  for (genvar k = 0; k < SEEDS; k++) begin : g_slot
+    logic        slot_clk;
+    logic [31:0] slot;
+
+    ldb_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(start && keep_ptr == 3'(k)),
+      .force_on(~rst_n),
+      .test_en(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot <= seed_data;
+    end
+
+    assign seed_slot[k] = slot;
+  end
+
+  assign write_word = write_restart ? seed_slot[take_ptr] : write_sequence;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

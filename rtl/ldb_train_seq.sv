@@ -5,7 +5,8 @@
 // (HWL) or RD (DRAM modes) as a training burst, as it is decoded, until the
 // sweep's 64 or 4,096 steps are used up. In MWD and DWL every WR is marked as a
 // pattern write, and the first one after the training word restarts the
-// pattern. The step counter follows the trained side's windows and moves the
+// pattern. Its frame sends every partition a pulse that keeps the sweep's seed
+// for that write's window. The step counter follows the trained side's windows and moves the
 // phase and Vref step on just after each training burst's last data cycle.
 module ldb_train_seq
   import ldb_pkg::*;
@@ -26,6 +27,7 @@ module ldb_train_seq
 
   output logic [NIBBLES-1:0][2:0] ctl_train_mode,
   output logic [NIBBLES-1:0]      ctl_train_start,
+  output logic [NIBBLES-1:0]      ctl_seed_keep,
   output logic [NIBBLES-1:0][5:0] ctl_train_phase,
   output logic [NIBBLES-1:0][5:0] ctl_train_vref
 );
@@ -115,11 +117,13 @@ module ldb_train_seq
       if (!rst_n) begin
         ctl_train_mode[n] <= MODE_NONE;
         ctl_train_start[n] <= 1'b0;
+        ctl_seed_keep[n] <= 1'b0;
         ctl_train_phase[n] <= 6'd0;
         ctl_train_vref[n] <= 6'd0;
       end else begin
         ctl_train_mode[n] <= train_mode;
         ctl_train_start[n] <= train_write;
+        ctl_seed_keep[n] <= wr_first_mark;
         ctl_train_phase[n] <= step_phase;
         ctl_train_vref[n] <= step_vref;
       end

@@ -9,6 +9,7 @@ module ldb_training
   input  logic [2:0]  train_mode,
   input  logic        train_start,
   input  logic [31:0] seed,
+  input  logic        seed_keep,
   input  logic        scan_en,
 
   // training bursts
@@ -74,6 +75,8 @@ module ldb_training
     .rst_n        (rst_n),
     .start         (train_start),
     .seed          (seed),
+    .seed_keep     (seed_keep),
+    .scan_en       (scan_en),
     .compare_next  (burst_taken),
     .write_next    (pattern_next),
     .write_restart (pattern_restart),
