@@ -326,13 +326,13 @@ start pulse and steps with each training burst of the sweep, compared or
 dropped. The write copy steps with each WR burst that carries the pattern, and
 it restarts at the sweep's first pattern write (``ctl_wr_pattern`` with
 ``ctl_wr_train``) from the seed taken at that sweep's start pulse. Each start
-pulse writes the seed into one of six slots, and the ``ctl_seed_keep`` pulse
+pulse writes the seed into one of five slots, and the ``ctl_seed_keep`` pulse
 of the sweep's first pattern write keeps that slot for the write's window, so
-a later start writes the next slot. A kept slot lives from four cycles after
-the write's frame to three cycles after its *W*, at most 30 cycles at ``WL``
-31, and the
-frames of two first pattern writes are at least seven cycles apart, so no more
-than five slots are kept at once.
+a later start writes the next slot. A kept slot is taken at most 35 cycles
+after the write's frame ends (``WL`` 31), the frames of two first pattern
+writes are at least seven cycles apart, and a start comes at least ten cycles
+after the frame of the write before it, so a start reaches a slot again only
+38 cycles after the write five sweeps earlier, which has taken it by then.
 ``ldb_compare`` compares each training burst after the FIFO read, and a DQ
 passes when all eight of its bits match.
 

@@ -35,12 +35,13 @@ module ldb_pattern_gen (
   // writes the seed into the slot at the keep pointer. The pulse from the
   // first pattern write's frame moves the keep pointer on, so that the slot
   // stays with that write, and the write's window takes the slot at the take
-  // pointer. The pulse reaches this block in cycle C+4 of a frame whose last
-  // cycle is C, and the window takes the slot in W+3 = C+WL+3, so a kept slot
-  // lives WL-1 cycles, 30 at most. The frames of two first pattern writes are
-  // at least seven cycles apart (a TRAIN frame and a WR frame), so at most
-  // five slots are kept at once and a sixth takes the current sweep's seed.
-  localparam int SEEDS = 6;
+  // pointer. With a frame's last cycle at C, the pulse arrives in C+4, the
+  // window takes the slot in C+WL+4 (C+35 at most) and the next sweep's start
+  // pulse comes ten cycles after the frame at the earliest. The first pattern
+  // writes of two sweeps are at least seven cycles apart, so a start writes
+  // its slot at least 38 cycles after the write that held it five sweeps
+  // before, and five slots are enough.
+  localparam int SEEDS = 5;
 
   logic [2:0]  keep_ptr;
   logic [2:0]  take_ptr;
