@@ -45,6 +45,14 @@ export POST_GLOBAL_PLACE_TCL = $(LDB_ROOT)/flow/ldb_nibble/place_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 20
+# BUFx8 builds the tree. With the builder's own choice of BUFx24 for every
+# buffer, R24's tree took 157 um2 of the partition's cells, its code gates
+# (eight registers each) two BUFx24 apiece, and the 32 of the DRAM side's
+# codes stood in the 8 um square where its route left 1,000 of its 1,164
+# violations. On the same placement (R25) BUFx8 took the partition from
+# 3,114 to 2,962 um2 at global route, 58.1% to 55.3%, with 393 hold
+# buffers after the tree instead of 580 and the insertion delay within 8 ps.
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L
 export PRE_CTS_TCL = $(LDB_ROOT)/flow/ldb_nibble/cts_pre.tcl
 export POST_CTS_TCL = $(LDB_ROOT)/flow/ldb_nibble/cts_post.tcl
 export LDB_SDC = $(SDC_FILE)

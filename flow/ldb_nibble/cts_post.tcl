@@ -101,6 +101,7 @@ foreach name $::ldb_sram_clocks {
   $clock_pin connect $net
 
   set ranked {}
+  set inner_ranked {}
   foreach tap $taps {
     lassign $tap tap_arrival tap_net
     set distance 1e12
@@ -113,11 +114,13 @@ foreach name $::ldb_sram_clocks {
         set inner 1
       }
     }
-    if {$inner} {
-      continue
-    }
     set predicted [expr {$tap_arrival + 43.0 + 0.25 * [ord::dbu_to_microns $distance]}]
-    lappend ranked [list [expr {abs($predicted - $wanted)}] $distance $tap_net]
+    set entry [list [expr {abs($predicted - $wanted)}] $distance $tap_net]
+    if {$inner} {
+      lappend inner_ranked $entry
+    } else {
+      lappend ranked $entry
+    }
   }
   set tried {}
   foreach entry [lrange [lsort -real -index 0 $ranked] 0 11] {
@@ -131,18 +134,66 @@ foreach name $::ldb_sram_clocks {
     if {[lindex $entry 0] > 10.0} continue
     set entry
   }]]
+
+  # With BUFx8 in the tree (R25), every leaf net of the gates' tree reached
+  # the SRAM pins 22 ps (DRAM map) and 29 ps (host map) later than wanted.
+  # If no leaf net comes within 10 ps, the six best of the tree's inner nets
+  # are measured as well. Each of their subtrees gains one buffer input, about
+  # 1 fF.
+  if {[llength $within] == 0} {
+    foreach entry [lrange [lsort -real -index 0 $inner_ranked] 0 5] {
+      lassign $entry predicted_error distance tap_net
+      [$buffer findITerm A] connect $tap_net
+      set arrival [pin_arrival "$name/clk"]
+      [$buffer findITerm A] disconnect
+      lappend tried [list [expr {abs($arrival - $wanted)}] [ord::dbu_to_microns $distance] $arrival $tap_net]
+    }
+    set within [lsort -real -index 1 [lmap entry $tried {
+      if {[lindex $entry 0] > 10.0} continue
+      set entry
+    }]]
+  }
+  set tried [lmap entry $tried {concat $entry [$master getName]}]
+
+  # The inner nets arrive in steps of a BUFx8 stage, which can still leave
+  # every net more than 10 ps early or late. The nets that come early are then
+  # tried with a BUFx4, about 10 ps slower here than the BUFx6f. On R25's tree
+  # BUFx3 gave the pin an 83 ps edge and BUFx2 added 24 ps more.
+  if {[llength $within] == 0} {
+    foreach entry $tried {
+      lassign $entry error distance arrival tap_net
+      if {$arrival >= $wanted} {
+        continue
+      }
+      foreach smaller {BUFx4_ASAP7_75t_L} {
+        $buffer swapMaster [[ord::get_db] findMaster $smaller]
+        [$buffer findITerm A] connect $tap_net
+        set arrival [pin_arrival "$name/clk"]
+        [$buffer findITerm A] disconnect
+        lappend tried [list [expr {abs($arrival - $wanted)}] $distance $arrival $tap_net $smaller]
+      }
+      $buffer swapMaster $master
+    }
+    set within [lsort -real -index 1 [lmap entry $tried {
+      if {[lindex $entry 0] > 10.0} continue
+      set entry
+    }]]
+  }
+
   if {[llength $within]} {
     set chosen [lindex $within 0]
   } else {
     set chosen [lindex [lsort -real -index 0 $tried] 0]
   }
   foreach entry [lsort -real -index 2 $tried] {
-    lassign $entry error distance arrival tap_net
-    utl::report [format "  %s from %s: %.1f ps, driver %.1f um away" $name [$tap_net getName] $arrival $distance]
+    lassign $entry error distance arrival tap_net cell
+    utl::report [format "  %s from %s through %s: %.1f ps, driver %.1f um away" $name [$tap_net getName] $cell $arrival $distance]
   }
-  set best [lindex $chosen 3]
+  lassign $chosen error distance arrival best cell
+  $buffer swapMaster [[ord::get_db] findMaster $cell]
   [$buffer findITerm A] connect $best
-  utl::report "SRAM $name clocked from [$best getName], [format %.1f [pin_arrival $name/clk]] ps against a mean of [format %.1f [expr {$wanted + 50.0}]] ps"
+  set slew [get_property [get_pins $name/clk] slew_max]
+  utl::report "SRAM $name clocked from [$best getName] through $cell, [format %.1f [pin_arrival $name/clk]] ps against a mean of [format %.1f [expr {$wanted + 50.0}]] ps, edge [format %.1f $slew] ps"
 }
 
 # Hold at the scan inputs is repaired apart from the rest, with 8 ps of
