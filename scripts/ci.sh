@@ -86,7 +86,7 @@ bench_run() {
 }
 
 step bench-build bench_build bench
-for run in stream_end late_restart reset_strobe train_drop train_restart pattern_restart pattern_start sweep_end; do
+for run in stream_end late_restart reset_strobe train_drop train_restart pattern_restart pattern_start pattern_seed sweep_end; do
   step bench-$run bench_run bench +test=$run
 done
 

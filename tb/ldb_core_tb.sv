@@ -1482,6 +1482,260 @@ module ldb_core_tb;
     drain();
   endtask
 
+  // WRs of pattern_seed and the word that each carries, checked beside the model
+  int seed_write_frame [$];
+  int seed_write_first [$];
+  bit [31:0] seed_write_word [$];
+  bit seed_write_host [$];
+  int seed_write_dropped [$];
+  string seed_write_what [$];
+
+  // frames at fixed cycles
+  function automatic void control_at(bit [7:0] address, bit [7:0] data, int start);
+    if (plan.control(address, data, start) != start + 4)
+      fail($sformatf("bench: control word %02h planned for cycle %0d was placed later", address, start));
+  endfunction
+
+  function automatic void seed_write(int rank, int start, bit [31:0] word, bit host, string what, int dropped = -1);
+    if (plan.write(rank, start) != start) fail($sformatf("bench: WR planned for cycle %0d was placed later", start));
+    watched_frame[start] = 1;
+    seed_write_frame.push_back(start);
+    seed_write_first.push_back(start + 1 + plan.wl + 7 + plan.delay[rank]);
+    seed_write_word.push_back(word);
+    seed_write_host.push_back(host);
+    seed_write_dropped.push_back(dropped);
+    seed_write_what.push_back(what);
+  endfunction
+
+  // Waits for each write's four beats, in window order, and compares them in every partition.
+  task automatic check_seed_writes();
+    bit [31:0] seen [NIBBLES];
+    bit [31:0] expected;
+    burst b;
+    int first;
+    int place;
+    int order [$];
+    int i;
+
+    // window order
+    foreach (seed_write_first[w]) begin
+      place = order.size();
+      while (place > 0 && seed_write_first[order[place - 1]] > seed_write_first[w]) place--;
+      order.insert(place, w);
+    end
+
+    foreach (order[j]) begin
+      i = order[j];
+      first = seed_write_first[i];
+      for (int k = 0; k < 4; k++) begin
+        wait_until(first + k);
+        if (cycle_now != first + k) fail($sformatf("bench: beat %0d of the WR of frame %0d was due in cycle %0d", k, seed_write_frame[i], first + k));
+        for (int n = 0; n < NIBBLES; n++) seen[n][8 * k +: 8] = dphy_wdata[8 * n +: 8];
+      end
+      for (int n = 0; n < NIBBLES; n++) begin
+        expected = seed_write_word[i];
+        if (seed_write_host[i]) begin
+          b = watched.exists(seed_write_frame[i]) ? watched[seed_write_frame[i]][n] : null;
+          if (b == null || b.delivered != 4'hf) begin
+            fail($sformatf("bench: host data of the WR of frame %0d in nibble %0d was not kept", seed_write_frame[i], n));
+            continue;
+          end
+          expected = b.sent;
+        end
+        if (n == seed_write_dropped[i]) expected = 0;
+        if (seen[n] != expected)
+          fail($sformatf("%s: WR of frame %0d (%s), nibble %0d: dphy_wdata %08h in cycles %0d to %0d, expected %08h",
+                         test_name, seed_write_frame[i], seed_write_what[i], n, seen[n], first, first + 3, expected));
+      end
+    end
+    seed_write_frame.delete();
+    seed_write_first.delete();
+    seed_write_word.delete();
+    seed_write_host.delete();
+    seed_write_dropped.delete();
+    seed_write_what.delete();
+  endtask
+
+  // Sweep A's two pattern writes are framed before sweep B's TRAIN write, and their windows open
+  // after it, so they carry A's words 0 and 1. B's own WRs carry B's words from B's seed, which
+  // differs from A's in its low byte, or the host's data where B is neither MWD nor DWL. Frame
+  // offsets from base are those of the case at base 752.
+  task automatic seed_restart(int base, int mode_a, int mode_b, bit [31:0] seed_a, bit [7:0] seed_b_low,
+                              bit [31:0] words_a [2], bit [31:0] words_b [4]);
+    int start;
+    int spacing;
+    bit host_b;
+    host_b = !(mode_b == MODE_MWD || mode_b == MODE_DWL);
+    spacing = (mode_b == MODE_HWL) ? 12 : 4;
+
+    // sweep A
+    for (int b = 0; b < 4; b++) control_at(8'(ldb_pkg::CW_SEED0 + b), seed_a[8 * b +: 8], base + 5 * b);
+    control_at(ldb_pkg::CW_TRAIN, 8'(mode_a), base + 20);
+    seed_write(0, base + 27, words_a[0], 0, "sweep A, word 0");
+    seed_write(3, base + 32, words_a[1], 0, "sweep A, word 1");
+
+    // sweep B, its seed's low byte written anew
+    control_at(ldb_pkg::CW_SEED0, seed_b_low, base + 34);
+    control_at(ldb_pkg::CW_TRAIN, 8'(mode_b), base + 39);
+
+    // B's own writes, the last one to another rank after an idle cycle
+    start = base + 46;
+    for (int i = 0; i < 4; i++) begin
+      seed_write((i < 3) ? 1 : 2, start, words_b[i], host_b, host_b ? "sweep B, host data" : $sformatf("sweep B, word %0d", i));
+      start += (i == 2) ? spacing + 1 : spacing;
+    end
+    check_seed_writes();
+    drain(10);
+    void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
+  endtask
+
+  // The same with A's first pattern write dropped in partition 2 by its host strobe-domain reset,
+  // which is set before the write's frame and cleared once its window has opened. The dropped
+  // write still takes its seed, so every partition carries the same words after it.
+  task automatic seed_restart_drop(int base);
+    bit [7:0] address;
+    address = partition_address(2, 0, 7);
+
+    // sweep A, partition 2's host strobe domain in reset for its first write
+    for (int b = 0; b < 4; b++) control_at(8'(ldb_pkg::CW_SEED0 + b), 8'(32'hc3a5_1e77 >> (8 * b)), base + 5 * b);
+    control_at(ldb_pkg::CW_TRAIN, MODE_MWD, base + 20);
+    control_at(address, 8'h01, base + 25);
+    seed_write(0, base + 30, 32'hc3a5_1e77, 0, "sweep A, word 0, dropped in nibble 2", 2);
+    control_at(ldb_pkg::CW_SEED0, 8'h90, base + 32);
+    seed_write(0, base + 37, 32'h874a_3cee, 0, "sweep A, word 1");
+
+    // sweep B, the reset cleared after A's first window has opened
+    control_at(ldb_pkg::CW_TRAIN, MODE_MWD, base + 39);
+    control_at(address, 8'h00, base + 52);
+    seed_write(1, base + 57, 32'hc3a5_1e90, 0, "sweep B, word 0");
+    seed_write(1, base + 61, 32'h874a_3d20, 0, "sweep B, word 1");
+    check_seed_writes();
+    drain(10);
+    void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
+  endtask
+
+  // Sweeps of MWD or DWL, each TRAIN write followed directly by the sweep's only WR, so that the
+  // windows of several sweeps' first pattern writes are open at once. In the first part every
+  // sweep has a new seed. In the second, pairs follow with no gap and the seed changes between
+  // runs of six, which keeps the slots of five writes at once, the most that the frames allow.
+  task automatic seed_stress();
+    bit [31:0] seed;
+    int byte_index;
+    int start;
+    int mode;
+    int kept_from [$];
+    int kept_to [$];
+    int kept;
+    int most [2];
+
+    seed = 32'h6d2b_94e1;
+    for (int b = 0; b < 4; b++) control_at(8'(ldb_pkg::CW_SEED0 + b), seed[8 * b +: 8], next_free());
+    for (int part = 0; part < 2; part++) begin
+      kept_from.delete();
+      kept_to.delete();
+      for (int i = 0; i < 24; i++) begin
+        if (part == 0 || i % 6 == 0) begin
+          byte_index = (part == 0) ? i % 4 : i / 6;
+          seed[8 * byte_index +: 8] ^= 8'(random_range(1, 255));
+          control_at(8'(ldb_pkg::CW_SEED0 + byte_index), seed[8 * byte_index +: 8], plan.free);
+        end
+        mode = random_range(MODE_MWD, MODE_DWL);
+        control_at(ldb_pkg::CW_TRAIN, 8'(mode), plan.free);
+        start = plan.free;
+        seed_write(random_range(0, 3), start, seed, 0, $sformatf("stress part %0d, sweep %0d of mode %0d, word 0", part, i, mode));
+
+        // A kept slot lives from C+4 to W+3.
+        kept_from.push_back(start + 5);
+        kept_to.push_back(start + 1 + plan.wl + 3);
+      end
+      most[part] = 0;
+      foreach (kept_from[i]) begin
+        kept = 0;
+        foreach (kept_from[j]) if (kept_from[j] <= kept_from[i] && kept_to[j] >= kept_from[i]) kept++;
+        if (kept > most[part]) most[part] = kept;
+      end
+    end
+    $display("pattern_seed: up to %0d and %0d first pattern writes kept at once", most[0], most[1]);
+    if (most[0] < 3 || most[1] < 5) fail("bench: the stress keeps fewer first pattern writes at once than planned");
+    check_seed_writes();
+    drain(10);
+
+    // an ordinary write after the end
+    void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
+    seed_write(2, next_free(), 32'd0, 1, "after mode 0, host data");
+    check_seed_writes();
+    drain(10);
+  endtask
+
+  // A burst belongs to its sweep by its frame: pattern writes framed before a restart keep the
+  // earlier sweep's words and seed, and each sweep's first pattern write starts from its own seed.
+  task automatic test_pattern_seed();
+    void'(control(ldb_pkg::CW_WL, 8'd25));
+    rank_delays(0, 0, 0, 0);
+
+    // MWD into MWD, then from and into DWL, into MREP and HWL, and with a dropped write
+    seed_restart(752, MODE_MWD, MODE_MWD, 32'hbc68_c18e, 8'hdd, '{32'hbc68_c18e, 32'h78d1_831d},
+                 '{32'hbc68_c1dd, 32'h78d1_83bb, 32'hf1a3_0776, 32'he346_0eed});
+    seed_restart(next_free(), MODE_DWL, MODE_MWD, 32'h1f2e_3d4c, 8'h37, '{32'h1f2e_3d4c, 32'h3e5c_7a99},
+                 '{32'h1f2e_3d37, 32'h3e5c_7a6f, 32'h7cb8_f4de, 32'hf971_e9bc});
+    seed_restart(next_free(), MODE_MWD, MODE_DWL, 32'h9a0b_7c61, 8'ha2, '{32'h9a0b_7c61, 32'h3416_f8c2},
+                 '{32'h9a0b_7ca2, 32'h3416_f944, 32'h682d_f288, 32'hd05b_e511});
+    seed_restart(next_free(), MODE_DWL, MODE_DWL, 32'h5e11_d0c3, 8'h08, '{32'h5e11_d0c3, 32'hbc23_a186},
+                 '{32'h5e11_d008, 32'hbc23_a010, 32'h7847_4020, 32'hf08e_8040});
+    seed_restart(next_free(), MODE_MWD, MODE_MREP, 32'he4a7_298b, 8'h6f, '{32'he4a7_298b, 32'hc94e_5316},
+                 '{32'd0, 32'd0, 32'd0, 32'd0});
+    seed_restart(next_free(), MODE_DWL, MODE_HWL, 32'h3c5a_7e19, 8'h42, '{32'h3c5a_7e19, 32'h78b4_fc33},
+                 '{32'd0, 32'd0, 32'd0, 32'd0});
+    seed_restart_drop(next_free());
+
+    // many sweeps' first pattern writes in flight at WL 31
+    void'(control(ldb_pkg::CW_WL, 8'd31));
+    seed_stress();
+    drain();
+  endtask
+
+  // WR windows out of frame order across two sweeps. An MREP sweep trains reads, so a WL write
+  // during it may put a later WR's window ahead of an earlier one's. Sweep A's pattern writes are
+  // framed before the MREP TRAIN write and sweep B's after the next one of MWD, and with WL down
+  // from 31 to 10 B's first pattern write has its window before A's first (first case) or A's
+  // second (second case). Each write must still carry the word of the sweep of its frame.
+  task automatic test_pattern_order();
+    int base;
+    void'(control(ldb_pkg::CW_WL, 8'd31));
+
+    // A's first pattern write after B's
+    base = next_free();
+    for (int b = 0; b < 4; b++) control_at(8'(ldb_pkg::CW_SEED0 + b), 8'(32'h2468_ace1 >> (8 * b)), base + 5 * b);
+    control_at(ldb_pkg::CW_TRAIN, MODE_MWD, base + 20);
+    control_at(ldb_pkg::CW_SEED0, 8'h5b, base + 25);
+    seed_write(0, base + 30, 32'h2468_ace1, 0, "sweep A, word 0");
+    control_at(ldb_pkg::CW_TRAIN, MODE_MREP, base + 32);
+    control_at(ldb_pkg::CW_WL, 8'd10, base + 37);
+    control_at(ldb_pkg::CW_TRAIN, MODE_MWD, base + 42);
+    seed_write(0, base + 47, 32'h2468_ac5b, 0, "sweep B, word 0, window before A's word 0");
+    seed_write(0, base + 57, 32'h48d1_58b7, 0, "sweep B, word 1");
+    check_seed_writes();
+    drain(10);
+    void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
+    void'(control(ldb_pkg::CW_WL, 8'd31));
+
+    // A's second pattern write after B's first
+    base = next_free();
+    for (int b = 0; b < 4; b++) control_at(8'(ldb_pkg::CW_SEED0 + b), 8'(32'h7193_b5d2 >> (8 * b)), base + 5 * b);
+    control_at(ldb_pkg::CW_TRAIN, MODE_MWD, base + 20);
+    seed_write(0, base + 25, 32'h7193_b5d2, 0, "sweep A, word 0");
+    control_at(ldb_pkg::CW_SEED0, 8'hc4, base + 27);
+    seed_write(0, base + 33, 32'he327_6ba5, 0, "sweep A, word 1");
+    control_at(ldb_pkg::CW_TRAIN, MODE_MREP, base + 35);
+    control_at(ldb_pkg::CW_WL, 8'd10, base + 40);
+    control_at(ldb_pkg::CW_TRAIN, MODE_MWD, base + 45);
+    seed_write(0, base + 50, 32'h7193_b5c4, 0, "sweep B, word 0, window before A's word 1");
+    check_seed_writes();
+    drain(10);
+    void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
+    drain();
+  endtask
+
   // From the last step's last data cycle L on, the swept code shows either the last step or the
   // active code up to L+3, and the active code from L+4.
   task automatic check_sweep_end(int port, int last_data, bit [7:0] active);
@@ -1621,6 +1875,8 @@ module ldb_core_tb;
       "train_restart": test_train_restart();
       "pattern_restart": test_pattern_restart();
       "pattern_start": test_pattern_start();
+      "pattern_seed": test_pattern_seed();
+      "pattern_order": test_pattern_order();
       "sweep_end": test_sweep_end();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

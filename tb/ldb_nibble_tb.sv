@@ -24,6 +24,7 @@ module ldb_nibble_tb;
   logic [1:0]  ctl_dram_rank;
   logic [2:0]  ctl_train_mode;
   logic        ctl_train_start;
+  logic        ctl_seed_keep;
   logic [5:0]  ctl_train_phase;
   logic [5:0]  ctl_train_vref;
   logic        ctl_odt;
@@ -73,6 +74,7 @@ module ldb_nibble_tb;
     .ctl_dram_rank    (ctl_dram_rank),
     .ctl_train_mode   (ctl_train_mode),
     .ctl_train_start  (ctl_train_start),
+    .ctl_seed_keep    (ctl_seed_keep),
     .ctl_train_phase  (ctl_train_phase),
     .ctl_train_vref   (ctl_train_vref),
     .ctl_odt          (ctl_odt),
@@ -500,6 +502,7 @@ module ldb_nibble_tb;
     ctl_wr_rank = 0;
     ctl_wr_train = 0;
     ctl_wr_pattern = 0;
+    ctl_seed_keep = 0;
     ctl_rd_rank = 0;
     ctl_host_sel = 0;
     ctl_host_rank = 0;
