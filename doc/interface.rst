@@ -447,8 +447,10 @@ burst's last data cycle until the last data cycle of this one. After the last
 step they show the active codes again from at most four cycles after that
 step's last data cycle. Training bursts must therefore be at least ten cycles
 apart. While a sweep runs, ``WL`` and ``RL`` may change only so that the
-trained side's windows, and in MWD and DWL the WR windows, keep the order of
-their frames.
+trained side's windows keep the order of their frames. While the window of a
+pattern write is still to come, also after a ``TRAIN`` write that leaves MWD or
+DWL, ``WL`` may change only so that the WR windows keep the order of their
+frames, because the partitions hand out the pattern words in window order.
 
 Every training burst is compared with the pattern. DQ *d* passes when all eight
 of its bits in the burst equal the pattern's. A training burst dropped by a
