@@ -64,7 +64,7 @@ figures, so the table gives it as not measured.
 - The layout and sign-off of main at every level and both revisions, with the B0 metal change redone on the new A0 partition and the records renewed, then one uninterrupted `make signoff` from a clean checkout that passes (see Status). The run takes longer than a session: in R24 the partition alone took 85 min to route and 117 min for the ECO's first round (a DRT-1231 retry routed it twice), against R22's 2 h 25 min for the whole partition. The partition's route difficulty sits in its north-west corner, which holds the DRAM side's stored codes, the pattern generator, the write path's alignment stage and 224 shift-mode hold cells on scan-in pins. The placer already spreads the logic strip to a uniform 0.72 at any target, so the remedy lies in the scan order or in room for those units elsewhere, neither tried yet. Since c7a459d the B0 partition and its sign-off run beside the top's flow; routing only the changed nets in an ECO round and one route in the wire stage instead of two are not yet tried.
 - The floorplan check's channel measure and its bad input (`tests/cases/floorplan_channels_bad.tcl`) have not yet run, since no top of the new floorplan has been placed.
 - Among the mutant survivors of sign-off's draw, a bit of the failing flags of a dropped training burst (`ldb_compare`) is exercised only by `train_drop`, a directed run outside sign-off's twelve, and the reset of the dropped-burst delay in `ldb_read_path` changes no output from a start of zeros; `train_drop` was not run against the first.
-- The directed run `pattern_order` fails on main's RTL at A0 and B0 and is left out of CI. Its input writes `WL` during an MREP sweep so that a sweep's first pattern write has its window ahead of a pattern write of the sweep before, and the two writes swap their seeds (B's word 0 in cycles 88 to 91 carries A's seed), because the partitions hand out seed slots and pattern words in window order. Since commit 5e0c1f4 the interface rules that input out (WR windows keep the order of their frames while a pattern write's window is still to come); the design was not changed to take slots and words by frame.
+- The directed run `pattern_order` fails on main's RTL at A0 and B0 and is left out of CI. Its input writes `WL` during an MREP sweep so that a sweep's first pattern write has its window ahead of a pattern write of the sweep before, and the two writes swap their seeds (B's word 0 in cycles 88 to 91 carries A's seed), because the partitions hand out seed slots and pattern words in window order. Since commit df4a1e1 the interface rules that input out (WR windows keep the order of their frames while a pattern write's window is still to come); the design was not changed to take slots and words by frame.
 - The `ctl_` segments need the wire stage's halfway buffers, because the partition's 18 um pin band leaves about 184 M6 tracks for up to 236 crossing segments and the rest detour through M3 in the channels (R21). A taller band (branch `band`) has not been carried to the top.
 - The SRAM clocks stand 37.4 and 37.7 ps ahead of the registers in R22, inside 50 +- 15 ps but near its lower edge.
 - Inside the partition's clock tree, one level-2 net (`clknet_2_3_0_clk_regs`, 23.4 fF of wire across the block's north half) gives its far leaf buffers 147.1 ps edges at SS and 155.4 ps at FF (R22). The registers' clock pins keep their 60 ps, but nothing holds the tree's inner nets tighter than the 160 ps data limit.
