@@ -1,0 +1,90 @@
+R25: the seed slots and a partition clock tree of BUFx8
+======================================================
+
+R25 lays out main with every mend since R22: the training mends of commit
+19244af, the 10 um channels of commit cea0d7b, and the seed slots of commits
+ab26526 and 263e231, with which a sweep's first pattern write restarts the
+pattern from its own sweep's seed. It is one ``make -j3 NUM_CORES=12
+signoff`` from a clean clone of commit bc8eb04 into an empty build folder,
+started at 23:40 UTC. Later commits change only documents and the bench's
+list of known misses.
+
+The seed slots
+--------------
+
+The partition keeps five 32-bit slots for the seed (``ldb_pattern_gen``),
+kept by a new input ``ctl_seed_keep``. With the builder's own tree the slots
+would have taken the partition to 58.1% by our floorplan check at global
+route (3,113.6 um2 of cells), over our 57% bound and the requirement's 56%.
+
+The test before and after the mend: the directed run ``pattern_seed`` fails
+on the RTL of 20f3197 (47 of its 89 checked writes in nibble 0; the first,
+``dphy_wdata bc68c1dd in cycles 812 to 815, expected bc68c18e``) and passes
+on main's RTL at A0 and at B0, with the 21 other runs and ``random`` at seed
+7. ``pattern_order`` fails on both RTLs; its input is ruled out by the
+interface since commit df4a1e1 and it stays outside CI. Sign-off's lock,
+design, bench, coverage and mutant checks pass on main's sources at both
+levels (partition coverage 99.4% of lines and 98.9% of branches); no mutant
+of the seed slots survives.
+
+Why R24's route did not converge
+--------------------------------
+
+Read on R24's routed partition (``5_3_fillcell.odb``), 1,000 of the 1,164
+violations that its route left lay in one 8 um square (x 8 to 16 um, y 112
+to 120 um) of 71 um2 of cells, among them 31 ``BUFx24``. The clock tree
+builder had chosen ``BUFx24`` as its only buffer (``CTS-0050``, ``CTS-0051``)
+and gave every code gate of ``ldb_rank_settings``, which clocks eight
+registers, two of them. Across the partition the ``BUFx24`` came to about
+360 cells and 157 um2, 5% of its cell area.
+
+Three placements of main's RTL were taken to global route side by side,
+differing only in the tree's buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffers
+     - cells at global route
+     - utilization (our check)
+     - hold buffers after the tree
+     - insertion at SS (mean)
+   * - builder's choice (``BUFx24``)
+     - 3,113.6 um2
+     - 58.1%
+     - 580
+     - 283.5 ps
+   * - ``BUFx4``, ``BUFx8``, ``BUFx12f``
+     - 2,939.5 um2 (at the tree)
+     -
+     - 468
+     -
+   * - ``BUFx8``
+     - 2,962.1 um2
+     - 55.3%
+     - 393
+     - 276.0 ps
+
+``BUFx8`` alone is taken (commit ebe1276). With it no leaf net of the code
+gates' tree brought an SRAM clock within 10 ps of 50 ps ahead of the
+registers (the nearest were 22 and 29 ps late), so the SRAM clock search
+now also measures the tree's inner nets and, for nets that come early, a
+``BUFx4`` in place of the ``BUFx6f``. In R25 both SRAMs are clocked from the
+register tree's root net through a ``BUFx4``: 243.2 and 254.7 ps against a
+wanted 244.1 ps, with a 64.9 ps edge at the pin.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - step
+     - result
+   * - synthesis to global route
+     - 23:40 to 23:57; no overflow; worst slack +21.0 ps on estimated
+       wires; 2,961.1 um2 of cells, 55.2% by our floorplan check
+   * - detailed route
+     - violations after each pass: 7,687, 1,354, 1,078, 50, 18, 18
+       (R24: 11,101, 3,888 and 1,164 after the seventh)
