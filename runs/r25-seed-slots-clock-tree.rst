@@ -88,3 +88,24 @@ Partition
    * - detailed route
      - violations after each pass: 7,687, 1,354, 1,078, 50, 18, 18
        (R24: 11,101, 3,888 and 1,164 after the seventh)
+   * - routed, before the ECO
+     - setup +15.2 ps, hold +4.5 ps, 16 pins over 160 ps; 00:10 UTC
+   * - ECO round 1
+     - 0 routing violations after its route; setup +3.4 ps, hold -0.9 ps,
+       one pin over 160 ps
+   * - ECO round 2
+     - 11 nets changed, 68 routed with no violation; setup +1.7 ps, hold
+       +6.1 ps, no pin over; round 3 not needed. The stage took 20 minutes
+       (R24: 117 minutes for its first round alone)
+   * - sign-off under ``--release``
+     - 28 checks passed; ``record`` failed on cell area (2,930 against
+       R22's 3,003.7 um2), power (14.835 against 15.967 mW), synthesized
+       cells (18,773 against 18,122), timed endpoints (15,563 against
+       14,873) and wire length (130,422 against 134,400 um)
+
+The partition's sign-off figures: setup +7.1 ps at SS, hold +24.6 ps at SS
+and +6.1 ps at FF, cell area 2,930.0 um2, power 14.84 mW, static IR drop
+0.21%, clock edges 38.7 ps at the registers, no DRC. Our clock-tree check on
+the final database and SPEF: the SRAM clocks stand 47.5 ps (DRAM map) and
+45.0 ps (host map) ahead of the registers' mean of 275.7 ps at SS (R22: 37.7
+and 37.4 ps).
