@@ -349,9 +349,15 @@ foreach bterm [$block getBTerms] {
   }
   set chained [expr {$chained + $length}]
   set mixed [lsearch -all -inline -regexp $segments {\s}]
-  report [expr {$reached eq "scan_in\[$index\]" && $length > 0}] \
-    "chain $index runs from $reached to $name through $length flops"
-  report [expr {[llength $mixed] == 0 && $lockups > 0}] \
+
+  # At the top, chains 1 and 2 hold no flop of the top's own and pass only
+  # through the partitions, which end each chain in a lockup latch of their
+  # own.
+  set partitions [llength [lsearch -all -inline -glob $segments u_*]]
+  set through_partitions [expr {$length == 0 && $partitions > 0 && $partitions == [llength $segments]}]
+  report [expr {$reached eq "scan_in\[$index\]" && ($length > 0 || $through_partitions)}] \
+    "chain $index runs from $reached to $name through $length flops and $partitions partitions"
+  report [expr {[llength $mixed] == 0 && ($lockups > 0 || $through_partitions)}] \
     "chain $index keeps one clock between lockup latches ($lockups latches, segments [lrange $segments 0 3])"
 }
 report [expr {$chained == $scan_flops}] "every scan flop is on a chain ($chained of $scan_flops)"
