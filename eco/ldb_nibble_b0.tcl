@@ -77,13 +77,18 @@ proc inverted {net} {
   return NULL
 }
 
-# Of a net and the buffers that repeat it, the copy with a pin nearest a point
+# Of a net and the buffers that repeat it, at any depth, the copy with a pin
+# nearest a point. R25's reset reached the south cluster only at the third
+# level of its buffers; the first level's copy put 185.5 ps edges on its
+# loads at SS.
 proc nearest_copy {net point} {
   set copies [list $net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      lappend copies [pin_net $inst Y]
+  for {set index 0} {$index < [llength $copies]} {incr index} {
+    foreach iterm [[lindex $copies $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend copies [pin_net $inst Y]
+      }
     }
   }
   set best $net
@@ -264,7 +269,9 @@ dict set signal next_rank_1 [pin_net [register {*u_read_path.align_rank[[]0][[]1
 dict set signal last_rank_n_0 [pin_net [register {*u_read_path.last_read_rank[[]0]*}] QN]
 dict set signal last_rank_n_1 [pin_net [register {*u_read_path.last_read_rank[[]1]*}] QN]
 dict set signal last_ended_n [pin_net [register *u_read_path.last_read_ended*] QN]
-dict set signal mpr_first_n [pin_net [register "*u_read_path.mpr_pipe\[\[\]$mpr_first\]*"] QN]
+set mpr_first_n [pin_net [register "*u_read_path.mpr_pipe\[\[\]$mpr_first\]*"] QN]
+dict set signal mpr_first_n $mpr_first_n
+dict set signal mpr_first [inverted $mpr_first_n]
 set mpr_last_n [pin_net [register "*u_read_path.mpr_pipe\[\[\]$mpr_depth\]*"] QN]
 dict set signal mpr_last_n $mpr_last_n
 dict set signal mpr_last [inverted $mpr_last_n]
@@ -339,6 +346,13 @@ gate dqs nor2 {A next_rank_0 B last_rank_n_0} rank_0_nor
 gate dqs aoi22 {A1 next_rank_0 A2 last_rank_n_0 B1 rank_0_nor B2 rank_0_nor} rank_0_same
 gate dqs nor2 {A next_rank_1 B last_rank_n_1} rank_1_nor
 gate dqs aoi22 {A1 next_rank_1 A2 last_rank_n_1 B1 rank_1_nor B2 rank_1_nor} rank_1_same
+# The first MPR stage's register drives a dozen loads about 25 um north of
+# the cluster, and the wire to the cluster took its QN to 165 ps at SS in
+# R25's B0. Where A0 has an inverter on it, a spare inverter of the cluster
+# turns that inverter's output back, so the long wire hangs on a lighter net.
+if {[dict get $signal mpr_first] ne "NULL"} {
+  gate dqs inv {A mpr_first} mpr_first_n
+}
 gate dqs nand2 {A mpr_first_n B last_mpr_n} mpr_either
 gate dqs nand2 {A align_valid_n B next_valid} gap_next_n
 gate dqs nor2 {A last_ended_n B mpr_either} ended_after_read
