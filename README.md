@@ -51,17 +51,18 @@ figures, so the table gives it as not measured.
 
 ## Status
 
-- Main is not signed off. Since R22 it carries the training mends of commit 19244af (training bursts keep their sweep and step across a `TRAIN` write and a strobe-domain drop, pattern writes are chosen by their frame, and the swept codes return to the active set after the last step; one new partition input, `ctl_wr_pattern`) and the top floorplan of commit cea0d7b, whose channels are at most 10 um. Both change the layout, so every level and both revisions must be laid out and signed off again, with the B0 metal change redone on the new A0 partition.
-- R24 (runs/r24-training-mends.rst), one `make -j3 NUM_CORES=12 signoff` from a clean clone of c7a459d, was that layout and was stopped in the partition's ECO, whose routing no longer converged: the detailed route took 85 min and left 1,164 violations, nearly all in the block's north-west corner, the ECO's first round took 117 min, left 525 routing violations and read setup -21.3 ps, and its second round stalled at about 1,520 violations. No top, B0 or sign-off stage of the new layout was reached.
-- The testbench's five new directed runs (`train_drop`, `train_restart`, `pattern_restart`, `pattern_start`, `sweep_end`) fail on the RTL of b6f5901 and pass on main's RTL at A0 and B0, together with the fifteen older runs. Sign-off's lock, design, bench, coverage and mutant checks pass on main's sources at both levels.
+- Main is not signed off. Since R22 it carries the training mends of commit 19244af (one new partition input, `ctl_wr_pattern`), the seed slots of commits ab26526 and 263e231 (a sweep's first pattern write restarts the pattern from its own sweep's seed; one new partition input, `ctl_seed_keep`) and the top floorplan of commit cea0d7b, whose channels are at most 10 um. They change the layout, so every level and both revisions must be laid out and signed off again, with the B0 metal change redone on the new A0 partition.
+- R25 (runs/r25-seed-slots-clock-tree.rst), one `make -j3 NUM_CORES=12 signoff` from a clean clone of bc8eb04 started at 23:40 UTC, is that layout. Its partition, with a clock tree of `BUFx8` (commit ebe1276) in place of the builder's `BUFx24`, routed in 14 min to one violation and closed its ECO in 20 min. Under `signoff run --release` the partition passed 28 checks and failed only `record`, whose figures R22 set (cell area 2,930 against 3,003.7 um2, power, synthesized cells, timed endpoints, wire length). Its figures: setup +7.1 ps at SS, hold +24.6 ps at SS and +6.1 ps at FF, 55.2% by our floorplan check at global route. On the placed top our floorplan check measures the channels at 9.592 and 9.990 um.
+- R24 (runs/r24-training-mends.rst), the layout before the seed slots and the new tree, was stopped in the partition's ECO, whose routing no longer converged: 1,000 of its 1,164 route violations lay in one 8 um square that held 31 `BUFx24` of the code gates' clock trees.
+- The testbench's five directed runs of the training mends (`train_drop`, `train_restart`, `pattern_restart`, `pattern_start`, `sweep_end`) fail on the RTL of b6f5901, and `pattern_seed` fails on the RTL of 20f3197. All of them pass on main's RTL at A0 and B0, together with the fifteen older runs and `random` at seed 7. Sign-off's lock, design, bench, coverage and mutant checks pass on main's sources at both levels (commit 8e2a7ee).
 - Release 1.1 signs off: one `make -j2 NUM_CORES=12 signoff` from a clean checkout of b06bb53 (R20, 2 h 40 min) gave SIGNOFF PASS under `signoff run --release` for all four configurations, with every own check, bad input, flat timing, the B0 checks and the views' check passing, and rebuilt the hand-off views of both revisions.
 - R22 signed off the design before the mends under the 160 ps data-slew limit at all four configurations under `signoff run --release`: `ldb_nibble` (29 checks), `ldb_core` (30), the B0 partition (31) and the B0 top (31), from a clean clone of b614263 that a session's end stopped in the top's wire stage and the next session took on target by target. Its records stand in runs/signoff.csv, which the new layout will not meet within sign-off's 2%, so they must be renewed from its run before a release sign-off can pass.
 - `.ci/run` passed on a clean clone of f2465dd under `env -i` with only PATH and an empty HOME, in about 14 min.
-- The RTL is frozen at commit 19244af, and a later change needs a reason from a report, a review or a failing test.
+- The RTL is frozen at commit 263e231, and a later change needs a reason from a report, a review or a failing test.
 
 ## Open
 
-- The layout and sign-off of main at every level and both revisions, with the B0 metal change redone on the new A0 partition and the records renewed, then one uninterrupted `make signoff` from a clean checkout that passes (see Status). The run takes longer than a session: in R24 the partition alone took 85 min to route and 117 min for the ECO's first round (a DRT-1231 retry routed it twice), against R22's 2 h 25 min for the whole partition. The partition's route difficulty sits in its north-west corner, which holds the DRAM side's stored codes, the pattern generator, the write path's alignment stage and 224 shift-mode hold cells on scan-in pins. The placer already spreads the logic strip to a uniform 0.72 at any target, so the remedy lies in the scan order or in room for those units elsewhere, neither tried yet. Since c7a459d the B0 partition and its sign-off run beside the top's flow; routing only the changed nets in an ECO round and one route in the wire stage instead of two are not yet tried.
+- The layout and sign-off of main at every level and both revisions, with the B0 metal change redone on the new A0 partition and the records of runs/signoff.csv renewed, then one uninterrupted `make signoff` from a clean checkout that passes (see Status).
 - The floorplan check's channel measure and its bad input (`tests/cases/floorplan_channels_bad.tcl`) have not yet run, since no top of the new floorplan has been placed.
 - Among the mutant survivors of sign-off's draw, a bit of the failing flags of a dropped training burst (`ldb_compare`) is exercised only by `train_drop`, a directed run outside sign-off's twelve, and the reset of the dropped-burst delay in `ldb_read_path` changes no output from a start of zeros; `train_drop` was not run against the first.
 - The directed run `pattern_order` fails on main's RTL at A0 and B0 and is left out of CI. Its input writes `WL` during an MREP sweep so that a sweep's first pattern write has its window ahead of a pattern write of the sweep before, and the two writes swap their seeds (B's word 0 in cycles 88 to 91 carries A's seed), because the partitions hand out seed slots and pattern words in window order. Since commit df4a1e1 the interface rules that input out (WR windows keep the order of their frames while a pattern write's window is still to come); the design was not changed to take slots and words by frame.
@@ -72,7 +73,8 @@ figures, so the table gives it as not measured.
 - The B0 route reworks untouched partition nets, so a tight `ctl_` input can lose a few picoseconds (row 5.9).
 - Into the `ctl_` inputs the views read 19.5 to 34.8 ps less setup slack than flat timing (R22), a cause reasoned, not measured path by path; the flow times `ctl_` with the sign-off driver, while the strobe data are timed as the views give them. The views' late clock-to-output arcs stand up to about 18 ps above the level's own late arrival (R18), on the safe side, for a reason not found.
 - The views' check takes its setup and hold figures by the same method as the view writer, so it checks the writing and the early arcs, not that method. `make check-views` does not read the B0 views; run outside `make` on the B0 databases and views of R22, the same script passed all six.
-- Each ECO round routes the whole block (see the first item).
+- Each ECO round routes the whole block; routing only the changed nets is not tried.
+- The stage hashes in the Makefile read the sources by their absolute paths (`$(LDB_ROOT)/rtl/...`), so a build folder serves only a checkout at the same path; a checkout elsewhere redoes every stage.
 - Mutants that change no port for any legal stimulus survive: at the top a stored-code mux bit read only into unread outputs, a run-merge term, the command pipe's second start slot (latency 9, below the interface's 10) and the force terms of the lane and read-register clock gates, and in the partition those two force terms and the read-register gate's write term.
 - A one-beat FIFO shift in a seamless stream is reported by the stream's last burst, and a strobe one cycle late may be read or reported, as the interface states.
 
