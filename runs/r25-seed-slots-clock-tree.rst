@@ -109,3 +109,91 @@ and +6.1 ps at FF, cell area 2,930.0 um2, power 14.84 mW, static IR drop
 the final database and SPEF: the SRAM clocks stand 47.5 ps (DRAM map) and
 45.0 ps (host map) ahead of the registers' mean of 275.7 ps at SS (R22: 37.7
 and 37.4 ps).
+
+The B0 partition
+----------------
+
+The make run redid the B0 metal change on the new A0 partition with the
+script of bc8eb04. Its sign-off failed ``electrical`` with 32 pins over
+160 ps at SS (worst ``spare_dqs_3_nor2/B``, 185.5 ps), besides ``frozen``,
+``rebuilt`` and ``record``, which follow from a new A0. Both clusters had
+taken the reset from the first level of its buffer tree, whose net runs 56
+um north of the south cluster, and the wire from the first MPR stage's QN to
+the south cluster took that net from 109.0 to 165.0 ps. Commit 9ebe741 takes
+the reset from the nearest copy at any depth of the tree and the MPR stage
+through A0's inverter and a spare inverter of the cluster.
+
+That script was run outside ``make`` on R25's A0 database, at three threads
+instead of twelve, followed by the final report, the GDS, the four views
+and the frozen table (commit e64ca3a):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - step
+     - result
+   * - the metal change
+     - 28 spares used, 55 nets routed with no violation; setup +2.8 ps,
+       hold +9.8 ps, no pin over 160 ps; layers below M1 and every
+       instance's place kept, as sign-off's ``frozen`` check found
+   * - sign-off under ``--release``
+     - ``rebuilt``, ``frozen`` and ``electrical`` passed; see the README
+       for the full result
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - step
+     - result
+   * - global route, after repair
+     - setup -26.6 ps on the estimate
+   * - detailed route
+     - violations after each pass: 2,097, 289, 142, 0
+   * - routed, before the ECO
+     - setup +17.7 ps, hold -3.2 ps, 22 pins over 160 ps
+   * - ECO rounds 1 to 3
+     - 205, 36 and 4 nets changed; setup +17.7 ps, hold +6.2 ps, 5 pins
+       over 160 ps; 33 minutes
+   * - wire stage
+     - five ``BUFx2`` put on long ``ctl_`` wires, then one pin over:
+       ``eco_wire_buffer_2/A`` at 168.9 ps at SS. Its wire runs from
+       ``ctl_repeater_1_u_nibble_2_ctl_cw_data_4_`` (x = 104.8 um) to the
+       next repeater (x = 185.8 um) across ``u_nibble_1``, so the halfway
+       point lies inside the partition and the legalizer put the buffer in
+       the next channel (x = 180.0 um), beside its load
+   * - partition clocks
+     - the stage moved ``u_nibble_0`` by 14.2 ps; after it the partitions'
+       registers stand +22.8 to +41.7 ps from the top's mean at SS and
+       -17.4 to -41.1 ps at FF. Between SS and FF the offsets differ by 41
+       to 73 ps (R22: about 34 ps), so no single delay puts every partition
+       within 25 ps at both corners
+   * - sign-off under ``--release``
+     - 27 checks passed; failed ``electrical`` (the one pin above),
+       ``levels`` (the partition's own report fails on its record) and
+       ``record`` (cell area 1,397.5 against 1,278.9 um2, power, synthesized
+       cells, timed endpoints, wire length)
+
+The top's sign-off figures: setup +17.7 ps at SS, hold +23.0 ps at SS and
++6.2 ps at FF, cell area 1,397.5 um2, power 94.6 mW, static IR drop 2.10%.
+Our floorplan check on the final top measures the channels at 9.592 um
+after the column and 9.990 um between partitions, and passes with the chain
+rule of commit cad432f (the run's own copy of the check, older, failed
+chains 1 and 2). Our clock-tree check fails on the partition offsets above
+(five of twelve figures outside 25 ps).
+
+What is open after R25
+----------------------
+
+- The top's one pin over 160 ps: a halfway buffer cannot stand halfway over
+  a partition. A buffer in the channel nearest the driver, or a stronger
+  first repeater, is the next step.
+- The partition clocks at the top: the spread between SS and FF grew by
+  about 30 ps since R22, and its cause is not yet found.
+- The records of runs/signoff.csv, renewed from this run only where a level
+  is otherwise clean.
+- The B0 levels in one ``make`` run at twelve threads.
