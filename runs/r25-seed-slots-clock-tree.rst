@@ -169,7 +169,7 @@ Top
    * - partition clocks
      - the stage moved ``u_nibble_0`` by 14.2 ps; after it the partitions'
        registers stand +22.8 to +41.7 ps from the top's mean at SS and
-       -17.4 to -41.1 ps at FF. Between SS and FF the offsets differ by 41
+       -17.4 to -41.1 ps at FF. Between SS and FF the offsets differ by 40
        to 73 ps (R22: about 34 ps), so no single delay puts every partition
        within 25 ps at both corners
    * - sign-off under ``--release``
