@@ -8,23 +8,42 @@ row. Each copy holds the retiming FIFOs, the write and read paths, the per-rank
 codes, the training logic, two 64x256 eye-map SRAMs and four eye-analysis
 lanes. The design documents are in doc/, and the run history is in runs/runs.rst.
 
-![ldb_core after routing in R22](runs/ldb_core_small.png)
+![ldb_core after routing in R25](runs/r25-ldb_core_final.png)
 
-*Routed `ldb_core` of R22 (the design before the training mends), cell outlines and M4 to M7, drawn by
-`scripts/layout_image.py --width 400` from the run's final DEF. The
-floorplan with its units is in runs/ldb_core_floorplan.png.*
+*Routed `ldb_core` of R25, cell outlines and M4 to M7, drawn by
+`scripts/layout_image.py` from the run's final DEF; the routed partition is
+in runs/r25-ldb_nibble_final.png. R22's pictures (the design before the
+training mends) stay in runs/ldb_core_small.png and runs/ldb_core_floorplan.png.*
 
 ## Targets and results
 
-Release 1.1 is R20 at commit b06bb53 (runs/r20-release.rst), which kept the
-kit's 320 ps limit on data edges. R22 (runs/r22-slew-closure.rst) then signed
-off both levels and both revisions under the 160 ps limit of design review
-row 6.2: the A0 levels at commit b614263, and B0's metal change at commit
-6e419e7 on R22's A0 partition. The figures below are R22's. They describe
-the design before the training mends of commit 19244af and the 10 um
-channels of commit cea0d7b, which main now builds and which have not yet
-been signed off (see Status). Hold at SS was not among R22's recorded
-figures, so the table gives it as not measured.
+Main is laid out but not yet signed off at every level. Its figures come from
+R25 (runs/r25-seed-slots-clock-tree.rst), one `make -j3 NUM_CORES=12
+signoff` from a clean clone of bc8eb04, with the B0 metal change of commit
+9ebe741 run on R25's A0 partition outside `make`. Sign-off under `--release`
+passed every check of the partition but `record` and every check of the top
+but `electrical`, `levels` and `record` (see Status).
+
+| target | specification | main, measured | run |
+|---|---|---|---|
+| setup at SS | 833 ps | partition +7.1 ps, top +17.7 ps, B0 partition +7.3 ps | R25 |
+| hold at SS and FF | met | partition +24.6 ps (SS) and +6.1 ps (FF), top +23.0 ps and +6.2 ps, B0 partition +24.5 ps and +6.1 ps | R25 |
+| data edges at SS | 160 ps (design limit; kit 320 ps) | partition and B0 partition no pin over; top one pin at 168.9 ps (`eco_wire_buffer_2/A`) | R25 |
+| channels of the partition row | 10 um at most | 9.592 um after the column and 9.990 um between partitions, measured by our floorplan check on the placed and the final top | R25 |
+| partition utilization | 56% with spares | 55.2% by our floorplan check (2,961.2 um2 of cells; 2,930.0 um2 in sign-off's count) | R25 |
+| SRAM clock ahead of its flops | 50 +- 15 ps | 47.5 ps (DRAM map) and 45.0 ps (host map) at SS | R25 |
+| partition clocks at the top | 25 ps from the top's mean | +22.8 to +41.7 ps at SS, -17.4 to -41.1 ps at FF: missed | R25 |
+| power (workload, TT) | | partition 14.84 mW, top 94.6 mW | R25 |
+| static IR drop | 3% a rail (0.5% partition, 2.5% top) | partition 0.21%, top 2.10% | R25 |
+
+The last signed-off design is R22's, before the training mends, the seed
+slots and the 10 um channels. Release 1.1 is R20 at commit b06bb53
+(runs/r20-release.rst), which kept the kit's 320 ps limit on data edges. R22
+(runs/r22-slew-closure.rst) then signed off both levels and both revisions
+under the 160 ps limit of design review row 6.2: the A0 levels at commit
+b614263, and B0's metal change at commit 6e419e7 on R22's A0 partition. The
+figures below are R22's. Hold at SS was not among R22's recorded figures, so
+the table gives it as not measured.
 
 | target | specification | measured | run |
 |---|---|---|---|
