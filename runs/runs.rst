@@ -783,6 +783,24 @@ placement is with ideal clocks. Area is standard-cell area without the SRAMs.
      - 0
      - 525
      - 3,018.8
+   * - R25
+     - ``ldb_nibble``
+     - seed slots (263e231) and a clock tree of ``BUFx8`` (ebe1276): ``make -j3 NUM_CORES=12 signoff`` from a clean clone of bc8eb04; route in 14 min to one violation, ECO in 20 min; sign-off passes all but ``record`` (setup +7.1 ps there); see runs/r25-seed-slots-clock-tree.rst
+     - +1.7
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 2,930.0
+   * - R25
+     - ``ldb_core``
+     - the same run: ECO in 33 min, wire stage left one pin at 168.9 ps; partition clocks +22.8 to +41.7 ps (SS) and -17.4 to -41.1 ps (FF) from the top's mean; sign-off fails ``electrical``, ``levels`` and ``record``
+     - +17.7
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 1,397.5
 
 Each run has a short record beside this table, under its run number. R5
 records the bench and mutant runs that changed the design or the tests, and
