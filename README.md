@@ -83,7 +83,10 @@ the table gives it as not measured.
 ## Open
 
 - The layout and sign-off of main at every level and both revisions, with the B0 metal change redone on the new A0 partition and the records of runs/signoff.csv renewed, then one uninterrupted `make signoff` from a clean checkout that passes (see Status).
-- The floorplan check's channel measure and its bad input (`tests/cases/floorplan_channels_bad.tcl`) have not yet run, since no top of the new floorplan has been placed.
+- The top's one pin over 160 ps in R25 (`eco_wire_buffer_2/A`, 168.9 ps at SS): the `ctl_` wire from the repeater in the channel west of `u_nibble_1` to the next one crosses the partition, so the wire stage's halfway buffer lands in the far channel beside its load. A buffer in the channel nearest the driver, a stronger first repeater or more M6 tracks for the `ctl_` segments (the taller pin band of branch `band`) are the candidates; none is tried.
+- The partition clocks at the top miss 25 ps from the top's mean in R25 (up to +41.7 ps at SS and -41.1 ps at FF). The offsets of one partition differ by 40 to 73 ps between SS and FF, so no delay on its branch meets both corners; the cause of the wider spread since R22 is not yet found.
+- The B0 top on the mended B0 partition, and the B0 partition from `make` at twelve threads rather than from the run outside `make` at three.
+- The floorplan check's channel measure and its bad input ran on R25's final top and passed and failed as they should; the check's chain rule for the top (commit cad432f) was seen to fail on one bad input made by hand (scan_in[1] cut), which is not among `check-cases`.
 - Among the mutant survivors of sign-off's draw, a bit of the failing flags of a dropped training burst (`ldb_compare`) is exercised only by `train_drop`, a directed run outside sign-off's twelve, and the reset of the dropped-burst delay in `ldb_read_path` changes no output from a start of zeros; `train_drop` was not run against the first.
 - The directed run `pattern_order` fails on main's RTL at A0 and B0 and is left out of CI. Its input writes `WL` during an MREP sweep so that a sweep's first pattern write has its window ahead of a pattern write of the sweep before, and the two writes swap their seeds (B's word 0 in cycles 88 to 91 carries A's seed), because the partitions hand out seed slots and pattern words in window order. Since commit df4a1e1 the interface rules that input out (WR windows keep the order of their frames while a pattern write's window is still to come); the design was not changed to take slots and words by frame.
 - The `ctl_` segments need the wire stage's halfway buffers, because the partition's 18 um pin band leaves about 184 M6 tracks for up to 236 crossing segments and the rest detour through M3 in the channels (R21). A taller band (branch `band`) has not been carried to the top.
