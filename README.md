@@ -90,8 +90,7 @@ the table gives it as not measured.
 - Among the mutant survivors of sign-off's draw, a bit of the failing flags of a dropped training burst (`ldb_compare`) is exercised only by `train_drop`, a directed run outside sign-off's twelve, and the reset of the dropped-burst delay in `ldb_read_path` changes no output from a start of zeros; `train_drop` was not run against the first.
 - The directed run `pattern_order` fails on main's RTL at A0 and B0 and is left out of CI. Its input writes `WL` during an MREP sweep so that a sweep's first pattern write has its window ahead of a pattern write of the sweep before, and the two writes swap their seeds (B's word 0 in cycles 88 to 91 carries A's seed), because the partitions hand out seed slots and pattern words in window order. Since commit df4a1e1 the interface rules that input out (WR windows keep the order of their frames while a pattern write's window is still to come); the design was not changed to take slots and words by frame.
 - The `ctl_` segments need the wire stage's halfway buffers, because the partition's 18 um pin band leaves about 184 M6 tracks for up to 236 crossing segments and the rest detour through M3 in the channels (R21). A taller band (branch `band`) has not been carried to the top.
-- The SRAM clocks stand 37.4 and 37.7 ps ahead of the registers in R22, inside 50 +- 15 ps but near its lower edge.
-- Inside the partition's clock tree, one level-2 net (`clknet_2_3_0_clk_regs`, 23.4 fF of wire across the block's north half) gives its far leaf buffers 147.1 ps edges at SS and 155.4 ps at FF (R22). The registers' clock pins keep their 60 ps, but nothing holds the tree's inner nets tighter than the 160 ps data limit.
+- Inside the partition's clock tree, one level-2 net (`clknet_2_3_0_clk_regs`, 23.4 fF of wire across the block's north half) gives its far leaf buffers 147.1 ps edges at SS and 155.4 ps at FF (R22, with the tree of `BUFx24`; not measured on R25's tree of `BUFx8`). The registers' clock pins keep their 60 ps, but nothing holds the tree's inner nets tighter than the 160 ps data limit.
 - The top's registers are clocked 679.5 ps after the clock pin at SS (457.5 ps at FF, R22), set by a trunk that runs to the far end and back (row 6.3). A shorter trunk is left to a later revision.
 - The B0 route reworks untouched partition nets, so a tight `ctl_` input can lose a few picoseconds (row 5.9).
 - Into the `ctl_` inputs the views read 19.5 to 34.8 ps less setup slack than flat timing (R22), a cause reasoned, not measured path by path; the flow times `ctl_` with the sign-off driver, while the strobe data are timed as the views give them. The views' late clock-to-output arcs stand up to about 18 ps above the level's own late arrival (R18), on the safe side, for a reason not found.
