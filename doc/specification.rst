@@ -569,7 +569,7 @@ edge   pins                                                       count  layer
 =====  =========================================================  =====  =====
 south  ``hphy_``, ``hstb_``, ``dqs_clk``                          45     M5
 north  ``dphy_``, ``dstb_``, ``mdqs_clk``                         53     M5
-west   ``ctl_``, ``clk``, ``rst_n``, ``scan_``, in one band       69     M4
+west   ``ctl_``, ``clk``, ``rst_n``, ``scan_``, in one band       70     M4
        near mid-height
 =====  =========================================================  =====  =====
 
