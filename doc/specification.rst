@@ -404,7 +404,9 @@ Clock trees
 balanced to the column's registers and the six nibbles' ``clk`` pins, using
 each nibble's insertion delay from its timing model, so that the registers on
 both sides of every ``ctl_`` crossing are close in skew. Each
-nibble's own tree starts at its west-edge pin.
+nibble's own tree starts at its west-edge pin and is built of ``BUFx8``. With
+the builder's own choice of ``BUFx24`` the tree took 5% of the nibble's cell
+area, two of them on each eight-register code gate.
 
 The SRAM clock pins are taken off the nibble's tree before CTS and hung on it
 about 50 ps early afterwards. The macro needs 50 ps of hold on every input, and
