@@ -34,32 +34,32 @@ ldb_core_b0,wire_length_um,159718
 ldb_nibble,bench_cycles,3014
 ldb_nibble,bench_read_bits_per_cycle,48
 ldb_nibble,bench_write_bits_per_cycle,48
-ldb_nibble,cell_area_um2,3003.73
+ldb_nibble,cell_area_um2,2929.95
 ldb_nibble,core_area_um2,8472.31
 ldb_nibble,die_area_um2,8895.01
 ldb_nibble,excepted_endpoints,99
 ldb_nibble,exceptions,11
-ldb_nibble,hold_slack_ns,0.004619
+ldb_nibble,hold_slack_ns,0.006098
 ldb_nibble,max_delays_ns,0.833
 ldb_nibble,period_ns,0.833
-ldb_nibble,power_mw,15.967
-ldb_nibble,setup_slack_ns,0.017321
-ldb_nibble,synth_cells,18122
-ldb_nibble,timed_endpoints,14873
-ldb_nibble,wire_length_um,134396
+ldb_nibble,power_mw,14.8351
+ldb_nibble,setup_slack_ns,0.007053
+ldb_nibble,synth_cells,18773
+ldb_nibble,timed_endpoints,15563
+ldb_nibble,wire_length_um,130422
 ldb_nibble_b0,bench_cycles,3014
 ldb_nibble_b0,bench_read_bits_per_cycle,48
 ldb_nibble_b0,bench_write_bits_per_cycle,48
-ldb_nibble_b0,cell_area_um2,3003.73
+ldb_nibble_b0,cell_area_um2,2929.95
 ldb_nibble_b0,core_area_um2,8472.31
 ldb_nibble_b0,die_area_um2,8895.01
 ldb_nibble_b0,excepted_endpoints,99
 ldb_nibble_b0,exceptions,11
-ldb_nibble_b0,hold_slack_ns,0.004611
+ldb_nibble_b0,hold_slack_ns,0.006096
 ldb_nibble_b0,max_delays_ns,0.833
 ldb_nibble_b0,period_ns,0.833
-ldb_nibble_b0,power_mw,15.968
-ldb_nibble_b0,setup_slack_ns,0.017081
-ldb_nibble_b0,synth_cells,18140
-ldb_nibble_b0,timed_endpoints,14877
-ldb_nibble_b0,wire_length_um,134843
+ldb_nibble_b0,power_mw,14.835
+ldb_nibble_b0,setup_slack_ns,0.007316
+ldb_nibble_b0,synth_cells,18739
+ldb_nibble_b0,timed_endpoints,15567
+ldb_nibble_b0,wire_length_um,130684
