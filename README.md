@@ -21,8 +21,9 @@ Main is laid out but not yet signed off at every level. Its figures come from
 R25 (runs/r25-seed-slots-clock-tree.rst), one `make -j3 NUM_CORES=12
 signoff` from a clean clone of bc8eb04, with the B0 metal change of commit
 9ebe741 run on R25's A0 partition outside `make`. Sign-off under `--release`
-passed every check of the partition but `record` and every check of the top
-but `electrical`, `levels` and `record` (see Status).
+gives SIGNOFF PASS for both partitions (`ldb_nibble` and `ldb_nibble_b0`,
+after their records were renewed from R25) and not yet for the top, which
+fails `electrical`, `levels` and `record` (see Status).
 
 | target | specification | main, measured | run |
 |---|---|---|---|
@@ -71,8 +72,8 @@ the table gives it as not measured.
 ## Status
 
 - Main is not signed off. Since R22 it carries the training mends of commit 19244af (one new partition input, `ctl_wr_pattern`), the seed slots of commits ab26526 and 263e231 (a sweep's first pattern write restarts the pattern from its own sweep's seed; one new partition input, `ctl_seed_keep`) and the top floorplan of commit cea0d7b, whose channels are at most 10 um. They change the layout, so every level and both revisions must be laid out and signed off again, with the B0 metal change redone on the new A0 partition.
-- R25 (runs/r25-seed-slots-clock-tree.rst), one `make -j3 NUM_CORES=12 signoff` from a clean clone of bc8eb04 started at 23:40 UTC, is that layout. Its partition, with a clock tree of `BUFx8` (commit ebe1276) in place of the builder's `BUFx24`, routed in 14 min to one violation and closed its ECO in 20 min. Under `signoff run --release` the partition passed 28 checks and failed only `record`, whose figures R22 set (cell area 2,930 against 3,003.7 um2, power, synthesized cells, timed endpoints, wire length). The top passed 27 and failed `electrical` (one pin at 168.9 ps, where the wire stage could not put its buffer halfway, since the halfway point lies over `u_nibble_1`), `levels` (the partition's report fails on its record) and `record`. Flat timing passes at SS and FF in both modes (setup +11.4 ps, hold +23.0 ps at SS and +6.1 ps at FF, no net unannotated), the views' check passes on all six views, every bad input of `check-cases`, `check-cases-views` and `check-cases-flat` is rejected, among them the channel check's on the final top (the B0 cases did not run), and our floorplan check with commit cad432f passes on both final levels (channels 9.592 and 9.990 um). Our clock-tree check fails at the top: the partitions' registers stand +22.8 to +41.7 ps from the top's mean at SS and -17.4 to -41.1 ps at FF, against 25 ps, a spread between the corners about 30 ps wider than in R22, whose cause is not yet found.
-- The run's own B0 metal change left 32 pins over 160 ps. Commit 9ebe741 mends the script, and run outside `make` on R25's A0 partition (three threads, one ECO session, then the final report, GDS, views and frozen table of commit e64ca3a) the B0 partition passed 30 checks under `--release`, all but `record`, with no pin over 160 ps. Our B0 checks pass on it (layers below M1 unchanged, and 0 of 37,483 instances added, changed or moved; the spare rule), and their bad inputs (`check-cases-b0`) are rejected. The B0 top has not yet been signed off on it (the run's B0 top read the earlier B0 partition).
+- R25 (runs/r25-seed-slots-clock-tree.rst), one `make -j3 NUM_CORES=12 signoff` from a clean clone of bc8eb04 started at 23:40 UTC, is that layout. Its partition, with a clock tree of `BUFx8` (commit ebe1276) in place of the builder's `BUFx24`, routed in 14 min to one violation and closed its ECO in 20 min. Under `signoff run --release` the partition passed 28 checks and failed only `record`, whose figures R22 set (cell area 2,930 against 3,003.7 um2, power, synthesized cells, timed endpoints, wire length). With its record renewed from the run (commit abab8d5), `signoff run --release` on the same databases gives SIGNOFF PASS for `ldb_nibble` (29 checks). The top passed 27 and failed `electrical` (one pin at 168.9 ps, where the wire stage could not put its buffer halfway, since the halfway point lies over `u_nibble_1`), `levels` (the partition's report fails on its record) and `record`. Flat timing passes at SS and FF in both modes (setup +11.4 ps, hold +23.0 ps at SS and +6.1 ps at FF, no net unannotated), the views' check passes on all six views, every bad input of `check-cases`, `check-cases-views` and `check-cases-flat` is rejected, among them the channel check's on the final top (the B0 cases did not run), and our floorplan check with commit cad432f passes on both final levels (channels 9.592 and 9.990 um). Our clock-tree check fails at the top: the partitions' registers stand +22.8 to +41.7 ps from the top's mean at SS and -17.4 to -41.1 ps at FF, against 25 ps, a spread between the corners about 30 ps wider than in R22, whose cause is not yet found.
+- The run's own B0 metal change left 32 pins over 160 ps. Commit 9ebe741 mends the script, and run outside `make` on R25's A0 partition (three threads, one ECO session, then the final report, GDS, views and frozen table of commit e64ca3a) the B0 partition passed 30 checks under `--release`, all but `record`, with no pin over 160 ps, and with its record renewed from that database (commit abab8d5) it gives SIGNOFF PASS for `ldb_nibble_b0` (31 checks). That B0 partition was made outside `make`, so a `make` run must still make it. Our B0 checks pass on it (layers below M1 unchanged, and 0 of 37,483 instances added, changed or moved; the spare rule), and their bad inputs (`check-cases-b0`) are rejected. The B0 top has not yet been signed off on it (the run's B0 top read the earlier B0 partition).
 - R24 (runs/r24-training-mends.rst), the layout before the seed slots and the new tree, was stopped in the partition's ECO, whose routing no longer converged: 1,000 of its 1,164 route violations lay in one 8 um square that held 31 `BUFx24` of the code gates' clock trees.
 - The testbench's five directed runs of the training mends (`train_drop`, `train_restart`, `pattern_restart`, `pattern_start`, `sweep_end`) fail on the RTL of b6f5901, and `pattern_seed` fails on the RTL of 20f3197. All of them pass on main's RTL at A0 and B0, together with the fifteen older runs and `random` at seed 7. Sign-off's lock, design, bench, coverage and mutant checks pass on main's sources at both levels (commit 8e2a7ee).
 - Release 1.1 signs off: one `make -j2 NUM_CORES=12 signoff` from a clean checkout of b06bb53 (R20, 2 h 40 min) gave SIGNOFF PASS under `signoff run --release` for all four configurations, with every own check, bad input, flat timing, the B0 checks and the views' check passing, and rebuilt the hand-off views of both revisions.
