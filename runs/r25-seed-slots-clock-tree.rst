@@ -138,8 +138,12 @@ and the frozen table (commit e64ca3a):
        hold +9.8 ps, no pin over 160 ps; layers below M1 and every
        instance's place kept, as sign-off's ``frozen`` check found
    * - sign-off under ``--release``
-     - ``rebuilt``, ``frozen`` and ``electrical`` passed; see the README
-       for the full result
+     - 30 checks passed, ``rebuilt``, ``frozen`` and ``electrical`` among
+       them; ``record`` failed on R22's figures
+   * - our B0 checks
+     - layers below M1 unchanged, 0 of 37,483 instances added, changed or
+       moved, the spare rule kept; ``check-cases-b0`` rejected its three bad
+       inputs and passed the legal use of the south cluster
 
 Top
 ---
@@ -186,6 +190,26 @@ rule of commit cad432f (the run's own copy of the check, older, failed
 chains 1 and 2). Our clock-tree check fails on the partition offsets above
 (five of twelve figures outside 25 ps).
 
+Records and release sign-off of the partitions
+----------------------------------------------
+
+``make record-ldb_nibble`` on R25's final partition and ``signoff run
+signoff/ldb_nibble_b0.toml --record`` on the mended B0 partition renewed
+their rows of runs/signoff.csv (commit abab8d5). ``signoff run --release``
+on the same databases then gave::
+
+  SIGNOFF PASS ldb_nibble: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ldb_nibble_b0: 31 passed; not applicable: antenna, levels, faults
+
+The flow's other own checks on the final databases, from the run: reset,
+SLVT share (partition 0.39%, top 1.99%), cell counts, spares of both levels,
+scan shift of both levels, the partition's clock tree, the views' check on
+all six views, and flat timing (setup +11.4 ps at SS, hold +23.0 ps at SS
+and +6.1 ps at FF, no net unannotated) passed. The run was stopped after
+flat timing and its bad inputs, in its second B0 sign-off, which read the
+B0 partition that commit 9ebe741 replaces; the hand-off views were not
+written.
+
 What is open after R25
 ----------------------
 
@@ -194,6 +218,5 @@ What is open after R25
   first repeater, is the next step.
 - The partition clocks at the top: the spread between SS and FF grew by
   about 30 ps since R22, and its cause is not yet found.
-- The records of runs/signoff.csv, renewed from this run only where a level
-  is otherwise clean.
+- The top's records in runs/signoff.csv, still R22's.
 - The B0 levels in one ``make`` run at twelve threads.
