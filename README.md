@@ -77,20 +77,20 @@ the table gives it as not measured.
 - R24 (runs/r24-training-mends.rst), the layout before the seed slots and the new tree, was stopped in the partition's ECO, whose routing no longer converged: 1,000 of its 1,164 route violations lay in one 8 um square that held 31 `BUFx24` of the code gates' clock trees.
 - The testbench's five directed runs of the training mends (`train_drop`, `train_restart`, `pattern_restart`, `pattern_start`, `sweep_end`) fail on the RTL of b6f5901, and `pattern_seed` fails on the RTL of 20f3197. All of them pass on main's RTL at A0 and B0, together with the fifteen older runs and `random` at seed 7. Sign-off's lock, design, bench, coverage and mutant checks pass on main's sources at both levels (commit 8e2a7ee).
 - Release 1.1 signs off: one `make -j2 NUM_CORES=12 signoff` from a clean checkout of b06bb53 (R20, 2 h 40 min) gave SIGNOFF PASS under `signoff run --release` for all four configurations, with every own check, bad input, flat timing, the B0 checks and the views' check passing, and rebuilt the hand-off views of both revisions.
-- R22 signed off the design before the mends under the 160 ps data-slew limit at all four configurations under `signoff run --release`: `ldb_nibble` (29 checks), `ldb_core` (30), the B0 partition (31) and the B0 top (31), from a clean clone of b614263 that a session's end stopped in the top's wire stage and the next session took on target by target. Its records stand in runs/signoff.csv, which the new layout will not meet within sign-off's 2%, so they must be renewed from its run before a release sign-off can pass.
+- R22 signed off the design before the mends under the 160 ps data-slew limit at all four configurations under `signoff run --release`: `ldb_nibble` (29 checks), `ldb_core` (30), the B0 partition (31) and the B0 top (31), from a clean clone of b614263 that a session's end stopped in the top's wire stage and the next session took on target by target. Its top records still stand in runs/signoff.csv, which R25's top does not meet within sign-off's 2%; the partitions' rows are R25's since commit abab8d5.
 - `.ci/run` passed on a clean clone of 9ebe741 under `env -i` with only PATH and an empty HOME; later commits change documents, records and the B0 frozen table, which CI does not read.
 - The RTL is frozen at commit 263e231, and a later change needs a reason from a report, a review or a failing test.
 
 ## Open
 
 - The layout and sign-off of main at every level and both revisions, with the B0 metal change redone on the new A0 partition and the records of runs/signoff.csv renewed, then one uninterrupted `make signoff` from a clean checkout that passes (see Status).
-- The top's one pin over 160 ps in R25 (`eco_wire_buffer_2/A`, 168.9 ps at SS): the `ctl_` wire from the repeater in the channel west of `u_nibble_1` to the next one crosses the partition, so the wire stage's halfway buffer lands in the far channel beside its load. A buffer in the channel nearest the driver, a stronger first repeater or more M6 tracks for the `ctl_` segments (the taller pin band of branch `band`) are the candidates; none is tried.
+- The top's one pin over 160 ps in R25 (`eco_wire_buffer_2/A`, 168.9 ps at SS): the `ctl_` wire from the repeater in the channel west of `u_nibble_1` to the next one crosses the partition, so the wire stage's halfway buffer lands in the far channel beside its load. A buffer in the channel nearest the driver, a stronger first repeater or more M6 tracks for the `ctl_` segments (a taller pin band) are the candidates; none is tried.
 - The partition clocks at the top miss 25 ps from the top's mean in R25 (up to +41.7 ps at SS and -41.1 ps at FF). The offsets of one partition differ by 40 to 73 ps between SS and FF, so no delay on its branch meets both corners; the cause of the wider spread since R22 is not yet found.
 - The B0 top on the mended B0 partition, and the B0 partition from `make` at twelve threads rather than from the run outside `make` at three.
 - The floorplan check's channel measure and its bad input ran on R25's final top and passed and failed as they should; the check's chain rule for the top (commit cad432f) was seen to fail on one bad input made by hand (scan_in[1] cut), which is not among `check-cases`.
 - Among the mutant survivors of sign-off's draw, a bit of the failing flags of a dropped training burst (`ldb_compare`) is exercised only by `train_drop`, a directed run outside sign-off's twelve, and the reset of the dropped-burst delay in `ldb_read_path` changes no output from a start of zeros; `train_drop` was not run against the first.
 - The directed run `pattern_order` fails on main's RTL at A0 and B0 and is left out of CI. Its input writes `WL` during an MREP sweep so that a sweep's first pattern write has its window ahead of a pattern write of the sweep before, and the two writes swap their seeds (B's word 0 in cycles 88 to 91 carries A's seed), because the partitions hand out seed slots and pattern words in window order. Since commit df4a1e1 the interface rules that input out (WR windows keep the order of their frames while a pattern write's window is still to come); the design was not changed to take slots and words by frame.
-- The `ctl_` segments need the wire stage's halfway buffers, because the partition's 18 um pin band leaves about 184 M6 tracks for up to 236 crossing segments and the rest detour through M3 in the channels (R21). A taller band (branch `band`) has not been carried to the top.
+- The `ctl_` segments need the wire stage's halfway buffers, because the partition's 18 um pin band leaves about 184 M6 tracks for up to 236 crossing segments and the rest detour through M3 in the channels (R21). A taller band is not carried to the top.
 - Inside the partition's clock tree, one level-2 net (`clknet_2_3_0_clk_regs`, 23.4 fF of wire across the block's north half) gives its far leaf buffers 147.1 ps edges at SS and 155.4 ps at FF (R22, with the tree of `BUFx24`; not measured on R25's tree of `BUFx8`). The registers' clock pins keep their 60 ps, but nothing holds the tree's inner nets tighter than the 160 ps data limit.
 - The top's registers are clocked 679.5 ps after the clock pin at SS (457.5 ps at FF, R22), set by a trunk that runs to the far end and back (row 6.3). A shorter trunk is left to a later revision.
 - The B0 route reworks untouched partition nets, so a tight `ctl_` input can lose a few picoseconds (row 5.9).
