@@ -214,8 +214,10 @@ What is open after R25
 ----------------------
 
 - The top's one pin over 160 ps: a halfway buffer cannot stand halfway over
-  a partition. A buffer in the channel nearest the driver, or a stronger
-  first repeater, is the next step.
+  a partition. Timed on the run's final wires with the first repeater
+  swapped, a ``BUFx16f`` gives 164.9 ps and a ``BUFx24`` 161.9 ps (against
+  168.9 ps with the ``BUFx12f``), so the wire itself must change: upper
+  layers for the segment, or more M6 tracks for the ``ctl_`` segments.
 - The partition clocks at the top: the spread between SS and FF grew by
   about 30 ps since R22, and its cause is not yet found.
 - The top's records in runs/signoff.csv, still R22's.

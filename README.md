@@ -84,7 +84,7 @@ the table gives it as not measured.
 ## Open
 
 - The layout and sign-off of main at every level and both revisions, with the B0 metal change redone on the new A0 partition and the records of runs/signoff.csv renewed, then one uninterrupted `make signoff` from a clean checkout that passes (see Status).
-- The top's one pin over 160 ps in R25 (`eco_wire_buffer_2/A`, 168.9 ps at SS): the `ctl_` wire from the repeater in the channel west of `u_nibble_1` to the next one crosses the partition, so the wire stage's halfway buffer lands in the far channel beside its load. A buffer in the channel nearest the driver, a stronger first repeater or more M6 tracks for the `ctl_` segments (a taller pin band) are the candidates; none is tried.
+- The top's one pin over 160 ps in R25 (`eco_wire_buffer_2/A`, 168.9 ps at SS): the `ctl_` wire from the repeater in the channel west of `u_nibble_1` to the next one crosses the partition, so the wire stage's halfway buffer lands in the far channel beside its load. A stronger first repeater does not suffice: on the run's final wires a `BUFx16f` or `BUFx24` in place of the `BUFx12f` gives 164.9 or 161.9 ps, so the wire's resistance sets the edge. Routing the segment on the upper layers or more M6 tracks for the `ctl_` segments (a taller pin band) are the candidates; neither is tried.
 - The partition clocks at the top miss 25 ps from the top's mean in R25 (up to +41.7 ps at SS and -41.1 ps at FF). The offsets of one partition differ by 40 to 73 ps between SS and FF, so no delay on its branch meets both corners; the cause of the wider spread since R22 is not yet found.
 - The B0 top on the mended B0 partition, and the B0 partition from `make` at twelve threads rather than from the run outside `make` at three.
 - The floorplan check's channel measure and its bad input ran on R25's final top and passed and failed as they should; the check's chain rule for the top (commit cad432f) was seen to fail on one bad input made by hand (scan_in[1] cut), which is not among `check-cases`.
