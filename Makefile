@@ -30,9 +30,11 @@ core: final-core
 # holds a hash of those inputs and of the stage before it, and is rewritten
 # only when that hash changes, so make compares content and not file dates.
 # Each .hash depends on the one before it, so the chain is hashed in order.
+# Files are named relative to the checkout, so that a build folder serves a
+# checkout at another path.
 define hash
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) | sha256sum > $@.new
+	@cd $(LDB_ROOT) && sha256sum $(patsubst $(LDB_ROOT)/%,%,$(1)) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 

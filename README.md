@@ -97,7 +97,6 @@ the table gives it as not measured.
 - Into the `ctl_` inputs the views read 19.5 to 34.8 ps less setup slack than flat timing (R22), a cause reasoned, not measured path by path; the flow times `ctl_` with the sign-off driver, while the strobe data are timed as the views give them. The views' late clock-to-output arcs stand up to about 18 ps above the level's own late arrival (R18), on the safe side, for a reason not found.
 - The views' check takes its setup and hold figures by the same method as the view writer, so it checks the writing and the early arcs, not that method. `make check-views` does not read the B0 views; run outside `make` on the B0 databases and views of R22, the same script passed all six.
 - Each ECO round routes the whole block; routing only the changed nets is not tried.
-- The stage hashes in the Makefile read the sources by their absolute paths (`$(LDB_ROOT)/rtl/...`), so a build folder serves only a checkout at the same path; a checkout elsewhere redoes every stage.
 - Mutants that change no port for any legal stimulus survive: at the top a stored-code mux bit read only into unread outputs, a run-merge term, the command pipe's second start slot (latency 9, below the interface's 10) and the force terms of the lane and read-register clock gates, and in the partition those two force terms and the read-register gate's write term.
 - A one-beat FIFO shift in a seamless stream is reported by the stream's last burst, and a strobe one cycle late may be read or reported, as the interface states.
 
