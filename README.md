@@ -78,7 +78,7 @@ the table gives it as not measured.
 - The testbench's five directed runs of the training mends (`train_drop`, `train_restart`, `pattern_restart`, `pattern_start`, `sweep_end`) fail on the RTL of b6f5901, and `pattern_seed` fails on the RTL of 20f3197. All of them pass on main's RTL at A0 and B0, together with the fifteen older runs and `random` at seed 7. Sign-off's lock, design, bench, coverage and mutant checks pass on main's sources at both levels (commit 8e2a7ee).
 - Release 1.1 signs off: one `make -j2 NUM_CORES=12 signoff` from a clean checkout of b06bb53 (R20, 2 h 40 min) gave SIGNOFF PASS under `signoff run --release` for all four configurations, with every own check, bad input, flat timing, the B0 checks and the views' check passing, and rebuilt the hand-off views of both revisions.
 - R22 signed off the design before the mends under the 160 ps data-slew limit at all four configurations under `signoff run --release`: `ldb_nibble` (29 checks), `ldb_core` (30), the B0 partition (31) and the B0 top (31), from a clean clone of b614263 that a session's end stopped in the top's wire stage and the next session took on target by target. Its top records still stand in runs/signoff.csv, which R25's top does not meet within sign-off's 2%; the partitions' rows are R25's since commit abab8d5.
-- `.ci/run` passed on a clean clone of 0d775c2 under `env -i` with only PATH and an empty HOME, in about 17 min. Commit 1bbc734 then changed how the Makefile hashes stage inputs, which CI also runs.
+- `.ci/run` passed on a clean clone of 1bbc734 under `env -i` with only PATH and an empty HOME, in about 15 min; later commits change the README alone.
 - The RTL is frozen at commit 263e231, and a later change needs a reason from a report, a review or a failing test.
 
 ## Open
