@@ -846,7 +846,9 @@ run               what it exercises
 ``train_host``    HWL sweep over phase and Vref
 ``train_1d``      sweeps over phase alone (MREP, MWD, DWL)
 ``slip``          a forced pointer slip, seen in the status word
-``mpr_sweep``     MPR reads of maps and results during and after a sweep
+``mpr_sweep``     MPR reads of maps and results during and after a sweep, and
+                  reads of the unused address space, each right after a map
+                  read
 ``random``        random command mix against the reference model
 ================  ============================================================
 

@@ -1013,6 +1013,14 @@ module ldb_core_tb;
     read_registers();
     read_map(2, 1);
 
+    // a read of the unused address space (bits 11:10 = 3) returns zero, each
+    // one right after a read of the DRAM map's row 0, whose words hold the
+    // pass flags of the sweep above
+    for (int s = 0; s < 8; s++) begin
+      void'(plan.mpr(12'(12'h800 | s), next_free()));
+      void'(plan.mpr(12'(12'hc00 | s), next_free()));
+    end
+
     // rows of a Vref sweep read while later rows are swept
     void'(control(ldb_pkg::CW_TRAIN, MODE_NONE));
     eye_variant = 0;
