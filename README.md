@@ -81,7 +81,7 @@ the table gives it as not measured.
 - The testbench's five directed runs of the training mends (`train_drop`, `train_restart`, `pattern_restart`, `pattern_start`, `sweep_end`) fail on the RTL of b6f5901, and `pattern_seed` fails on the RTL of 20f3197. All of them pass on main's RTL at A0 and B0, together with the fifteen older runs and `random` at seed 7. Sign-off's lock, design, bench, coverage and mutant checks pass on main's sources at both levels (commit 8e2a7ee).
 - Release 1.1 signs off: one `make -j2 NUM_CORES=12 signoff` from a clean checkout of b06bb53 (R20, 2 h 40 min) gave SIGNOFF PASS under `signoff run --release` for all four configurations, with every own check, bad input, flat timing, the B0 checks and the views' check passing, and rebuilt the hand-off views of both revisions.
 - R22 signed off the design before the mends under the 160 ps data-slew limit at all four configurations under `signoff run --release`: `ldb_nibble` (29 checks), `ldb_core` (30), the B0 partition (31) and the B0 top (31), from a clean clone of b614263 that a session's end stopped in the top's wire stage and the next session took on target by target. Its top records still stand in runs/signoff.csv, which R25's top does not meet within sign-off's 2%; the partitions' rows are R25's since commit abab8d5.
-- The bench run `mpr_sweep` reads the unused MPR address space (bits 11:10 = 3), which must return 0, each read right after a read of the DRAM map's row 0. With the clearing of the map word (`map_word <= '0;`, line 73 of rtl/ldb_mpr_readback.sv) removed, it fails with 20 errors (the partitions return `ff` where `00` is due), where the bench before it passed; on main's RTL it passes at A0 and B0. The partition bench already read that space after a map read. With it, sign-off's lock, design, bench (27 of 27), coverage and mutant checks pass on the top's sources; the mutant draw's survivors are those listed under Open.
+- The bench run `mpr_sweep` reads the unused MPR address space (bits 11:10 = 3), which must return 0, each read right after a read of the DRAM map's row 0. With the clearing of the map word (`map_word <= '0;`, line 73 of rtl/ldb_mpr_readback.sv) removed, it fails and stops at the bench's limit of 20 errors (the partitions return `ff` where `00` is due), where the bench before it passed; on main's RTL it passes at A0 and B0. The partition bench already read that space after a map read. With it, sign-off's lock, design, bench (27 of 27), coverage and mutant checks pass on the top's sources; the mutant draw's survivors are those listed under Open.
 - `.ci/run` passed (CI PASS) on a clean clone of d434d37 under `env -i` with only PATH and an empty HOME, in 16 min.
 - The RTL is frozen at commit 263e231, and a later change needs a reason from a report, a review or a failing test.
 
