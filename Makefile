@@ -418,35 +418,75 @@ check-cells:
 # databases. Every step runs even after one fails, so that a single run
 # lists all that is open, and the target fails at the end. With make -j2 the
 # partition's sign-off runs while the top is built.
+#
+# Each level is signed off once in a run. The list of failed targets at the
+# end names every level whose report.json does not read PASS (or PARTIAL,
+# when SIGNOFF_ONLY leaves checks out), besides the marks of our own checks,
+# so that a level is named whatever its exit status was and however often
+# it ran. Before, the run signed off the B0 levels a second time through
+# signoff-b0, each sign-off first deleted its own mark, and the list kept
+# only the last outcome; and a verdict with exit status 0 (OPEN, PARTIAL)
+# left no mark at all. signoff-b0's own list asked ls for all three B0
+# marks at once, which fails when one of them is missing, so it named none
+# unless all three had failed.
 SIGNOFF_NIBBLE := build/signoff-nibble-full
 SIGNOFF_CORE := build/signoff-core-full
+SIGNOFF_NIBBLE_B0 := build/signoff-nibble-b0
+SIGNOFF_CORE_B0 := build/signoff-core-b0
 SIGNOFF_FAILED := build/signoff-failed
 # The release bars judge all four configurations: nothing may be open, extra
 # benches do not count, and the main figures must lie within 2% of
 # runs/signoff.csv. SIGNOFF_BARS= leaves them out while working. Sign-off
 # writes that record only in a run without the bars (signoff-record).
 SIGNOFF_BARS ?= --release
-.PHONY: signoff signoff-nibble signoff-core flat-timing handoff
+# The folder of the four configurations, and the checks to run (all when
+# empty); the bad input of check-cases-signoff sets both.
+SIGNOFF_CONFIGS ?= signoff
+SIGNOFF_ONLY ?=
+signoff_level = @mkdir -p $(SIGNOFF_FAILED) && rm -f $(SIGNOFF_FAILED)/$(1) && \
+  echo "signoff run $(SIGNOFF_CONFIGS)/$(1).toml --out $(2)" && \
+  signoff run $(SIGNOFF_CONFIGS)/$(1).toml --out $(2) -j $(NUM_CORES) $(SIGNOFF_BARS) \
+    $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) || echo $(1) > $(SIGNOFF_FAILED)/$(1)
+# The failed levels: a missing report, or a verdict other than PASS (PARTIAL
+# too under SIGNOFF_ONLY).
+SIGNOFF_VERDICTS := PASS $(if $(SIGNOFF_ONLY),PARTIAL)
+signoff_verdicts = for pair in $(1); do \
+    level=$${pair%%=*}; report=$${pair\#*=}/report.json; \
+    verdict=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["verdict"])' $$report 2>/dev/null) \
+      || verdict=none; \
+    case " $(SIGNOFF_VERDICTS) " in *" $$verdict "*) ;; \
+      *) echo "$$level: sign-off verdict $$verdict ($$report)"; echo $$level > $(SIGNOFF_FAILED)/$$level;; esac; \
+  done
+SIGNOFF_A0_PAIRS := ldb_nibble=$(SIGNOFF_NIBBLE) ldb_core=$(SIGNOFF_CORE)
+SIGNOFF_B0_PAIRS := ldb_nibble_b0=$(SIGNOFF_NIBBLE_B0) ldb_core_b0=$(SIGNOFF_CORE_B0)
+.PHONY: signoff signoff-nibble signoff-core flat-timing handoff signoff-levels signoff-summary
 signoff-nibble: final-nibble
-	@mkdir -p $(SIGNOFF_FAILED) && rm -f $(SIGNOFF_FAILED)/ldb_nibble
-	signoff run signoff/ldb_nibble.toml --out $(SIGNOFF_NIBBLE) -j $(NUM_CORES) $(SIGNOFF_BARS) \
-	  || echo ldb_nibble > $(SIGNOFF_FAILED)/ldb_nibble
+	$(call signoff_level,ldb_nibble,$(SIGNOFF_NIBBLE))
 signoff-core: signoff-nibble final-core
-	@mkdir -p $(SIGNOFF_FAILED) && rm -f $(SIGNOFF_FAILED)/ldb_core
-	signoff run signoff/ldb_core.toml --out $(SIGNOFF_CORE) -j $(NUM_CORES) $(SIGNOFF_BARS) \
-	  || echo ldb_core > $(SIGNOFF_FAILED)/ldb_core
-signoff: signoff-core signoff-core-b0
+	$(call signoff_level,ldb_core,$(SIGNOFF_CORE))
+signoff-levels: signoff-core signoff-core-b0
+signoff: signoff-levels
 	@rm -f $(SIGNOFF_FAILED)/checks $(SIGNOFF_FAILED)/check-views $(SIGNOFF_FAILED)/check-cases \
-	  $(SIGNOFF_FAILED)/flat-timing $(SIGNOFF_FAILED)/check-cases-flat
+	  $(SIGNOFF_FAILED)/flat-timing $(SIGNOFF_FAILED)/check-cases-flat $(SIGNOFF_FAILED)/checks-b0 \
+	  $(SIGNOFF_FAILED)/check-cases-signoff
 	$(MAKE) -k checks CHECK_STAGE=6_final || echo checks > $(SIGNOFF_FAILED)/checks
 	$(MAKE) check-views || echo check-views > $(SIGNOFF_FAILED)/check-views
 	$(MAKE) -k check-cases check-cases-views CHECK_STAGE=6_final || echo check-cases > $(SIGNOFF_FAILED)/check-cases
 	$(MAKE) flat-timing || echo flat-timing > $(SIGNOFF_FAILED)/flat-timing
 	$(MAKE) check-cases-flat || echo check-cases-flat > $(SIGNOFF_FAILED)/check-cases-flat
-	$(MAKE) signoff-b0 || true
+	$(MAKE) -k checks-b0 || echo checks-b0 > $(SIGNOFF_FAILED)/checks-b0
+	$(MAKE) check-cases-signoff || echo check-cases-signoff > $(SIGNOFF_FAILED)/check-cases-signoff
 	@rm -f $(SIGNOFF_FAILED)/handoff
 	$(MAKE) handoff || echo handoff > $(SIGNOFF_FAILED)/handoff
+	@$(MAKE) --no-print-directory signoff-summary
+
+# The list of failed targets: the four levels by their reports, and the
+# marks that the steps above left.
+signoff-summary:
+	@mkdir -p $(SIGNOFF_FAILED)
+	@$(call signoff_verdicts,$(SIGNOFF_A0_PAIRS) $(SIGNOFF_B0_PAIRS))
 	@if [ -n "$$(ls $(SIGNOFF_FAILED))" ]; then echo "signoff failed:" $$(ls $(SIGNOFF_FAILED)); exit 1; fi
+	@echo "signoff: every level PASS and every own check passed"
 
 flat-timing:
 	scripts/flat_timing.sh $(SIGNOFF_NIBBLE) $(SIGNOFF_CORE)
@@ -499,7 +539,8 @@ b0_orfs = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory NUM_CORES=$(NUM_CORES
 b0_view = LDB_LEVEL=ldb_nibble LDB_VIEW=$(1) LDB_ROOT=$(CURDIR) LDB_RESULTS=$(call b0_results,ldb_nibble) \
   LDB_VIEWS=$(B0_NIBBLE_VIEWS) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(NUM_CORES) \
   flow/common/abstract.tcl > $(B0_NIBBLE_VIEWS)/$(1).log 2>&1
-.PHONY: b0 b0-sources b0-nibble b0-core b0-frozen signoff-b0 check-b0-xor check-b0-spares check-cases-b0
+.PHONY: b0 b0-sources b0-nibble b0-core b0-frozen signoff-b0 check-b0-xor check-b0-spares check-cases-b0 \
+  check-cases-signoff
 b0: b0-core
 
 # Sources: copies with the patches applied, and the design files, which
@@ -584,21 +625,18 @@ $(B0_STAMPS)/core.views: $(B0_STAMPS)/core.final
 # The partition's metal change and sign-off need only the A0 partition, so
 # under make -j3 they run beside the top's flow, and the B0 top's sign-off
 # beside the A0 top's.
-SIGNOFF_NIBBLE_B0 := build/signoff-nibble-b0
-SIGNOFF_CORE_B0 := build/signoff-core-b0
-.PHONY: signoff-nibble-b0 signoff-core-b0
+.PHONY: signoff-nibble-b0 signoff-core-b0 checks-b0
 signoff-nibble-b0: b0-nibble $(B0)/frozen/ldb_nibble.toml
-	@mkdir -p $(SIGNOFF_FAILED) && rm -f $(SIGNOFF_FAILED)/ldb_nibble_b0
-	signoff run signoff/ldb_nibble_b0.toml --out $(SIGNOFF_NIBBLE_B0) -j $(NUM_CORES) $(SIGNOFF_BARS) \
-	  || echo ldb_nibble_b0 > $(SIGNOFF_FAILED)/ldb_nibble_b0
+	$(call signoff_level,ldb_nibble_b0,$(SIGNOFF_NIBBLE_B0))
 signoff-core-b0: signoff-nibble-b0 b0-core
-	@mkdir -p $(SIGNOFF_FAILED) && rm -f $(SIGNOFF_FAILED)/ldb_core_b0
-	signoff run signoff/ldb_core_b0.toml --out $(SIGNOFF_CORE_B0) -j $(NUM_CORES) $(SIGNOFF_BARS) \
-	  || echo ldb_core_b0 > $(SIGNOFF_FAILED)/ldb_core_b0
+	$(call signoff_level,ldb_core_b0,$(SIGNOFF_CORE_B0))
+checks-b0: check-b0-xor check-b0-spares check-cases-b0
 signoff-b0: signoff-core-b0
 	@rm -f $(SIGNOFF_FAILED)/checks-b0
-	$(MAKE) -k check-b0-xor check-b0-spares check-cases-b0 || echo checks-b0 > $(SIGNOFF_FAILED)/checks-b0
-	@cd $(SIGNOFF_FAILED) && if ls ldb_nibble_b0 ldb_core_b0 checks-b0 2>/dev/null; then echo "B0 signoff failed"; exit 1; fi
+	$(MAKE) -k checks-b0 || echo checks-b0 > $(SIGNOFF_FAILED)/checks-b0
+	@$(call signoff_verdicts,$(SIGNOFF_B0_PAIRS))
+	@failed=$$(cd $(SIGNOFF_FAILED) && ls | grep -x -e ldb_nibble_b0 -e ldb_core_b0 -e checks-b0); \
+	  if [ -n "$$failed" ]; then echo "B0 signoff failed:" $$failed; exit 1; fi
 
 # A0 against B0 below M1 (GDS XOR) and in placement (DEF), at both levels
 check-b0-xor:
@@ -639,6 +677,32 @@ check-cases-b0:
 	  $(A0_NIBBLE).def $(A0_NIBBLE).def,b0-xor-gds)
 	@$(call expect_fail,python3 scripts/check_b0_xor.py $(A0_NIBBLE).gds $(A0_NIBBLE).gds \
 	  $(A0_NIBBLE).def $(CASES)/b0_xor_bad.def,b0-xor-placement)
+
+# The run's list of failed targets against a bad input: copies of the four
+# configurations in which the B0 top's design file is missing. The run's own
+# steps take them in order, on the design check alone and into folders of
+# the cases: the four sign-offs (signoff-levels), the B0 step that follows
+# them in the run (checks-b0) with the good configurations, as if the level
+# were signed off again there, and the list (signoff-summary). The list must
+# name ldb_core_b0 and no other level. Before the mend, the run's B0 step
+# signed the B0 levels off again, and a level that passed there was dropped
+# from the list.
+SIGNOFF_CASE := $(CASES)/signoff-list
+signoff_case = $(MAKE) --no-print-directory $(1) SIGNOFF_CONFIGS=$(SIGNOFF_CASE)/$(2) \
+  SIGNOFF_ONLY=design SIGNOFF_BARS= SIGNOFF_FAILED=$(SIGNOFF_CASE)/failed \
+  SIGNOFF_NIBBLE=$(SIGNOFF_CASE)/nibble SIGNOFF_CORE=$(SIGNOFF_CASE)/core \
+  SIGNOFF_NIBBLE_B0=$(SIGNOFF_CASE)/nibble-b0 SIGNOFF_CORE_B0=$(SIGNOFF_CASE)/core-b0
+check-cases-signoff:
+	@rm -rf $(SIGNOFF_CASE) && mkdir -p $(SIGNOFF_CASE)/bad $(SIGNOFF_CASE)/good
+	cp signoff/ldb_nibble.toml signoff/ldb_core.toml signoff/ldb_nibble_b0.toml signoff/ldb_core_b0.toml $(SIGNOFF_CASE)/good/
+	cp signoff/ldb_nibble.toml signoff/ldb_core.toml signoff/ldb_nibble_b0.toml $(SIGNOFF_CASE)/bad/
+	sed 's#^design = .*#design = "$(patsubst $(CURDIR)/%,%,$(SIGNOFF_CASE))/missing-design.json"#' \
+	  signoff/ldb_core_b0.toml > $(SIGNOFF_CASE)/bad/ldb_core_b0.toml
+	@grep -q 'missing-design.json' $(SIGNOFF_CASE)/bad/ldb_core_b0.toml
+	@$(call expect_fail,{ $(call signoff_case,signoff-levels,bad); $(call signoff_case,checks-b0,good); \
+	  $(call signoff_case,signoff-summary,good); },signoff-list)
+	@grep -q "^signoff failed: ldb_core_b0$$" $(CASES)/signoff-list.log \
+	  || { echo "signoff-list: the list does not name ldb_core_b0 alone"; grep "^signoff failed" $(CASES)/signoff-list.log; exit 1; }
 
 # Hand-off views of both levels and both revisions: GDS, LEF and Liberty
 # from the flow, the netlist and parasitics that sign-off extracted, and the
