@@ -104,6 +104,17 @@ proc unpad {inst} {
   odb::dbNet_destroy $output
 }
 
+# the first name base_N that no instance and no net (base_N_net) has yet,
+# so that a branch padded a second time keeps the first pads' names
+proc free_name {base} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst ${base}_$index] ne "NULL" || [$block findNet ${base}_${index}_net] ne "NULL"} {
+    incr index
+  }
+  return ${base}_$index
+}
+
 proc worst {slow fast} {
   expr {max(abs($slow), abs($fast))}
 }
@@ -134,17 +145,24 @@ proc pad_counts {slow fast delays} {
   return $best
 }
 
-# Pads the branch whose head input is iterm, one buffer at a time. near and
-# far are {x y} beside the branch's driver and 25 um from it. Each kind's
-# delay is measured by a trial first and then taken from the last buffer of
-# that kind.
-proc pad_branch {iterm measure near far} {
-  set cells {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_SL}
+# Each kind's delay at SS and FF, measured by a trial at the branch's head:
+# the stacked kind beside the driver (near), the spread kind at far.
+proc pad_delays {iterm measure near far cells} {
   lassign [{*}$measure] slow fast
   lassign [trial $iterm [lindex $cells 0] {*}$near $measure] trial_slow trial_fast
   set delays [list [expr {$trial_slow - $slow}] [expr {$trial_fast - $fast}]]
   lassign [trial $iterm [lindex $cells 1] {*}$far $measure] trial_slow trial_fast
   lappend delays [expr {$trial_slow - $slow}] [expr {$trial_fast - $fast}]
+  return $delays
+}
+
+# Pads the branch whose head input is iterm, one buffer at a time. near and
+# far are {x y} beside the branch's driver and some way from it; cells are
+# the stacked and the spread kind. Each kind's delay is measured by a trial
+# first and then taken from the last buffer of that kind.
+proc pad_branch {iterm measure near far {cells {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_SL}}} {
+  lassign [{*}$measure] slow fast
+  set delays [pad_delays $iterm $measure $near $far $cells]
 
   set base [[$iterm getInst] getName]
   set counts {0 0}
@@ -158,7 +176,7 @@ proc pad_branch {iterm measure near far} {
     if {$kind == 1 && abs([lindex [place_of [$iterm getInst]] 1] - [lindex $far 1]) > 1.0} {
       set place $far
     }
-    set inst [pad_before $iterm [lindex $cells $kind] clock_delay_${base}_$index {*}$place]
+    set inst [pad_before $iterm [lindex $cells $kind] [free_name clock_delay_$base] {*}$place]
     estimate_parasitics -placement
     lassign [{*}$measure] new_slow new_fast
     if {[worst $new_slow $new_fast] >= [worst $slow $fast]} {
@@ -221,41 +239,81 @@ set partitions [lmap inst [$block getInsts] {
   $inst getName
 }]
 
-# Column first: it is padded until every partition's registers come before
-# the mean at both corners, so that each partition branch can then be padded
-# up to it.
-proc latest_partition {} {
-  set ::ldb_mean [register_mean]
-  set latest -1e9
-  foreach name $::ldb_partitions {
-    lassign [partition_offsets $name] slow fast
-    set latest [expr {max($latest, $slow, $fast)}]
-  }
-  return $latest
-}
+# Column and partition branches are padded together. The column takes
+# stacked BUFx2, which slow down from FF to SS as much as the partitions'
+# own trees, and each partition branch takes stacked BUFx2 and hops of a
+# BUFx12f driving 60 um of wire, which slow down about as little as the
+# trunk's. Column pads move every partition's offset down by the same
+# amount, so their number is chosen first: for each number of column pads,
+# each branch's best mix of its two kinds is solved from the measured
+# delays, and the number whose worst branch ends nearest the mean is taken.
+# Padding the column with buffers alone until every partition came early
+# left them all late at SS and early at FF (R25, R26; design review row 6.8).
 set ::ldb_partitions $partitions
+set ::ldb_mean [register_mean]
 foreach name $partitions {
   lassign [arrivals_ps [get_pins $name/clk] rise] slow fast
   utl::report [format "%s/clk before padding: %.1f ps slow, %.1f ps fast" $name $slow $fast]
 }
-set column_head [[$block findInst clock_column_root] findITerm A]
-set column_pads 0
-while {[latest_partition] > 0.0 && $column_pads < 40} {
-  lassign [place_of [$block findInst clock_late_[lindex $partitions 0]]] x y
-  set column_head [[pad_before $column_head BUFx2_ASAP7_75t_L clock_delay_column_$column_pads $x $y] findITerm A]
-  estimate_parasitics -placement
-  incr column_pads
-}
-utl::report "column: $column_pads delay buffers, registers' mean [format %.1f [lindex $::ldb_mean 0]] ps slow,\
-  [format %.1f [lindex $::ldb_mean 1]] ps fast"
-
+set branch_cells {BUFx2_ASAP7_75t_R BUFx12f_ASAP7_75t_L}
+set branch_delays {}
+set branch_offsets {}
 foreach name $partitions {
   lassign [place_of [$block findInst clock_early_$name]] x y
-  lassign [pad_branch [[$block findInst clock_feed_$name] findITerm A] [list partition_offsets $name] \
-    [list $x $y] [list $x [expr {$y + 25.0}]]] stacked spread slow fast
-  utl::report [format "%s: %d + %d delay buffers, registers %+.1f ps slow, %+.1f ps fast from the mean" \
-    $name $stacked $spread $slow $fast]
+  set head [[$block findInst clock_feed_$name] findITerm A]
+  dict set branch_offsets $name [partition_offsets $name]
+  dict set branch_delays $name [pad_delays $head [list partition_offsets $name] [list $x $y] \
+    [list $x [expr {$y - 60.0}]] $branch_cells]
+  utl::report [format "%s: %+.1f / %+.1f ps from the mean; stacked pad %.1f / %.1f ps, hop %.1f / %.1f ps at SS / FF" \
+    $name {*}[dict get $branch_offsets $name] {*}[dict get $branch_delays $name]]
 }
+set column_head [[$block findInst clock_column_root] findITerm A]
+lassign [place_of [$block findInst clock_late_[lindex $partitions 0]]] column_x column_y
+set before $::ldb_mean
+set trial_pad [pad_before $column_head BUFx2_ASAP7_75t_L clock_delay_trial $column_x $column_y]
+estimate_parasitics -placement
+lassign [register_mean] trial_slow trial_fast
+unpad $trial_pad
+estimate_parasitics -placement
+set column_delay [list [expr {$trial_slow - [lindex $before 0]}] [expr {$trial_fast - [lindex $before 1]}]]
+set best_pads 0
+set best_error 1e9
+for {set pads 0} {$pads <= 40} {incr pads} {
+  set error 0.0
+  foreach name $partitions {
+    lassign [dict get $branch_offsets $name] slow fast
+    set slow [expr {$slow - $pads * [lindex $column_delay 0]}]
+    set fast [expr {$fast - $pads * [lindex $column_delay 1]}]
+    set error [expr {max($error, [lindex [pad_counts $slow $fast [dict get $branch_delays $name]] 2])}]
+  }
+  if {$error < $best_error - 0.5} {
+    set best_error $error
+    set best_pads $pads
+  }
+}
+utl::report [format "column: a pad %.1f / %.1f ps at SS / FF; %d pads leave the worst branch %.1f ps from the mean (solved)" \
+  {*}$column_delay $best_pads $best_error]
+for {set pad 0} {$pad < $best_pads} {incr pad} {
+  set column_head [[pad_before $column_head BUFx2_ASAP7_75t_L clock_delay_column_$pad $column_x $column_y] findITerm A]
+}
+estimate_parasitics -placement
+set ::ldb_mean [register_mean]
+utl::report "column: $best_pads delay buffers, registers' mean [format %.1f [lindex $::ldb_mean 0]] ps slow,\
+  [format %.1f [lindex $::ldb_mean 1]] ps fast"
+
+proc pad_partitions {label} {
+  set block [ord::get_db_block]
+  set ::ldb_mean [register_mean]
+  foreach name $::ldb_partitions {
+    lassign [place_of [$block findInst clock_early_$name]] x y
+    lassign [pad_branch [[$block findInst clock_feed_$name] findITerm A] [list partition_offsets $name] \
+      [list $x $y] [list $x [expr {$y - 60.0}]] $::branch_cells] stacked spread slow fast
+    utl::report [format "%s, %s: %d + %d delay buffers, registers %+.1f ps slow, %+.1f ps fast from the mean" \
+      $name $label $stacked $spread $slow $fast]
+  }
+}
+set ::branch_cells $branch_cells
+pad_partitions "tree stage"
 
 foreach inst [$block getInsts] {
   if {![regexp {^clock_spare_[0-9]+$} [$inst getName]]} {
@@ -287,3 +345,17 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 set_false_path -hold -to $scan_inputs
+
+# The repairs load the column's tree and move its mean (+28 ps at SS in a
+# trial on R25's top, which left every partition 12 to 51 ps early), so
+# each branch is padded again at its head.
+estimate_parasitics -placement
+pad_partitions "after repair"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set ::ldb_mean [register_mean]
+foreach name $partitions {
+  utl::report [format "%s: registers %+.1f ps slow, %+.1f ps fast from the mean at the end of the tree stage" \
+    $name {*}[partition_offsets $name]]
+}

@@ -52,10 +52,26 @@ set bottom [ord::dbu_to_microns [$core yMin]]
 set height [ord::dbu_to_microns [$core dy]]
 
 # The trunks stand in the channels above and below the band of ctl_ pins
-# and repeaters at mid-height.
-set early_y [expr {$bottom + 0.75 * $height}]
-set late_y [expr {$bottom + 0.25 * $height}]
+# and repeaters at mid-height, each midway between two pairs of the grid's
+# M6 straps (pitch 5.4 um, the pair's middle 0.849 um above the core's
+# bottom; flow/ldb_core/pdn.tcl). A trunk on a strap pair was taken by
+# global routing down to M2 below the partitions in a trial on R25's top
+# (150 um of wire for a 79 um hop).
+proc between_straps {bottom y} {
+  set pitch 5.4
+  set base [expr {$bottom + 0.513 + 0.336 + $pitch / 2.0}]
+  expr {$base + round(($y - $base) / $pitch) * $pitch}
+}
+set early_y [between_straps $bottom [expr {$bottom + 0.75 * $height}]]
+set late_y [between_straps $bottom [expr {$bottom + 0.25 * $height}]]
 set trunk_cell BUFx12f_ASAP7_75t_L
+
+# The late trunk turns back west at the channel west of this partition
+# (counted from 0 in the west). The column's registers then sit behind
+# turn + 1 early and turn + 1 late hops instead of all twelve, so that less
+# of their delay is wire, which slows down less from FF to SS than the
+# partitions' own trees (design review row 6.8).
+set turn 3
 
 # sinks of the clock port
 set clock [$block findNet clk]
@@ -81,11 +97,13 @@ clock_buffer clock_root $trunk_cell [expr {$port_x + 1.5}] $port_y $clock $drive
 # early trunk and partition feeds
 # Each feed buffer stands just above the partition's clk pin, out of the
 # ctl_ band. Its input is the net that cts_post.tcl pads.
+set early {}
 foreach inst $partitions x $channels {
   set name [$inst getName]
   set net [clock_net clock_early_$name]
   clock_buffer clock_early_$name $trunk_cell $x $early_y $driven $net
   set driven $net
+  dict set early $x $net
 
   set pin [$inst findITerm clk]
   lassign [center [$pin getBBox]] pin_x pin_y
@@ -95,14 +113,19 @@ foreach inst $partitions x $channels {
   clock_buffer clock_feed_$name $trunk_cell [expr {$pin_x - 1.5}] [expr {$pin_y + 3.0}] $driven $feed
 }
 
-# late trunk, east to west
+# late trunk, from the turn back west
 set late {}
-foreach inst [lreverse $partitions] x [lreverse $channels] {
+set driven [dict get $early [lindex $channels $turn]]
+foreach inst [lreverse [lrange $partitions 0 $turn]] x [lreverse [lrange $channels 0 $turn]] {
   set name [$inst getName]
   set net [clock_net clock_late_$name]
   clock_buffer clock_late_$name $trunk_cell $x $late_y $driven $net
   set driven $net
   dict set late $x $net
+}
+# east of the turn the spare clusters hang on the early trunk
+foreach x [lrange $channels [expr {$turn + 1}] end] {
+  dict set late $x [dict get $early $x]
 }
 
 # column tree root
