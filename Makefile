@@ -89,14 +89,16 @@ $(STAMPS)/nibble.route: $(STAMPS)/nibble.route.hash $(STAMPS)/nibble.cts
 route-nibble: $(STAMPS)/nibble.route
 
 # Timing ECO on the routed database (flow/common/eco.tcl, with its edits in
-# flow/common/eco_edits.tcl). Its 5_4_eco.odb
+# flow/common/eco_edits.tcl; the top's partition-clock step in
+# flow/ldb_core/eco_clocks.tcl, which eco.tcl reads through its level hook
+# PRE_GLOBAL_ROUTE_TCL, set for the top's ECO alone). Its 5_4_eco.odb
 # takes the place of 5_route.odb, from which the final stage starts; the
 # route stage's own result stays in 5_3_fillcell.odb, which the ECO reads.
 # ORFS's run target pipes the tool through tee, so success is judged by the
 # database that the script writes last.
 eco = rm -f $(call results,$(1))/5_4_eco.odb && \
   $(call orfs,$(1)) DONT_USE_CELLS="$(if $(filter ldb_core,$(1)),$(LDB_CORE_DONT_USE),$(LDB_DONT_USE))" \
-    LDB_ECO_ROUTE_PASSES=$(2) \
+    LDB_ECO_ROUTE_PASSES=$(2) $(if $(filter ldb_core,$(1)),PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/ldb_core/eco_clocks.tcl) \
     RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run > /dev/null && \
   test -s $(call results,$(1))/5_4_eco.odb && \
   cp $(call results,$(1))/5_4_eco.odb $(call results,$(1))/5_route.odb
@@ -202,7 +204,7 @@ route-core: $(STAMPS)/core.route
 
 $(STAMPS)/core.eco.hash: $(STAMPS)/core.route.hash $(STAMPS)/nibble.lib FORCE
 	$(call hash,$(STAMPS)/core.route.hash flow/common/eco.tcl flow/common/eco_edits.tcl flow/common/clock_means.tcl \
-	  $(foreach view,slow typical fast,$(NIBBLE_VIEWS)/ldb_nibble_$(view).lib))
+	  flow/ldb_core/eco_clocks.tcl $(foreach view,slow typical fast,$(NIBBLE_VIEWS)/ldb_nibble_$(view).lib))
 $(STAMPS)/core.eco: $(STAMPS)/core.eco.hash $(STAMPS)/core.route | $(STAMPS)/nibble.lib
 	$(call eco,ldb_core,10)
 	touch $@
@@ -211,7 +213,7 @@ eco-core: $(STAMPS)/core.eco
 # Slew on long wires: a buffer halfway along the wire to a pin that the ECO
 # stage leaves over its limit (flow/ldb_core/eco_wire.tcl)
 $(STAMPS)/core.wire.hash: $(STAMPS)/core.eco.hash FORCE
-	$(call hash,$(STAMPS)/core.eco.hash flow/ldb_core/eco_wire.tcl)
+	$(call hash,$(STAMPS)/core.eco.hash flow/ldb_core/eco_wire.tcl flow/ldb_core/eco_clocks.tcl)
 $(STAMPS)/core.wire: $(STAMPS)/core.wire.hash $(STAMPS)/core.eco
 	rm -f $(call results,ldb_core)/5_5_wire.odb
 	$(call orfs,ldb_core) DONT_USE_CELLS="$(LDB_CORE_DONT_USE)" \

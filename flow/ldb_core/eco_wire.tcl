@@ -315,6 +315,7 @@ if {[llength $candidates]} {
 # report's window for the second route. No repair follows, so a branch is
 # changed only where its paths keep the ECO stage's margins.
 source $::env(LDB_ROOT)/flow/common/eco_edits.tcl
+source $::env(LDB_ROOT)/flow/ldb_core/eco_clocks.tcl
 source $::env(LDB_ROOT)/flow/common/clock_means.tcl
 set ::ldb_insertion [list [view_insertion $::env(LDB_PARTITION_VIEW_SLOW)] \
   [view_insertion $::env(LDB_PARTITION_VIEW_FAST)]]
