@@ -281,7 +281,9 @@ if {[llength $candidates]} {
   }
   check_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_wire_drivers.rpt
-  if {$resized > 0} {
+  # A cell tried and put back still leaves its nets to the router.
+  set routed_again [expr {$resized > 0 || ![design_is_routed]}]
+  if {$routed_again} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_5_wire_drivers_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_wire.log \
       -droute_end_iter 10 -verbose 1
     note "drivers: [detailed_route_num_drvs] routing violations"
@@ -292,13 +294,134 @@ if {[llength $candidates]} {
   if {![design_is_routed]} {
     error "the stage left nets unrouted"
   }
-  if {$resized > 0} {
+  if {$routed_again} {
     write_db $copy
     exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(OBJECTS_DIR)/5_5_wire_extract.tcl \
       >& $::env(LOG_DIR)/5_5_wire_extract_drivers.log
     file delete $copy
     read_wires $spef
     timing_summary "after the drivers"
+  }
+}
+
+# Late launching registers
+# The column's leaves spread by some 50 ps around the registers' mean. A
+# ctl_ path to the far partitions leaves little room for a launching
+# register on a late leaf: on R27's top, ctl_mpr_rd into u_nibble_5 missed
+# setup by 68.4 ps after the ECO stage, launched by
+# u_cmd_pipe/ctl_mpr_rd[5] 52 ps after the mean and through two wire
+# buffers that repair had put on at global routing. Each register that
+# launches a path missing setup by more than the ECO stage's margin, and
+# whose clock comes after the mean at SS, moves to the leaf within 20 um
+# whose arrival at SS is earliest, if that gains at least 5 ps, its own
+# worst setup path then gains, and the hold of the paths it launches and
+# captures keeps the ECO stage's margin (no repair follows). A changed
+# clock pin leaves both leaf nets without parasitics until the route, so
+# the measure leaves out those two nets' wires.
+source $::env(LDB_ROOT)/flow/common/clock_means.tcl
+proc register_worst {inst side direction} {
+  set clock [get_pins [$inst getName]/CLK]
+  if {$direction eq "launched"} {
+    set ends [find_timing_paths -from $clock -path_delay $side -group_path_count 1]
+  } else {
+    set ends [find_timing_paths -to [get_pins [$inst getName]/D] -path_delay $side -group_path_count 1]
+  }
+  set worst 1e9
+  foreach end $ends {
+    set worst [expr {min($worst, [get_property $end slack])}]
+  }
+  return $worst
+}
+set setup_margin [expr {[info exists ::env(LDB_ECO_SETUP_MARGIN)] ? $::env(LDB_ECO_SETUP_MARGIN) : 5}]
+set hold_margin [expr {[info exists ::env(LDB_ECO_HOLD_MARGIN)] ? $::env(LDB_ECO_HOLD_MARGIN) : 6}]
+lassign [register_mean] mean_slow mean_fast
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    set output [$inst findITerm Y]
+    lassign [arrivals_ps [get_pins [$inst getName]/Y]] slow fast
+    lappend leaves [list $inst [$output getNet] $slow]
+  }
+}
+set launchers {}
+foreach end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $setup_margin] {
+  set start [get_property $end startpoint]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
+  if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL" || [lsearch -exact $launchers $inst] >= 0} {
+    continue
+  }
+  lassign [arrivals_ps [get_pins [$inst getName]/CLK]] slow fast
+  if {$slow > $mean_slow} {
+    lappend launchers $inst
+  }
+}
+set moved 0
+if {[llength $launchers]} {
+  remove_fillers
+  global_route -start_incremental
+  foreach inst $launchers {
+    set clock [$inst findITerm CLK]
+    set old_net [$clock getNet]
+    lassign [arrivals_ps [get_pins [$inst getName]/CLK]] old_slow old_fast
+    set before [list [register_worst $inst max launched] [register_worst $inst min launched] \
+      [register_worst $inst min captured]]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_slow [expr {$old_slow - 5.0}]
+    foreach leaf $leaves {
+      lassign $leaf buffer net slow
+      lassign [$buffer getLocation] leaf_x leaf_y
+      if {$net eq $old_net || [ord::dbu_to_microns [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]] > 20.0} {
+        continue
+      }
+      if {$slow < $best_slow} {
+        set best_slow $slow
+        set best $net
+      }
+    }
+    if {$best eq ""} {
+      note "late launcher [$inst getName]: [format %.1f $old_slow] ps at SS, no leaf within 20 um at least 5 ps earlier"
+      continue
+    }
+    $clock disconnect
+    $clock connect $best
+    lassign [arrivals_ps [get_pins [$inst getName]/CLK]] new_slow new_fast
+    set after [list [register_worst $inst max launched] [register_worst $inst min launched] \
+      [register_worst $inst min captured]]
+    if {[lindex $after 0] <= [lindex $before 0] || [lindex $after 1] < $hold_margin || [lindex $after 2] < $hold_margin} {
+      $clock disconnect
+      $clock connect $old_net
+      note [format "late launcher %s: %.1f / %.1f ps at SS / FF, a leaf at %.1f / %.1f ps refused (setup launched %.1f to %.1f ps, hold launched %.1f, captured %.1f ps)" \
+        [$inst getName] $old_slow $old_fast $new_slow $new_fast [lindex $before 0] [lindex $after 0] \
+        [lindex $after 1] [lindex $after 2]]
+      continue
+    }
+    incr moved
+    note [format "late launcher %s: clock from %.1f / %.1f to %.1f / %.1f ps at SS / FF (%s), setup launched %.1f to %.1f ps, hold launched %.1f, captured %.1f ps, before the route" \
+      [$inst getName] $old_slow $old_fast $new_slow $new_fast [$best getName] [lindex $before 0] [lindex $after 0] \
+      [lindex $after 1] [lindex $after 2]]
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_wire_launchers.rpt
+  # A cell tried and put back still leaves its nets to the router.
+  set routed_again [expr {$moved > 0 || ![design_is_routed]}]
+  if {$routed_again} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_5_wire_launchers_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_wire.log \
+      -droute_end_iter 10 -verbose 1
+    note "late launchers: [detailed_route_num_drvs] routing violations"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  if {![design_is_routed]} {
+    error "the stage left nets unrouted"
+  }
+  if {$routed_again} {
+    write_db $copy
+    exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(OBJECTS_DIR)/5_5_wire_extract.tcl \
+      >& $::env(LOG_DIR)/5_5_wire_extract_launchers.log
+    file delete $copy
+    read_wires $spef
+    timing_summary "after the late launchers"
   }
 }
 
@@ -354,7 +477,9 @@ if {$worst > 20.0} {
   }
   check_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_wire_clocks.rpt
-  if {$changed > 0} {
+  # A cell tried and put back still leaves its nets to the router.
+  set routed_again [expr {$changed > 0 || ![design_is_routed]}]
+  if {$routed_again} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_5_wire_clocks_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_wire.log \
       -droute_end_iter 10 -verbose 1
     note "partition clocks: [detailed_route_num_drvs] routing violations"
@@ -366,7 +491,7 @@ if {$worst > 20.0} {
     error "the stage left nets unrouted"
   }
 
-  if {$changed > 0} {
+  if {$routed_again} {
     write_db $copy
     exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(OBJECTS_DIR)/5_5_wire_extract.tcl \
       >& $::env(LOG_DIR)/5_5_wire_extract_clocks.log
