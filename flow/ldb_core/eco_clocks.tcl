@@ -233,13 +233,19 @@ proc eco_balance_partition_clocks {tolerance_ps {margins {}}} {
           set best [list add $cell]
         }
       }
+      # The last buffer is tried out by taking the pin off it and put back
+      # the same way, so that it keeps its place: one destroyed and made
+      # again stood unlegalized in R0 on an MX row in R27's wire stage, with
+      # its supply pins off the rails.
       set last [eco_clock_pad_last $name]
       if {$last ne ""} {
-        set master [[$last getMaster] getName]
-        set input [[$last findITerm A] getNet]
-        eco_clock_pad_remove $name $last
+        set pin [$inst findITerm clk]
+        set output [$pin getNet]
+        $pin disconnect
+        $pin connect [[$last findITerm A] getNet]
         set trial [eco_clock_score [partition_offsets $name]]
-        eco_clock_pad_add $name $master
+        $pin disconnect
+        $pin connect $output
         if {$trial < $best_score} {
           set best_score $trial
           set best [list remove]

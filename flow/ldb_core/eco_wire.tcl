@@ -464,9 +464,11 @@ if {$worst > 20.0} {
   set changed [eco_balance_partition_clocks 20.0 [list $setup_margin $hold_margin]]
   note "partition clocks: $changed branches changed"
 
+  # A cell made again under an old name is not held.
   set locked {}
   foreach inst [$block getInsts] {
-    if {[dict exists $places_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $places_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict get $places_before [$inst getName]] eq [$inst getLocation]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -500,7 +502,13 @@ if {$worst > 20.0} {
     timing_summary "after the partition clocks"
 
     # offsets on the new wires, reported only
-    eco_balance_partition_clocks 1000.0
+    set ::ldb_mean [register_mean]
+    foreach inst [$block getInsts] {
+      if {[string match u_nibble_* [$inst getName]] && [[$inst getMaster] isBlock]} {
+        note [format "%s: registers %+.1f / %+.1f ps from the top's mean at SS / FF on the final wires" \
+          [$inst getName] {*}[partition_offsets [$inst getName]]]
+      }
+    }
   }
 }
 close $summary
