@@ -789,21 +789,32 @@ reading of R19's hand-off views, and R20 is the run that carries its fix
    * - 6.8
      - The partitions' registers at the top came out late at SS and early at
        FF together (R25: +22.8 to +41.7 ps and -17.4 to -41.1 ps from the
-       top's mean, against 25 ps either way). The column's registers sit
+       top's mean, against 25 ps either way). The column's registers sat
        behind the whole trunk, out to the east end and back, whose hops
-       (a ``BUFx12f`` driving 50 to 80 um) are 1.33 to 1.45 times slower at
+       (a ``BUFx12f`` driving 50 to 80 um) were 1.33 to 1.45 times slower at
        SS than at FF, while each partition's registers sit behind its own
        tree, 1.69 times slower (284.2 against 168.4 ps in its views), and
-       pads of 1.64 to 1.75. No pad meets both corners.
+       the pads were 1.64 to 1.75. No pad met both corners.
      - medium
-     - Open. A trial turned the trunk back at the channel west of
-       ``u_nibble_3``, padded the column with stacked buffers and the
-       branches with trunk-like hops, and cut the gap between the corners
-       from 58 to 63 ps to 8 to 26 ps at the tree stage; it needs a second
-       padding after the tree stage's repairs and a hold repair at global
-       route that does not act on the estimate's slow trunk before it can
-       be laid out (runs/r26-wide-ctl-wires.rst).
-     - our clock report at the top (``make checks``)
+     - The trunk turns back at the channel west of ``u_nibble_3``
+       (flow/ldb_core/cts_pre.tcl), so the column sits behind 4 early and 4
+       late hops instead of 13, and the tree stage pads the column with
+       stacked ``BUFx2`` and each branch with stacked ``BUFx2`` and hops of
+       a ``BUFx12f`` driving 60 um, their numbers solved together, then
+       pads each branch again after its repairs (cts_post.tcl). On routed
+       wires the ECO stage (flow/ldb_core/eco_clocks.tcl) first moves column
+       pads from L to R, which are slower by about three times as much at SS
+       as at FF, then mends each branch by single steps: a buffer between
+       the feed and the partition's pin, or another threshold voltage for a
+       branch pad, which keeps its routed wires.
+     - R27: at the end of the tree stage +3.6 to +11.4 ps (SS) and -3.0 to
+       -10.1 ps (FF) on placement estimates. Routed, the column came out
+       about 50 ps later than estimated (its late trunk's hops routed 125 to
+       149 um for 83 um spans) and the partitions -8.9 to -53.4 ps (SS) and
+       -25.9 to -68.1 ps (FF) early; the ECO stage put all eight column pads
+       in R, added 31 buffers and swapped 6 pads: +3.1 to +15.4 ps (SS) and
+       -4.8 to -15.4 ps (FF) on routed wires. Final figures in
+       runs/r27-turned-trunk.rst
    * - 6.9
      - A ``ctl_`` segment whose halfway point lies over a partition could
        not take a halfway buffer, and R25's top kept one repeater input at

@@ -136,11 +136,15 @@ covers all six of them.
    :end-before: .. figures: scan
 
 The insertion is long because of where the clock enters. ``clk`` comes in at
-the west end, and the trunk runs east past all six partitions and back west
-to the column, so the column's registers sit behind 13 ``BUFx12f``. The
-branches to the partitions are padded so that each partition's registers,
-with their own tree of 325.3 ps at SS behind the pin, meet the column's
-mean. The chip has to deliver the PHYs' clocks with this insertion, and each
+the west end, and the trunk runs east past all six partitions. In R18's
+layout, which the table below breaks down, the return to the column left
+the trunk at its east end, so the column's registers sat behind 13
+``BUFx12f``; since commit 2254efa it leaves at the channel west of
+``u_nibble_3``, so they sit behind 4 early and 4 late hops and pads that
+stand in for the partitions' own trees (that layout's breakdown is not yet
+read). The branches to the partitions are padded so that each partition's
+registers, with their own tree behind the pin (325.3 ps at SS in R18,
+284.2 ps since R25), meet the column's mean. The chip has to deliver the PHYs' clocks with this insertion, and each
 side of a path into or out of the block carries 5% of it as derate (about
 36 ps at SS). The table breaks the mean down at both corners. It was read
 from R18's final top by ``scripts/clock_insertion.tcl``.

@@ -17,27 +17,36 @@ training mends) stay in runs/ldb_core_small.png and runs/ldb_core_floorplan.png.
 
 ## Targets and results
 
-Main's figures come from R26 (runs/r26-wide-ctl-wires.rst): R25's layout
-(runs/r25-seed-slots-clock-tree.rst) with the top's wire stage of commit
-639f6e4, signed off by one `make -j3 NUM_CORES=12 signoff` from a clean clone
-of 15eef61 on a copy of the build folder, whose A0 stages `make` found up to
-date by content and whose B0 partition it made again. That run gives SIGNOFF
-PASS under `--release` for `ldb_nibble` (29 checks), `ldb_core` (30) and
-`ldb_nibble_b0` (31); `ldb_core_b0` passed 30 and failed only `record`, on
-a power row of runs/signoff.csv that had been read without the B0
-partition's report (see Status). Our clock-tree check at the top fails.
+Main is not signed off. Its layout is R27 (runs/r27-turned-trunk.rst),
+laid out from commit 2254efa to 5da243f into an empty build folder: the
+partition as in R25 and R26, and the top with a new clock (design review
+row 6.8). R27's top has not yet reached a final database: its final report
+stopped on two clock buffers off the supply rails (mended by commit
+5da243f, whose ECO, wire, final and view stages were still running when
+these figures were written). The top's figures below are read on R27's
+wire-stage database with its extraction, by the tools named in the run
+record; they are not sign-off figures. The partition's come from its
+sign-off under `--release` in R27 (SIGNOFF PASS, 29 checks), equal to
+R25's.
 
 | target | specification | main, measured | run |
 |---|---|---|---|
-| setup at SS | 833 ps | partition +7.1 ps, top +17.7 ps, flat +11.4 ps, B0 partition +7.3 ps | R26 |
-| hold at SS and FF | met | partition +24.6 ps (SS) and +6.1 ps (FF), top +23.0 ps and +6.2 ps, flat +23.0 ps and +6.1 ps, B0 partition +24.5 ps and +6.1 ps | R26 |
-| data edges at SS | 160 ps (design limit; kit 320 ps) | no pin over at any level; worst 152.1 ps (partition), 158.3 ps (top, `ctl_repeater_2_u_nibble_2_ctl_rd_train/A`) | R26 |
-| channels of the partition row | 10 um at most | 9.592 um after the column and 9.990 um between partitions, measured by our floorplan check on the placed and the final top | R25 |
-| partition utilization | 56% with spares | 55.2% by our floorplan check (2,961.2 um2 of cells; 2,930.0 um2 in sign-off's count) | R25 |
+| setup at SS | 833 ps | partition +7.1 ps; top -61.4 ps at one endpoint (`u_nibble_5/ctl_mpr_rd`): missed | R27 |
+| hold at SS and FF | met | partition +24.6 ps (SS) and +6.1 ps (FF); top +8.7 ps | R27 |
+| data edges at SS | 160 ps (design limit; kit 320 ps) | partition 152.1 ps at most; top three pins over: `wire6563/A` 203.0 ps, `ctl_repeater_3_u_nibble_3_ctl_rd_train/A` 167.2 ps, `ctl_repeater_2_u_nibble_2_ctl_dram_rank_0_/A` 163.8 ps: missed | R27 |
+| partition clocks at the top | 25 ps from the top's mean | +11.0 to +31.8 ps at SS, -9.5 to +2.2 ps at FF; 11 of 12 figures met, `u_nibble_0` +31.8 ps at SS missed (R26: 5 of 12 missed, up to +41.5 ps) | R27 |
+| channels of the partition row | 10 um at most | 9.592 um after the column and 9.990 um between partitions, by our floorplan check on the placed and the final top | R25 |
+| partition utilization | 56% with spares | 55.2% by our floorplan check (2,961.2 um2 of cells; 2,930.0 um2 in sign-off's count) | R25, R27 |
 | SRAM clock ahead of its flops | 50 +- 15 ps | 47.5 ps (DRAM map) and 45.0 ps (host map) at SS | R25 |
-| partition clocks at the top | 25 ps from the top's mean | +22.8 to +41.5 ps at SS, -17.4 to -41.3 ps at FF: missed (design review row 6.8) | R26 |
-| power (workload, TT) | | partition 14.84 mW, top 94.6 mW | R25 |
-| static IR drop | 3% a rail (0.5% partition, 2.5% top) | partition 0.21%, top 2.10% | R25 |
+| power (workload, TT) | | partition 14.84 mW | R27 |
+| static IR drop | 3% a rail (0.5% partition, 2.5% top) | partition 0.21% | R25 |
+
+R26 (runs/r26-wide-ctl-wires.rst, commit 15eef61) is the last layout that
+reached sign-off: SIGNOFF PASS under `--release` for `ldb_nibble`,
+`ldb_core` and `ldb_nibble_b0`, `ldb_core_b0` failed `record`, and our
+clock report at the top failed (5 of 12 figures). Its top had the trunk
+of commits before 2254efa (out to the east end and back), setup +17.7 ps
+and worst data edge 158.3 ps.
 
 The last signed-off design is R22's, before the training mends, the seed
 slots and the 10 um channels. Release 1.1 is R20 at commit b06bb53
@@ -73,34 +82,31 @@ the table gives it as not measured.
 
 ## Status
 
-- Main is not signed off at every level: the B0 top and our clock-tree check at the top are open (see Open). Since R22 it carries the training mends of commit 19244af (one new partition input, `ctl_wr_pattern`), the seed slots of commits ab26526 and 263e231 (a sweep's first pattern write restarts the pattern from its own sweep's seed; one new partition input, `ctl_seed_keep`) and the top floorplan of commit cea0d7b, whose channels are at most 10 um. They change the layout, so every level and both revisions must be laid out and signed off again, with the B0 metal change redone on the new A0 partition.
-- R26 (runs/r26-wide-ctl-wires.rst) is R25's layout with the top's wire stage of commit 639f6e4 (wide M6 and M7 on `ctl_` segments whose halfway point lies over a partition, and a larger driver where that is not enough; no pin over 160 ps). One `make -j3 NUM_CORES=12 signoff` from a clean clone of 15eef61 on a copy of R25's build folder (A0 stages up to date by content, B0 partition made again by `make`) gave SIGNOFF PASS under `--release` for `ldb_nibble` (29 checks), `ldb_core` (30) and `ldb_nibble_b0` (31), and for `ldb_core_b0` 30 passed with `record` failed (see Open). In the same run flat timing passed at SS and FF in both modes (setup +11.4 ps, hold +23.0 ps at SS), the views' check passed on all six views, our floorplan, reset, SLVT, cell-count, spare, scan-shift and B0 checks passed, and our clock-tree check failed at the top (five of twelve partition figures outside 25 ps). The B0 partition's frozen table made by `make` equals the committed one. The run ended with `signoff failed: checks`; its list of failed targets left out `ldb_core_b0`, whose sign-off line reads FAIL, and why is not yet explained.
-- R25 (runs/r25-seed-slots-clock-tree.rst), one `make -j3 NUM_CORES=12 signoff` from a clean clone of bc8eb04 started at 23:40 UTC, is that layout. Its partition, with a clock tree of `BUFx8` (commit ebe1276) in place of the builder's `BUFx24`, routed in 14 min to one violation and closed its ECO in 20 min. Under `signoff run --release` the partition passed 28 checks and failed only `record`, whose figures R22 set (cell area 2,930 against 3,003.7 um2, power, synthesized cells, timed endpoints, wire length). With its record renewed from the run (commit abab8d5), `signoff run --release` on the same databases gives SIGNOFF PASS for `ldb_nibble` (29 checks). The top passed 27 and failed `electrical` (one pin at 168.9 ps, where the wire stage could not put its buffer halfway, since the halfway point lies over `u_nibble_1`), `levels` (the partition's report fails on its record) and `record`. Flat timing passes at SS and FF in both modes (setup +11.4 ps, hold +23.0 ps at SS and +6.1 ps at FF, no net unannotated), the views' check passes on all six views, every bad input of `check-cases`, `check-cases-views` and `check-cases-flat` is rejected, among them the channel check's on the final top (the B0 cases did not run), and our floorplan check with commit cad432f passes on both final levels (channels 9.592 and 9.990 um). Our clock-tree check fails at the top: the partitions' registers stand +22.8 to +41.7 ps from the top's mean at SS and -17.4 to -41.1 ps at FF, against 25 ps, a spread between the corners about 30 ps wider than in R22, whose cause is not yet found.
-- The run's own B0 metal change left 32 pins over 160 ps. Commit 9ebe741 mends the script, and run outside `make` on R25's A0 partition (three threads, one ECO session, then the final report, GDS, views and frozen table of commit e64ca3a) the B0 partition passed 30 checks under `--release`, all but `record`, with no pin over 160 ps, and with its record renewed from that database (commit abab8d5) it gives SIGNOFF PASS for `ldb_nibble_b0` (31 checks). That B0 partition was made outside `make`, so a `make` run must still make it. Our B0 checks pass on it (layers below M1 unchanged, and 0 of 37,483 instances added, changed or moved; the spare rule), and their bad inputs (`check-cases-b0`) are rejected. The B0 top has not yet been signed off on it (the run's B0 top read the earlier B0 partition).
-- R24 (runs/r24-training-mends.rst), the layout before the seed slots and the new tree, was stopped in the partition's ECO, whose routing no longer converged: 1,000 of its 1,164 route violations lay in one 8 um square that held 31 `BUFx24` of the code gates' clock trees.
-- The testbench's five directed runs of the training mends (`train_drop`, `train_restart`, `pattern_restart`, `pattern_start`, `sweep_end`) fail on the RTL of b6f5901, and `pattern_seed` fails on the RTL of 20f3197. All of them pass on main's RTL at A0 and B0, together with the fifteen older runs and `random` at seed 7. Sign-off's lock, design, bench, coverage and mutant checks pass on main's sources at both levels (commit 8e2a7ee).
-- Release 1.1 signs off: one `make -j2 NUM_CORES=12 signoff` from a clean checkout of b06bb53 (R20, 2 h 40 min) gave SIGNOFF PASS under `signoff run --release` for all four configurations, with every own check, bad input, flat timing, the B0 checks and the views' check passing, and rebuilt the hand-off views of both revisions.
-- R22 signed off the design before the mends under the 160 ps data-slew limit at all four configurations under `signoff run --release`: `ldb_nibble` (29 checks), `ldb_core` (30), the B0 partition (31) and the B0 top (31), from a clean clone of b614263 that a session's end stopped in the top's wire stage and the next session took on target by target. Its top records still stand in runs/signoff.csv, which R25's top does not meet within sign-off's 2%; the partitions' rows are R25's since commit abab8d5.
-- The bench run `mpr_sweep` reads the unused MPR address space (bits 11:10 = 3), which must return 0, each read right after a read of the DRAM map's row 0. With the clearing of the map word (`map_word <= '0;`, line 73 of rtl/ldb_mpr_readback.sv) removed, it fails and stops at the bench's limit of 20 errors (the partitions return `ff` where `00` is due), where the bench before it passed; on main's RTL it passes at A0 and B0. The partition bench already read that space after a map read. With it, sign-off's lock, design, bench (27 of 27), coverage and mutant checks pass on the top's sources; the mutant draw's survivors are those listed under Open.
+- Main is not signed off at any level of its current layout, and not at every level and both revisions. R27's top misses setup by 61.4 ps at one `ctl_` input of `u_nibble_5` and the 160 ps data-edge limit at three pins, and our clock report at the top misses at one of twelve figures (`u_nibble_0` +31.8 ps at SS); its final database, the B0 top and the sign-off of both tops are not yet made (see Open). The items stand in signoff/pending with their figures.
+- R27 (runs/r27-turned-trunk.rst) lays out the top with the clock of commits 2254efa to 5da243f (design review row 6.8): the trunk turns back at the channel west of `u_nibble_3`, the tree stage pads the column with stacked buffers and each branch with stacked buffers and wire hops, solved together, and the ECO stage puts the column's pads in R and mends each branch with buffers after its feed and threshold swaps of its pads, which keep their routed wires. At the tree stage the partitions stood +3.6 to +11.4 ps (SS) and -3.0 to -10.1 ps (FF) from the top's mean on placement estimates, after the ECO stage +3.1 to +15.4 and -4.8 to -15.4 ps on routed wires, and after the wire stage's route +11.0 to +31.8 and -9.5 to +2.2 ps. The setup miss is one path from `u_cmd_pipe/ctl_mpr_rd[5]` through two wire buffers that repair put on at global routing, where the estimate read the column about 100 ps late, and five repeaters into the partition's 97.9 ps setup arc; R26 met setup with +17.7 ps.
+- `make signoff` signs each level off once and names every level whose report does not read PASS (commit c2a6c81). R26's run left `ldb_core_b0` off its list because the run signed the B0 levels off twice, once as prerequisites and again through `signoff-b0`, and each sign-off first deleted its own failure mark; what the second sign-off of R26's `ldb_core_b0` read is not on record, so that is the lead and not a proven cause. A release run of a partition whose record row was set 35% off (`power_mw`) ended `SIGNOFF FAIL` with exit status 1, so a record failure alone does not pass the old list either. The list's bad input (`make check-cases-signoff`: a B0 top whose design file is missing, signed off, then the run's B0 step with good copies, then the list) has not run yet, since it needs all four levels built; nor has the old flow been run against it.
+- The partition of R27 equals R25's: `signoff run --release` gives SIGNOFF PASS for `ldb_nibble` (29 checks) with every figure equal to its row of runs/signoff.csv, and the B0 partition made by `make` passed 30 checks and failed only `rebuilt`, whose frozen table `make` had not yet written; the table written by the same script equals the committed one.
+- The procedure `eco_balance_partition_clocks` of flow/common/eco_edits.tcl is no longer used: the top reads flow/ldb_core/eco_clocks.tcl in its place, and the partition has no such step. It stays, unchanged, because the partition's ECO hashes that file; it last ran in R26's top at commit 15eef61.
+- The testbench's directed runs of the training mends fail on the RTL before each mend and pass on main's RTL at A0 and B0, together with the older runs and `random` at seed 7; `mpr_sweep` fails with the clearing of the map word (line 73 of rtl/ldb_mpr_readback.sv) removed and passes on main. Sign-off's lock, design, bench (27 of 27), coverage and mutant checks pass on main's sources at both levels.
 - `.ci/run` passed (CI PASS) on a clean clone of d434d37 under `env -i` with only PATH and an empty HOME, in 16 min.
+- Release 1.1 (R20, commit b06bb53) and R22 (commits b614263 and 6e419e7, the design before the training mends) signed off at all four configurations; see runs/runs.rst.
 - The RTL is frozen at commit 263e231, and a later change needs a reason from a report, a review or a failing test.
 
 ## Open
 
-- The layout and sign-off of main at every level and both revisions, with the B0 metal change redone on the new A0 partition and the records of runs/signoff.csv renewed, then one uninterrupted `make signoff` from a clean checkout that passes (see Status).
-- The `ctl_` copies' repeaters stand at their bit's pin height, so up to five copies of each of the 61 `ctl_` pins want the same M6 rows over a partition and some segments detour through the channels (design review row 6.9). R26's wire stage meets the 160 ps limit with wide M6 and M7 on five such nets and a `BUFx24_ASAP7_75t_SL` on one (worst 158.3 ps); spreading the copies over more rows is not tried.
-- The partition clocks at the top miss 25 ps from the top's mean (R26: +22.8 to +41.5 ps at SS, -17.4 to -41.3 ps at FF). The cause is found (design review row 6.8): the column's registers sit behind trunk wire, which slows down 1.33 to 1.45 times from FF to SS, and the partitions' registers behind their own trees of `BUFx8`, 1.69 times. A trunk that turns at `u_nibble_3` with stacked pads on the column cut the gap between the corners to 8 to 26 ps at the tree stage in a trial, which was not laid out to the end (runs/r26-wide-ctl-wires.rst).
-- `ldb_core_b0` failed only `record` in R26: its power row in runs/signoff.csv had been renewed from a run without the B0 partition's full report and left the partitions out (5.57 mW). The row is renewed from R26's B0 partition report; a release run of `ldb_core_b0` on it has not run yet.
-- The B0 top on the mended B0 partition, and the B0 partition from `make` at twelve threads rather than from the run outside `make` at three.
-- The floorplan check's channel measure and its bad input ran on R25's final top and passed and failed as they should; the check's chain rule for the top (commit cad432f) was seen to fail on one bad input made by hand (scan_in[1] cut), which is not among `check-cases`.
+- R27's top to its final database and views with commit 5da243f, the B0 top, records of runs/signoff.csv for both tops, and one uninterrupted `make signoff` from a clean checkout that passes at all four configurations.
+- Setup at the top: `u_nibble_5/ctl_mpr_rd` -61.4 ps at SS in R27 (above). The two wire buffers came from repair on global routing's estimate, which read the late trunk 50 to 60 ps slow on two hops; neither a repair that waits for routed wires nor a launching register on an earlier leaf (the wire stage's step of commit d5381ac, -62.5 to -53.0 ps before its route, -61.4 ps after) is enough.
+- Data edges at the top: three pins over 160 ps in R27 (203.0, 167.2 and 163.8 ps) after the wire stage's wide wires and larger drivers; each load lies across a partition from its driver (design review row 6.9).
+- The partition clocks at the top: `u_nibble_0` +31.8 ps at SS in R27's wire stage; its route moved that branch by about 20 ps after the stage's balancing (+11.3 ps before the route). Global routing and the tree stage read the late trunk's detours (125 to 149 um of wire for 83 um hops) neither, so the ECO stage had to move every branch by 9 to 68 ps.
+- The floorplan check's chain rule for the top (commit cad432f) was seen to fail on one bad input made by hand (scan_in[1] cut), which is not among `check-cases`.
 - Among the mutant survivors of sign-off's draw, a bit of the failing flags of a dropped training burst (`ldb_compare`) is exercised only by `train_drop`, a directed run outside sign-off's twelve, and the reset of the dropped-burst delay in `ldb_read_path` changes no output from a start of zeros; `train_drop` was not run against the first.
-- The directed run `pattern_order` fails on main's RTL at A0 and B0 and is left out of CI. Its input writes `WL` during an MREP sweep so that a sweep's first pattern write has its window ahead of a pattern write of the sweep before, and the two writes swap their seeds (B's word 0 in cycles 88 to 91 carries A's seed), because the partitions hand out seed slots and pattern words in window order. Since commit df4a1e1 the interface rules that input out (WR windows keep the order of their frames while a pattern write's window is still to come); the design was not changed to take slots and words by frame.
+- The directed run `pattern_order` fails on main's RTL at A0 and B0 and is left out of CI. Its input writes `WL` during an MREP sweep so that a sweep's first pattern write has its window ahead of a pattern write of the sweep before, and the two writes swap their seeds, because the partitions hand out seed slots and pattern words in window order. Since commit df4a1e1 the interface rules that input out; the design was not changed to take slots and words by frame.
 - The `ctl_` segments need the wire stage's halfway buffers, because the partition's 18 um pin band leaves about 184 M6 tracks for up to 236 crossing segments and the rest detour through M3 in the channels (R21). A taller band is not carried to the top.
-- Inside the partition's clock tree, one level-2 net (`clknet_2_3_0_clk_regs`, 23.4 fF of wire across the block's north half) gives its far leaf buffers 147.1 ps edges at SS and 155.4 ps at FF (R22, with the tree of `BUFx24`; not measured on R25's tree of `BUFx8`). The registers' clock pins keep their 60 ps, but nothing holds the tree's inner nets tighter than the 160 ps data limit.
-- The top's registers are clocked 679.5 ps after the clock pin at SS (457.5 ps at FF, R22), set by a trunk that runs to the far end and back (row 6.3). A shorter trunk is left to a later revision.
+- Inside the partition's clock tree, one level-2 net (`clknet_2_3_0_clk_regs`) gave its far leaf buffers 147.1 ps edges at SS and 155.4 ps at FF (R22, with the tree of `BUFx24`; not measured on the tree of `BUFx8`). Nothing holds the tree's inner nets tighter than the 160 ps data limit.
+- The top's registers are clocked about 764 ps after the clock pin at SS (R27's wire stage), most of it trunk and pads that stand in for the partitions' own trees (row 6.3).
 - The B0 route reworks untouched partition nets, so a tight `ctl_` input can lose a few picoseconds (row 5.9).
-- Into the `ctl_` inputs the views read 19.5 to 34.8 ps less setup slack than flat timing (R22), a cause reasoned, not measured path by path; the flow times `ctl_` with the sign-off driver, while the strobe data are timed as the views give them. The views' late clock-to-output arcs stand up to about 18 ps above the level's own late arrival (R18), on the safe side, for a reason not found.
-- The views' check takes its setup and hold figures by the same method as the view writer, so it checks the writing and the early arcs, not that method. `make check-views` does not read the B0 views; run outside `make` on the B0 databases and views of R22, the same script passed all six.
+- Into the `ctl_` inputs the views read 19.5 to 34.8 ps less setup slack than flat timing (R22), a cause reasoned, not measured path by path. The views' late clock-to-output arcs stand up to about 18 ps above the level's own late arrival (R18), on the safe side, for a reason not found.
+- The views' check takes its setup and hold figures by the same method as the view writer, so it checks the writing and the early arcs, not that method. `make check-views` does not read the B0 views.
 - Each ECO round routes the whole block; routing only the changed nets is not tried.
 - Mutants that change no port for any legal stimulus survive: at the top a stored-code mux bit read only into unread outputs, a run-merge term, the command pipe's second start slot (latency 9, below the interface's 10) and the force terms of the lane and read-register clock gates, and in the partition those two force terms and the read-register gate's write term.
 - A one-beat FIFO shift in a seamless stream is reported by the stream's last burst, and a strobe one cycle late may be read or reported, as the interface states.
@@ -116,7 +122,10 @@ off only when `signoff` says SIGNOFF PASS for it.
 `signoff run --release`, then runs our own checks (the views' check
 `make check-views` among them), each check's bad input (`make check-cases`,
 `check-cases-views`), flat timing, B0 (`make signoff-b0`) and the hand-off
-views (`make handoff`). Sign-off writes runs/signoff.csv only outside the
+views (`make handoff`). Each level is signed off once in a run, and the
+list of failed targets at the end names every level whose report does not
+read PASS, besides our own checks that failed; `make check-cases-signoff`
+is its bad input. Sign-off writes runs/signoff.csv only outside the
 release bars, so `make signoff-record` renews it afterwards on the same
 databases. The Makefile lists every stage target. Each stage is redone when
 the content of its inputs changes, and `build/` may be a link to a scratch
