@@ -813,8 +813,10 @@ reading of R19's hand-off views, and R20 is the run that carries its fix
        149 um for 83 um spans) and the partitions -8.9 to -53.4 ps (SS) and
        -25.9 to -68.1 ps (FF) early; the ECO stage put all eight column pads
        in R, added 31 buffers and swapped 6 pads: +3.1 to +15.4 ps (SS) and
-       -4.8 to -15.4 ps (FF) on routed wires. Final figures in
-       runs/r27-turned-trunk.rst
+       -4.8 to -15.4 ps (FF) on routed wires. On the final database 11 of
+       12 figures meet 25 ps; ``u_nibble_0`` stands +28.9 ps at SS, moved
+       by the wire stage's route after its balancing (R26: 5 of 12 missed,
+       up to +41.5 ps). Still open (runs/r27-turned-trunk.rst)
    * - 6.9
      - A ``ctl_`` segment whose halfway point lies over a partition could
        not take a halfway buffer, and R25's top kept one repeater input at

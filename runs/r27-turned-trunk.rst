@@ -164,3 +164,59 @@ leaves a mark. The summary was tried on stand-in report files (a FAIL, a
 missing report, all PASS). ``make check-cases-signoff`` and the same case
 against the flow before the mend have not run: both need all four levels
 built.
+
+The stages again with commit 5da243f
+------------------------------------
+
+The ECO, wire and final stages ran again from the routed database with
+the mended scripts (``make NUM_CORES=12 abstract-core``, 21:38 UTC). The ECO
+stage put all eight column pads in R and gave the branches 3 to 7 buffers
+and 0 to 5 swaps (+0.0 to +15.4 ps at SS, -6.8 to -15.7 ps at FF); after
+it setup -69.5 ps, hold +6.0 ps. The wire stage: setup -63.7 ps after its
+wires, -63.6 ps after the late launcher, three pins over 160 ps, and the
+partition step balanced ``u_nibble_0`` and ``u_nibble_1`` (+27.6 and
++28.5 ps at SS) to +10.3 and +11.2 ps, after which its route put
+``u_nibble_0`` at +28.9 ps again.
+
+The final stage wrote 6_final.odb and its extraction and then stopped in
+its report on ``PSM-0069`` once more: ``clock_delay_eco_u_nibble_0_6``, a
+``BUFx12f_ASAP7_75t_SL``, stood in R0 on an MX row (read by a script on
+6_final.odb: the only ``clock_delay_`` cell whose orientation differs from
+its row's). The ECO stage makes each buffer four rows above its driver in
+R0; legalization moves, and so orients, a buffer only where it overlaps
+another cell. The buffer now takes its driver's orientation (committed
+after 5da243f, not yet laid out).
+
+Our clock report on 6_final.odb with 6_final.spef: the top's registers
+651.8 / 766.4 / 784.2 ps at SS and 397.6 / 478.4 / 493.9 ps at FF (min /
+mean / max); the partitions' registers from the top's mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - SS (ps)
+     - FF (ps)
+   * - ``u_nibble_0``
+     - +28.9 (fails)
+     - -4.0
+   * - ``u_nibble_1``
+     - +10.0
+     - -10.3
+   * - ``u_nibble_2``
+     - +14.7
+     - -0.7
+   * - ``u_nibble_3``
+     - +18.6
+     - -2.0
+   * - ``u_nibble_4``
+     - +19.1
+     - -6.3
+   * - ``u_nibble_5``
+     - +9.0
+     - -3.5
+
+Not run in this session: the top's final report, GDS and views, the B0
+top, the sign-off of either top, the records of both tops,
+``make check-cases-signoff`` and the same case against the flow before
+the mend, and ``make signoff``.

@@ -812,10 +812,10 @@ placement is with ideal clocks. Area is standard-cell area without the SRAMs.
      - 1,397.3
    * - R27
      - ``ldb_core``
-     - the top's clock of commits 2254efa to 5da243f (trunk turned at ``u_nibble_3``, column pads in R, branch buffers after the feed) on R25's partition, laid out again from committed files; to the wire stage: partition clocks 11 of 12 within 25 ps (``u_nibble_0`` +31.8 ps at SS), three pins over 160 ps, setup missed at one ``ctl_`` input of ``u_nibble_5``; final stage stopped on two buffers off the rails, mended by 5da243f; see runs/r27-turned-trunk.rst
-     - -61.4
-     - -61.4
-     - +8.7
+     - the top's clock of commits 2254efa to 5da243f (trunk turned at ``u_nibble_3``, column pads in R, branch buffers after the feed) on R25's partition, laid out again from committed files; final database: partition clocks 11 of 12 within 25 ps (``u_nibble_0`` +28.9 ps at SS), three pins over 160 ps, setup missed at one ``ctl_`` input of ``u_nibble_5``; final report stopped on a clock buffer in R0 on an MX row; see runs/r27-turned-trunk.rst
+     - -63.6
+     - -63.6
+     - +7.7
      - 0
      - 0
      -

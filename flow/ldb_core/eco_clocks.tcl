@@ -78,8 +78,13 @@ proc eco_clock_pad_add {name cell} {
   set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_delay_eco_${name}_$index]
   set net [odb::dbNet_create $block clock_delay_eco_${name}_${index}_net]
   $net setSigType CLOCK
+  # 1.08 um is four rows, so the driver's row and the buffer's have the
+  # same orientation; left in R0 on an MX row, a buffer that legalization
+  # did not move kept its supply pins off the rails (R27's final report,
+  # PSM-0069).
   lassign [$driver getLocation] x y
   $pad setLocation $x [expr {$y + [ord::microns_to_dbu 1.08]}]
+  $pad setOrient [$driver getOrient]
   $pad setPlacementStatus PLACED
   $pin disconnect
   [$pad findITerm A] connect $input

@@ -18,23 +18,25 @@ training mends) stay in runs/ldb_core_small.png and runs/ldb_core_floorplan.png.
 ## Targets and results
 
 Main is not signed off. Its layout is R27 (runs/r27-turned-trunk.rst),
-laid out from commit 2254efa to 5da243f into an empty build folder: the
-partition as in R25 and R26, and the top with a new clock (design review
-row 6.8). R27's top has not yet reached a final database: its final report
-stopped on two clock buffers off the supply rails (mended by commit
-5da243f, whose ECO, wire, final and view stages were still running when
-these figures were written). The top's figures below are read on R27's
-wire-stage database with its extraction, by the tools named in the run
-record; they are not sign-off figures. The partition's come from its
-sign-off under `--release` in R27 (SIGNOFF PASS, 29 checks), equal to
-R25's.
+laid out from committed files into an empty build folder: the partition as
+in R25 and R26, and the top with a new clock (design review row 6.8), last
+with the scripts of commit 5da243f. R27's top has a final database but no
+final report, GDS or views: the final report stops (PSM-0069) on one clock
+buffer left in R0 on an MX row with its supply pins off the rails, which
+the ECO stage's scripts now avoid (commit after 5da243f; not yet laid out).
+The top's figures below are read on that final database and its
+extraction (6_final.odb, 6_final.spef) by our clock report and, for setup,
+hold and edges, by OpenSTA on the wire-stage database of the run before
+5da243f and the wire stage's own report of the last one; they are not
+sign-off figures. The partition's come from its sign-off under `--release`
+in R27 (SIGNOFF PASS, 29 checks), equal to R25's.
 
 | target | specification | main, measured | run |
 |---|---|---|---|
-| setup at SS | 833 ps | partition +7.1 ps; top -61.4 ps at one endpoint (`u_nibble_5/ctl_mpr_rd`): missed | R27 |
-| hold at SS and FF | met | partition +24.6 ps (SS) and +6.1 ps (FF); top +8.7 ps | R27 |
+| setup at SS | 833 ps | partition +7.1 ps; top -63.6 ps at one endpoint (`u_nibble_5/ctl_mpr_rd`, wire stage's report; -61.4 ps in the run before 5da243f): missed | R27 |
+| hold at SS and FF | met | partition +24.6 ps (SS) and +6.1 ps (FF); top +7.7 ps, worse of SS and FF (wire stage's report) | R27 |
 | data edges at SS | 160 ps (design limit; kit 320 ps) | partition 152.1 ps at most; top three pins over: `wire6563/A` 203.0 ps, `ctl_repeater_3_u_nibble_3_ctl_rd_train/A` 167.2 ps, `ctl_repeater_2_u_nibble_2_ctl_dram_rank_0_/A` 163.8 ps: missed | R27 |
-| partition clocks at the top | 25 ps from the top's mean | +11.0 to +31.8 ps at SS, -9.5 to +2.2 ps at FF; 11 of 12 figures met, `u_nibble_0` +31.8 ps at SS missed (R26: 5 of 12 missed, up to +41.5 ps) | R27 |
+| partition clocks at the top | 25 ps from the top's mean | +9.0 to +28.9 ps at SS, -10.3 to -0.7 ps at FF on the final database; 11 of 12 figures met, `u_nibble_0` +28.9 ps at SS missed (R26: 5 of 12 missed, up to +41.5 ps) | R27 |
 | channels of the partition row | 10 um at most | 9.592 um after the column and 9.990 um between partitions, by our floorplan check on the placed and the final top | R25 |
 | partition utilization | 56% with spares | 55.2% by our floorplan check (2,961.2 um2 of cells; 2,930.0 um2 in sign-off's count) | R25, R27 |
 | SRAM clock ahead of its flops | 50 +- 15 ps | 47.5 ps (DRAM map) and 45.0 ps (host map) at SS | R25 |
@@ -82,8 +84,8 @@ the table gives it as not measured.
 
 ## Status
 
-- Main is not signed off at any level of its current layout, and not at every level and both revisions. R27's top misses setup by 61.4 ps at one `ctl_` input of `u_nibble_5` and the 160 ps data-edge limit at three pins, and our clock report at the top misses at one of twelve figures (`u_nibble_0` +31.8 ps at SS); its final database, the B0 top and the sign-off of both tops are not yet made (see Open). The items stand in signoff/pending with their figures.
-- R27 (runs/r27-turned-trunk.rst) lays out the top with the clock of commits 2254efa to 5da243f (design review row 6.8): the trunk turns back at the channel west of `u_nibble_3`, the tree stage pads the column with stacked buffers and each branch with stacked buffers and wire hops, solved together, and the ECO stage puts the column's pads in R and mends each branch with buffers after its feed and threshold swaps of its pads, which keep their routed wires. At the tree stage the partitions stood +3.6 to +11.4 ps (SS) and -3.0 to -10.1 ps (FF) from the top's mean on placement estimates, after the ECO stage +3.1 to +15.4 and -4.8 to -15.4 ps on routed wires, and after the wire stage's route +11.0 to +31.8 and -9.5 to +2.2 ps. The setup miss is one path from `u_cmd_pipe/ctl_mpr_rd[5]` through two wire buffers that repair put on at global routing, where the estimate read the column about 100 ps late, and five repeaters into the partition's 97.9 ps setup arc; R26 met setup with +17.7 ps.
+- Main is not signed off at every level and both revisions; only its partition signs off. R27's top misses setup by 63.6 ps at one `ctl_` input of `u_nibble_5` and the 160 ps data-edge limit at three pins, and our clock report at the top misses at one of twelve figures (`u_nibble_0` +28.9 ps at SS); its final report, GDS and views, the B0 top and the sign-off of both tops are not yet made (see Open). The items stand in signoff/pending with their figures.
+- R27 (runs/r27-turned-trunk.rst) lays out the top with the clock of commits 2254efa to 5da243f (design review row 6.8): the trunk turns back at the channel west of `u_nibble_3`, the tree stage pads the column with stacked buffers and each branch with stacked buffers and wire hops, solved together, and the ECO stage puts the column's pads in R and mends each branch with buffers after its feed and threshold swaps of its pads, which keep their routed wires. At the tree stage the partitions stood +3.6 to +11.4 ps (SS) and -3.0 to -10.1 ps (FF) from the top's mean on placement estimates, after the ECO stage +3.1 to +15.4 and -4.8 to -15.4 ps on routed wires, and on the final database +9.0 to +28.9 and -10.3 to -0.7 ps; each time the wire stage balanced `u_nibble_0` to about +10 ps at SS, its route moved it back by about 18 ps. The setup miss is one path from `u_cmd_pipe/ctl_mpr_rd[5]` through two wire buffers that repair put on at global routing, where the estimate read the column about 100 ps late, and five repeaters into the partition's 97.9 ps setup arc; R26 met setup with +17.7 ps.
 - `make signoff` signs each level off once and names every level whose report does not read PASS (commit c2a6c81). R26's run left `ldb_core_b0` off its list because the run signed the B0 levels off twice, once as prerequisites and again through `signoff-b0`, and each sign-off first deleted its own failure mark; what the second sign-off of R26's `ldb_core_b0` read is not on record, so that is the lead and not a proven cause. A release run of a partition whose record row was set 35% off (`power_mw`) ended `SIGNOFF FAIL` with exit status 1, so a record failure alone does not pass the old list either. The list's bad input (`make check-cases-signoff`: a B0 top whose design file is missing, signed off, then the run's B0 step with good copies, then the list) has not run yet, since it needs all four levels built; nor has the old flow been run against it.
 - The partition of R27 equals R25's: `signoff run --release` gives SIGNOFF PASS for `ldb_nibble` (29 checks) with every figure equal to its row of runs/signoff.csv, and the B0 partition made by `make` passed 30 checks and failed only `rebuilt`, whose frozen table `make` had not yet written; the table written by the same script equals the committed one.
 - The procedure `eco_balance_partition_clocks` of flow/common/eco_edits.tcl is no longer used: the top reads flow/ldb_core/eco_clocks.tcl in its place, and the partition has no such step. It stays, unchanged, because the partition's ECO hashes that file; it last ran in R26's top at commit 15eef61.
@@ -94,16 +96,16 @@ the table gives it as not measured.
 
 ## Open
 
-- R27's top to its final database and views with commit 5da243f, the B0 top, records of runs/signoff.csv for both tops, and one uninterrupted `make signoff` from a clean checkout that passes at all four configurations.
-- Setup at the top: `u_nibble_5/ctl_mpr_rd` -61.4 ps at SS in R27 (above). The two wire buffers came from repair on global routing's estimate, which read the late trunk 50 to 60 ps slow on two hops; neither a repair that waits for routed wires nor a launching register on an earlier leaf (the wire stage's step of commit d5381ac, -62.5 to -53.0 ps before its route, -61.4 ps after) is enough.
+- R27's top laid out again from its ECO stage with the buffer orientation of the last commit, its final report, GDS and views, the B0 top, records of runs/signoff.csv for both tops, and one uninterrupted `make signoff` from a clean checkout that passes at all four configurations.
+- Setup at the top: `u_nibble_5/ctl_mpr_rd` -63.6 ps at SS in R27 (above). The two wire buffers came from repair on global routing's estimate, which read the late trunk 50 to 60 ps slow on two hops; neither a repair that waits for routed wires nor a launching register on an earlier leaf (the wire stage's step of commit d5381ac, -62.5 to -53.0 ps before its route, -61.4 ps after, in the run before 5da243f) is enough.
 - Data edges at the top: three pins over 160 ps in R27 (203.0, 167.2 and 163.8 ps) after the wire stage's wide wires and larger drivers; each load lies across a partition from its driver (design review row 6.9).
-- The partition clocks at the top: `u_nibble_0` +31.8 ps at SS in R27's wire stage; its route moved that branch by about 20 ps after the stage's balancing (+11.3 ps before the route). Global routing and the tree stage read the late trunk's detours (125 to 149 um of wire for 83 um hops) neither, so the ECO stage had to move every branch by 9 to 68 ps.
+- The partition clocks at the top: `u_nibble_0` +28.9 ps at SS on R27's final database; the wire stage's route moved that branch by about 18 ps after the stage's balancing, in both runs of the stage, for a cause not yet read. Global routing and the tree stage read the late trunk's detours (125 to 149 um of wire for 83 um hops) neither, so the ECO stage had to move every branch by 9 to 68 ps.
 - The floorplan check's chain rule for the top (commit cad432f) was seen to fail on one bad input made by hand (scan_in[1] cut), which is not among `check-cases`.
 - Among the mutant survivors of sign-off's draw, a bit of the failing flags of a dropped training burst (`ldb_compare`) is exercised only by `train_drop`, a directed run outside sign-off's twelve, and the reset of the dropped-burst delay in `ldb_read_path` changes no output from a start of zeros; `train_drop` was not run against the first.
 - The directed run `pattern_order` fails on main's RTL at A0 and B0 and is left out of CI. Its input writes `WL` during an MREP sweep so that a sweep's first pattern write has its window ahead of a pattern write of the sweep before, and the two writes swap their seeds, because the partitions hand out seed slots and pattern words in window order. Since commit df4a1e1 the interface rules that input out; the design was not changed to take slots and words by frame.
 - The `ctl_` segments need the wire stage's halfway buffers, because the partition's 18 um pin band leaves about 184 M6 tracks for up to 236 crossing segments and the rest detour through M3 in the channels (R21). A taller band is not carried to the top.
 - Inside the partition's clock tree, one level-2 net (`clknet_2_3_0_clk_regs`) gave its far leaf buffers 147.1 ps edges at SS and 155.4 ps at FF (R22, with the tree of `BUFx24`; not measured on the tree of `BUFx8`). Nothing holds the tree's inner nets tighter than the 160 ps data limit.
-- The top's registers are clocked about 764 ps after the clock pin at SS (R27's wire stage), most of it trunk and pads that stand in for the partitions' own trees (row 6.3).
+- The top's registers are clocked about 766 ps after the clock pin at SS (R27's final database), most of it trunk and pads that stand in for the partitions' own trees (row 6.3).
 - The B0 route reworks untouched partition nets, so a tight `ctl_` input can lose a few picoseconds (row 5.9).
 - Into the `ctl_` inputs the views read 19.5 to 34.8 ps less setup slack than flat timing (R22), a cause reasoned, not measured path by path. The views' late clock-to-output arcs stand up to about 18 ps above the level's own late arrival (R18), on the safe side, for a reason not found.
 - The views' check takes its setup and hold figures by the same method as the view writer, so it checks the writing and the early arcs, not that method. `make check-views` does not read the B0 views.
