@@ -184,8 +184,8 @@ its report on ``PSM-0069`` once more: ``clock_delay_eco_u_nibble_0_6``, a
 6_final.odb: the only ``clock_delay_`` cell whose orientation differs from
 its row's). The ECO stage makes each buffer four rows above its driver in
 R0; legalization moves, and so orients, a buffer only where it overlaps
-another cell. The buffer now takes its driver's orientation (committed
-after 5da243f, not yet laid out).
+another cell. The buffer now takes its driver's orientation (commit
+2f19e03, not yet laid out).
 
 Our clock report on 6_final.odb with 6_final.spef: the top's registers
 651.8 / 766.4 / 784.2 ps at SS and 397.6 / 478.4 / 493.9 ps at FF (min /

@@ -23,7 +23,7 @@ in R25 and R26, and the top with a new clock (design review row 6.8), last
 with the scripts of commit 5da243f. R27's top has a final database but no
 final report, GDS or views: the final report stops (PSM-0069) on one clock
 buffer left in R0 on an MX row with its supply pins off the rails, which
-the ECO stage's scripts now avoid (commit after 5da243f; not yet laid out).
+the ECO stage's scripts avoid since commit 2f19e03 (not yet laid out).
 The top's figures below are read on that final database and its
 extraction (6_final.odb, 6_final.spef) by our clock report and, for setup,
 hold and edges, by OpenSTA on the wire-stage database of the run before
