@@ -195,10 +195,12 @@ $(STAMPS)/core.cts: $(STAMPS)/core.cts.hash $(STAMPS)/core.place
 	touch $@
 cts-core: $(STAMPS)/core.cts
 
+# The ctl_ bus is routed with wide M6 and M7 (flow/ldb_core/route_pre.tcl).
 $(STAMPS)/core.route.hash: $(STAMPS)/core.cts.hash FORCE
-	$(call hash,$(STAMPS)/core.cts.hash flow/common/supply_connect.tcl)
+	$(call hash,$(STAMPS)/core.cts.hash flow/common/supply_connect.tcl flow/ldb_core/route_pre.tcl)
 $(STAMPS)/core.route: $(STAMPS)/core.route.hash $(STAMPS)/core.cts
-	$(call orfs,ldb_core) DONT_USE_CELLS="$(LDB_CORE_DONT_USE)" do-route
+	$(call orfs,ldb_core) DONT_USE_CELLS="$(LDB_CORE_DONT_USE)" \
+	  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/ldb_core/route_pre.tcl do-route
 	touch $@
 route-core: $(STAMPS)/core.route
 

@@ -26,7 +26,9 @@
 # the routed parasitics of the rest of the branch; a buffer put ahead of
 # the feed left its input net without parasitics and misread the step (R27).
 # Only a level that places partitions (LDB_PARTITION_VIEW_SLOW set) has
-# this step. It returns the number of branches changed.
+# this step. It returns the number of branches changed. kinds limits the
+# steps: the wire stage ends with swaps alone, which need no new wires, so
+# that what the step measures is what the routed database holds.
 #
 # A stage that does not repair timing afterwards passes its setup and hold
 # margins. A branch whose clk pin moves by D ps is then changed only where
@@ -183,7 +185,7 @@ proc eco_balance_column {cell} {
     $best_count [llength $pads] $best_score {*}$::ldb_mean]
 }
 
-proc eco_balance_partition_clocks {tolerance_ps {margins {}}} {
+proc eco_balance_partition_clocks {tolerance_ps {margins {}} {kinds {add remove swap}}} {
   if {![info exists ::env(LDB_PARTITION_VIEW_SLOW)]} {
     return 0
   }
@@ -229,7 +231,7 @@ proc eco_balance_partition_clocks {tolerance_ps {margins {}}} {
       }
       set best ""
       set best_score [expr {$score - 0.2}]
-      foreach cell $pad_cells {
+      foreach cell [expr {"add" in $kinds ? $pad_cells : {}}] {
         set pad [eco_clock_pad_add $name $cell]
         set trial [eco_clock_score [partition_offsets $name]]
         eco_clock_pad_remove $name $pad
@@ -243,7 +245,7 @@ proc eco_balance_partition_clocks {tolerance_ps {margins {}}} {
       # again stood unlegalized in R0 on an MX row in R27's wire stage, with
       # its supply pins off the rails.
       set last [eco_clock_pad_last $name]
-      if {$last ne ""} {
+      if {$last ne "" && "remove" in $kinds} {
         set pin [$inst findITerm clk]
         set output [$pin getNet]
         $pin disconnect
@@ -256,7 +258,7 @@ proc eco_balance_partition_clocks {tolerance_ps {margins {}}} {
           set best [list remove]
         }
       }
-      foreach pad [eco_branch_pads $name] {
+      foreach pad [expr {"swap" in $kinds ? [eco_branch_pads $name] : {}}] {
         set master [[$pad getMaster] getName]
         foreach flavour {SL L R} {
           set other [eco_flavour $master $flavour]

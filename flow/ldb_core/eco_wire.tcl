@@ -84,7 +84,10 @@ set added 0
 # input load put the column's driver of one of them at 176 ps and that
 # repeater's input at 229 ps, so only a net whose load is still over its
 # limit on the new wires gets a larger driver (below).
-create_ndr -name ldb_wide -width {M6:M7 0.16}
+# The route stage made the rule for the ctl_ bus (flow/ldb_core/route_pre.tcl).
+if {[$block findNonDefaultRule ldb_wide] eq "NULL"} {
+  create_ndr -name ldb_wide -width {M6:M7 0.16}
+}
 set partition_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -501,13 +504,31 @@ if {$worst > 20.0} {
     read_wires $spef
     timing_summary "after the partition clocks"
 
-    # offsets on the new wires, reported only
+    # offsets on the new wires
     set ::ldb_mean [register_mean]
+    set worst 0.0
     foreach inst [$block getInsts] {
       if {[string match u_nibble_* [$inst getName]] && [[$inst getMaster] isBlock]} {
+        lassign [partition_offsets [$inst getName]] slow fast
+        set worst [expr {max($worst, abs($slow), abs($fast))}]
         note [format "%s: registers %+.1f / %+.1f ps from the top's mean at SS / FF on the final wires" \
-          [$inst getName] {*}[partition_offsets [$inst getName]]]
+          [$inst getName] $slow $fast]
       }
+    }
+
+    # Threshold swaps on the final wires
+    # The route above moved branches again: on R27's top it put u_nibble_0
+    # back at +28.9 ps at SS after the step had brought it to +10.3 ps. A
+    # pad given another threshold voltage keeps its footprint, its place
+    # and its wires, so a branch still outside 20 ps is mended here by
+    # swaps alone, measured on these extracted wires, and no route follows.
+    if {$worst > 20.0} {
+      set swapped [eco_balance_partition_clocks 20.0 [list $setup_margin $hold_margin] swap]
+      note "partition clocks: $swapped branches changed by threshold swaps on the final wires"
+      if {![design_is_routed]} {
+        error "the swaps left nets unrouted"
+      }
+      timing_summary "after the threshold swaps"
     }
   }
 }
