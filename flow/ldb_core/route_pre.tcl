@@ -18,9 +18,14 @@ set block [ord::get_db_block]
 if {[$block findNonDefaultRule ldb_wide] eq "NULL"} {
   create_ndr -name ldb_wide -width {M6:M7 0.16}
 }
+# the copies into partitions u_nibble_N with N at least this
+set wide_from 0
 set bus_nets {}
 foreach inst [$block getInsts] {
-  if {![string match ctl_repeater_* [$inst getName]]} {
+  if {![regexp {^ctl_repeater_[0-9]+_u_nibble_([0-9]+)_} [$inst getName] -> partition]} {
+    continue
+  }
+  if {$partition < $wide_from} {
     continue
   }
   foreach pin {A Y} {
