@@ -19,7 +19,7 @@ if {[$block findNonDefaultRule ldb_wide] eq "NULL"} {
   create_ndr -name ldb_wide -width {M6:M7 0.16}
 }
 # the copies into partitions u_nibble_N with N at least this
-set wide_from 0
+set wide_from 4
 set bus_nets {}
 foreach inst [$block getInsts] {
   if {![regexp {^ctl_repeater_[0-9]+_u_nibble_([0-9]+)_} [$inst getName] -> partition]} {
