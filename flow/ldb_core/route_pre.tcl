@@ -18,7 +18,15 @@ set block [ord::get_db_block]
 if {[$block findNonDefaultRule ldb_wide] eq "NULL"} {
   create_ndr -name ldb_wide -width {M6:M7 0.16}
 }
-# the copies into partitions u_nibble_N with N at least this
+# Only the copies into the two far partitions, u_nibble_4 and u_nibble_5,
+# take the rule: their paths are the top's longest (setup into u_nibble_5
+# missed on R27's top, and into u_nibble_4 was the worst path of R18 and
+# R19). With every copy wide (1,220 nets), global routing on this top's
+# tree-stage database disabled the rule on 130 nets to reduce congestion
+# and went on through further rounds of overflow iterations: over
+# u_nibble_0, where only M6 runs east to west, the bus alone has some 300
+# copies. The far copies are about 120 over each of the first four
+# partitions.
 set wide_from 4
 set bus_nets {}
 foreach inst [$block getInsts] {
