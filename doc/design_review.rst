@@ -830,4 +830,10 @@ reading of R19's hand-off views, and R20 is the run that carries its fix
        smallest larger driver that keeps the load and the driver's input
        under it. Spreading the copies over more rows is left to the next
        layout.
-     - R26: no pin over 160 ps at the top, no routing violation
+     - R26: no pin over 160 ps at the top, no routing violation. R28:
+       the copies with least setup slack on the tree stage's database (ten
+       copies, 57 nets) take the wide rule from global routing on
+       (flow/ldb_core/route_pre.tcl); setup on routed wires -6.9 ps before
+       the ECO stage against R27's -95.6 ps. Every copy wide (1,220 nets)
+       did not converge in global routing. Edges on R28's final wires not
+       yet read

@@ -819,6 +819,15 @@ placement is with ideal clocks. Area is standard-cell area without the SRAMs.
      - 0
      - 0
      -
+   * - R28
+     - ``ldb_core``
+     - main laid out again into an empty build folder; the ten ``ctl_`` copies with least setup slack on wide M6 and M7 from global routing (commit 63efbdc); partition and B0 partition SIGNOFF PASS under ``--release``; the top's figures are the ECO stage's first round on routed wires (its second round was running when recorded); see runs/r28-critical-ctl-wires.rst
+     - +11.9
+     - 0
+     - +2.8
+     - 0
+     - 0
+     -
 
 Each run has a short record beside this table, under its run number. R5
 records the bench and mutant runs that changed the design or the tests, and

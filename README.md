@@ -17,19 +17,22 @@ training mends) stay in runs/ldb_core_small.png and runs/ldb_core_floorplan.png.
 
 ## Targets and results
 
-Main is not signed off. Its layout is R27 (runs/r27-turned-trunk.rst),
-laid out from committed files into an empty build folder: the partition as
-in R25 and R26, and the top with a new clock (design review row 6.8), last
-with the scripts of commit 5da243f. R27's top has a final database but no
-final report, GDS or views: the final report stops (PSM-0069) on one clock
-buffer left in R0 on an MX row with its supply pins off the rails, which
-the ECO stage's scripts avoid since commit 2f19e03 (not yet laid out).
-The top's figures below are read on that final database and its
-extraction (6_final.odb, 6_final.spef) by our clock report and, for setup,
-hold and edges, by OpenSTA on the wire-stage database of the run before
-5da243f and the wire stage's own report of the last one; they are not
-sign-off figures. The partition's come from its sign-off under `--release`
-in R27 (SIGNOFF PASS, 29 checks), equal to R25's.
+Main is not signed off, and its last finished layout is still R27's
+(runs/r27-turned-trunk.rst, commit 5da243f; its final report stopped on
+PSM-0069) for the top, with R26 (commit 15eef61) the last that reached
+sign-off at every level. R28 (runs/r28-critical-ctl-wires.rst, commits
+3b23841 to 63efbdc) lays main out again from committed files into an empty
+build folder and had reached the top's ECO stage when this README was
+written: the partition signs off under `--release` (SIGNOFF PASS, 29
+checks, equal to R25's and R27's figures) and so does the B0 partition
+(SIGNOFF PASS, 31 checks), but R28's top has no final database yet, so the
+top's figures in the table are still R27's. They are read on R27's final
+database and its extraction (6_final.odb, 6_final.spef) by our clock report
+and, for setup, hold and edges, by OpenSTA on the wire-stage database of the
+run before 5da243f and the wire stage's own report of the last one; they are
+not sign-off figures. On R28's routed top, before its ECO stage, the stage's
+report reads setup -6.9 ps (R27: -95.6 ps at the same point), hold -1.5 ps
+and 19 slew violations.
 
 | target | specification | main, measured | run |
 |---|---|---|---|
@@ -84,10 +87,11 @@ the table gives it as not measured.
 
 ## Status
 
-- Main is not signed off at every level and both revisions; only its partition signs off. R27's top misses setup by 63.6 ps at one `ctl_` input of `u_nibble_5` and the 160 ps data-edge limit at three pins, and our clock report at the top misses at one of twelve figures (`u_nibble_0` +28.9 ps at SS); its final report, GDS and views, the B0 top and the sign-off of both tops are not yet made (see Open). The items stand in signoff/pending with their figures.
+- Main is not signed off at every level and both revisions; only its partition and B0 partition sign off (R28). R27's top, the last with a final database, misses setup by 63.6 ps at one `ctl_` input of `u_nibble_5` and the 160 ps data-edge limit at three pins, and our clock report at the top misses at one of twelve figures (`u_nibble_0` +28.9 ps at SS); R28's top, which carries the mends for these, has not reached its final database (see Open). The items stand in signoff/pending with R27's figures.
+- R28 (runs/r28-critical-ctl-wires.rst) routes the ten `ctl_` copies with the least setup slack on the tree stage's database (57 nets, from `ctl_mpr_rd` into `u_nibble_5` at +36.3 ps) with M6 and M7 at 0.16 um from global routing on (flow/ldb_core/route_pre.tcl, commit 63efbdc); with all 1,220 bus nets, and with the 649 of the two far partitions, global routing disabled the rule on nets and ran further overflow rounds, and both trials were stopped. Global routing's repair then left setup at -49.5 ps on its estimate (R27: -139.9 ps); the routed top read -6.9 ps before its ECO stage (R27: -95.6 ps), and +11.9 ps with hold +2.8 ps after the ECO stage's first round, which balanced the partition clocks to +2.8 to +17.7 ps (SS) and -7.1 to -19.3 ps (FF) on routed wires by its prediction. The wire stage now ends with threshold swaps alone on its final wires for a branch still outside 20 ps (commit 3b23841); it has not run yet.
 - R27 (runs/r27-turned-trunk.rst) lays out the top with the clock of commits 2254efa to 5da243f (design review row 6.8): the trunk turns back at the channel west of `u_nibble_3`, the tree stage pads the column with stacked buffers and each branch with stacked buffers and wire hops, solved together, and the ECO stage puts the column's pads in R and mends each branch with buffers after its feed and threshold swaps of its pads, which keep their routed wires. At the tree stage the partitions stood +3.6 to +11.4 ps (SS) and -3.0 to -10.1 ps (FF) from the top's mean on placement estimates, after the ECO stage +3.1 to +15.4 and -4.8 to -15.4 ps on routed wires, and on the final database +9.0 to +28.9 and -10.3 to -0.7 ps; each time the wire stage balanced `u_nibble_0` to about +10 ps at SS, its route moved it back by about 18 ps. The setup miss is one path from `u_cmd_pipe/ctl_mpr_rd[5]` through two wire buffers that repair put on at global routing, where the estimate read the column about 100 ps late, and five repeaters into the partition's 97.9 ps setup arc; R26 met setup with +17.7 ps.
 - `make signoff` signs each level off once and names every level whose report does not read PASS (commit c2a6c81). R26's run left `ldb_core_b0` off its list because the run signed the B0 levels off twice, once as prerequisites and again through `signoff-b0`, and each sign-off first deleted its own failure mark; what the second sign-off of R26's `ldb_core_b0` read is not on record, so that is the lead and not a proven cause. A release run of a partition whose record row was set 35% off (`power_mw`) ended `SIGNOFF FAIL` with exit status 1, so a record failure alone does not pass the old list either. The list's bad input (`make check-cases-signoff`: a B0 top whose design file is missing, signed off, then the run's B0 step with good copies, then the list) has not run yet, since it needs all four levels built; nor has the old flow been run against it.
-- The partition of R27 equals R25's: `signoff run --release` gives SIGNOFF PASS for `ldb_nibble` (29 checks) with every figure equal to its row of runs/signoff.csv, and the B0 partition made by `make` passed 30 checks and failed only `rebuilt`, whose frozen table `make` had not yet written; the table written by the same script equals the committed one.
+- The partition of R28 equals R25's and R27's: `signoff run --release` gives SIGNOFF PASS for `ldb_nibble` (29 checks) with every figure equal to its row of runs/signoff.csv, and for the B0 partition made by `make` (`ldb_nibble_b0`, 31 checks, 10:18 to 11:10 UTC), whose frozen table equals the committed one.
 - The procedure `eco_balance_partition_clocks` of flow/common/eco_edits.tcl is no longer used: the top reads flow/ldb_core/eco_clocks.tcl in its place, and the partition has no such step. It stays, unchanged, because the partition's ECO hashes that file; it last ran in R26's top at commit 15eef61.
 - The testbench's directed runs of the training mends fail on the RTL before each mend and pass on main's RTL at A0 and B0, together with the older runs and `random` at seed 7; `mpr_sweep` fails with the clearing of the map word (line 73 of rtl/ldb_mpr_readback.sv) removed and passes on main. Sign-off's lock, design, bench (27 of 27), coverage and mutant checks pass on main's sources at both levels.
 - `.ci/run` passed (CI PASS) on a clean clone of d434d37 under `env -i` with only PATH and an empty HOME, in 16 min.
@@ -96,8 +100,8 @@ the table gives it as not measured.
 
 ## Open
 
-- R27's top laid out again from its ECO stage with the buffer orientation of the last commit, its final report, GDS and views, the B0 top, records of runs/signoff.csv for both tops, and one uninterrupted `make signoff` from a clean checkout that passes at all four configurations.
-- Setup at the top: `u_nibble_5/ctl_mpr_rd` -63.6 ps at SS in R27 (above). The two wire buffers came from repair on global routing's estimate, which read the late trunk 50 to 60 ps slow on two hops; neither a repair that waits for routed wires nor a launching register on an earlier leaf (the wire stage's step of commit d5381ac, -62.5 to -53.0 ps before its route, -61.4 ps after, in the run before 5da243f) is enough.
+- R28's top through its wire stage, final report, GDS and views (its build was in the ECO stage's second round when this README was written), the B0 top, the sign-off of both tops under `--release` and their records in runs/signoff.csv, `make check-cases-signoff` and the same case against the flow before c2a6c81, and one uninterrupted `make signoff` from a clean checkout that passes at all four configurations.
+- Setup at the top: `u_nibble_5/ctl_mpr_rd` -63.6 ps at SS in R27 (above); R28's top met setup on routed wires after its ECO stage's first round (+11.9 ps), with no final figure yet. The two wire buffers came from repair on global routing's estimate, which read the late trunk 50 to 60 ps slow on two hops; neither a repair that waits for routed wires nor a launching register on an earlier leaf (the wire stage's step of commit d5381ac, -62.5 to -53.0 ps before its route, -61.4 ps after, in the run before 5da243f) is enough.
 - Data edges at the top: three pins over 160 ps in R27 (203.0, 167.2 and 163.8 ps) after the wire stage's wide wires and larger drivers; each load lies across a partition from its driver (design review row 6.9).
 - The partition clocks at the top: `u_nibble_0` +28.9 ps at SS on R27's final database; the wire stage's route moved that branch by about 18 ps after the stage's balancing, in both runs of the stage, for a cause not yet read. Global routing and the tree stage read the late trunk's detours (125 to 149 um of wire for 83 um hops) neither, so the ECO stage had to move every branch by 9 to 68 ps.
 - The floorplan check's chain rule for the top (commit cad432f) was seen to fail on one bad input made by hand (scan_in[1] cut), which is not among `check-cases`.
