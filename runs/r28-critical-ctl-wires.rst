@@ -45,13 +45,14 @@ estimates, 915 ``ctl_`` repeaters.
 
    * - trial of the route stage
      - result
-   * - every ``ctl_`` net wide (1,220 nets)
+   * - every ``ctl_`` net wide (1,220 nets; commits 3b23841 and 0542e65)
      - global routing disabled the rule on 130 nets (``GRT-0273``) to reduce
        congestion and ran a second round of overflow iterations; stopped
        after 13 minutes. R21's trial of the same had stopped the same way.
        Over ``u_nibble_0`` only M6 runs east to west, and the bus alone has
        some 300 copies there.
-   * - the copies into ``u_nibble_4`` and ``u_nibble_5`` wide (649 nets)
+   * - the copies into ``u_nibble_4`` and ``u_nibble_5`` wide (649 nets;
+       commit f0542b7)
      - a second round of overflow iterations, the rule disabled on one net;
        stopped after 16 minutes.
    * - the copies under 120 ps of setup slack on the tree stage's
